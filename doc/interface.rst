@@ -1,0 +1,368 @@
+Kohuhu-SD interface
+===================
+
+Kohuhu-SD takes triangular channel factors and rotated received vectors from
+the QR block on two AXI4-Stream inputs, searches each vector in one of four
+search engines, and returns the detected symbols on an AXI4-Stream output in
+completion order. Software sets the expansion cap and the metric scaling
+through an AHB-Lite slave on the fabric clock. This page gives everything
+that can be seen at the ports and registers. The internal algorithm that
+produces the decisions is in the specification (section *Search*), and the
+reference model under ``model/`` computes the same decisions bit for bit.
+
+Ports
+-----
+
+All ports are synchronous to the clock named in the table. The streams follow
+the AXI4-Stream handshake: a beat transfers on a rising edge of ``core_clk``
+where both ``tvalid`` and ``tready`` are high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - Core clock, 870 ps
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - Core reset, active low
+   * - ``fab_clk``
+     - in
+     - 1
+     -
+     - Fabric clock, 2.5 ns, asynchronous to ``core_clk``
+   * - ``fab_rst_n``
+     - in
+     - 1
+     - async
+     - Fabric reset, active low
+   * - ``fct_tvalid``
+     - in
+     - 1
+     - core
+     - Factor row valid
+   * - ``fct_tready``
+     - out
+     - 1
+     - core
+     - Factor row accepted
+   * - ``fct_tdata``
+     - in
+     - 128
+     - core
+     - One row of R, eight signed 16-bit entries, ``R(i,j)`` in bits ``16j+15:16j``
+   * - ``fct_tuser``
+     - in
+     - 4
+     - core
+     - Bundle index
+   * - ``fct_tlast``
+     - in
+     - 1
+     - core
+     - Last row (row 7) of a bundle
+   * - ``vec_tvalid``
+     - in
+     - 1
+     - core
+     - Received vector valid
+   * - ``vec_tready``
+     - out
+     - 1
+     - core
+     - Received vector accepted
+   * - ``vec_tdata``
+     - in
+     - 128
+     - core
+     - Eight signed 16-bit components, ``y(i)`` in bits ``16i+15:16i``
+   * - ``vec_tuser``
+     - in
+     - 12
+     - core
+     - Tag in bits 7:0, bundle index in bits 11:8
+   * - ``dec_tvalid``
+     - out
+     - 1
+     - core
+     - Decision valid
+   * - ``dec_tready``
+     - in
+     - 1
+     - core
+     - Decision accepted downstream
+   * - ``dec_tdata``
+     - out
+     - 32
+     - core
+     - Four 8-bit symbol indices, stream ``k`` in bits ``8k+7:8k``
+   * - ``dec_tuser``
+     - out
+     - 29
+     - core
+     - Tag in bits 7:0, final metric in bits 27:8, cap flag in bit 28
+   * - ``hsel``
+     - in
+     - 1
+     - fab
+     - AHB slave select
+   * - ``haddr``
+     - in
+     - 8
+     - fab
+     - Byte address within the register window
+   * - ``htrans``
+     - in
+     - 2
+     - fab
+     - Transfer type
+   * - ``hwrite``
+     - in
+     - 1
+     - fab
+     - Write
+   * - ``hsize``
+     - in
+     - 3
+     - fab
+     - Transfer size (not decoded)
+   * - ``hburst``
+     - in
+     - 3
+     - fab
+     - Burst type (not decoded)
+   * - ``hprot``
+     - in
+     - 4
+     - fab
+     - Protection (not decoded)
+   * - ``hwdata``
+     - in
+     - 32
+     - fab
+     - Write data
+   * - ``hready``
+     - in
+     - 1
+     - fab
+     - Previous transfer complete on the bus
+   * - ``hreadyout``
+     - out
+     - 1
+     - fab
+     - Slave ready
+   * - ``hrdata``
+     - out
+     - 32
+     - fab
+     - Read data
+   * - ``hresp``
+     - out
+     - 1
+     - fab
+     - 0 OKAY, 1 ERROR
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - Scan shift enable, 0 in functional mode
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - Test mode, 0 in functional mode
+   * - ``scan_in``
+     - in
+     - 32
+     -
+     - Scan chain inputs
+   * - ``scan_out``
+     - out
+     - 32
+     -
+     - Scan chain outputs, tied low in the RTL and driven after stitching
+
+Symbol indices
+--------------
+
+Each of the eight real levels carries a 16-PAM symbol with index ``k`` from 0
+to 15 and value ``2k - 15``. Level ``i`` is the real part of stream ``i`` for
+``i`` from 0 to 3, and the imaginary part of stream ``i - 4`` for ``i`` from 4
+to 7. The 8-bit index of stream ``k`` in ``dec_tdata`` is the level ``k+4``
+index in bits 7:4 and the level ``k`` index in bits 3:0.
+
+Input streams
+-------------
+
+A factor bundle is eight beats, rows 0 to 7 in order, all with the bundle
+index in ``fct_tuser`` and ``fct_tlast`` on row 7 only. A received vector is
+one beat. Both ``tready`` outputs come straight from flops. Each stream has a
+two-entry input buffer, so ``tready`` falls one cycle after the buffer fills
+and a beat never waits on the same cycle's ``tdata``.
+
+Both inputs are refused (``tready`` low) while ``CTRL.ENABLE`` is clear in the
+core domain, while the core domain is in reset, and until the first register
+update after a reset has arrived in the core domain.
+
+Framing, resource and ordering rules are given with their outcomes in the
+specification (sections *Dispatcher* and *Egress*). In short:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - ``fct_tlast`` on rows 0 to 6
+     - Bundle discarded, ``FRAMING`` counts one, next beat is row 0
+   * - Bundle index changes on rows 1 to 7
+     - Bundle discarded, ``FRAMING`` counts one, the beat with the new index
+       is row 0
+   * - No ``fct_tlast`` on row 7
+     - Bundle discarded, ``FRAMING`` counts one, next beat is row 0
+   * - Rewrite of a bundle in use by searches
+     - Its first row waits until they end; vectors for that bundle wait
+       behind it
+   * - First row of a rewrite and a vector for that bundle in one cycle
+     - The vector waits until the rewrite completes
+   * - Vector for a bundle that is not valid
+     - Waits, and holds the vector stream
+   * - Register writes while searches run
+     - A search keeps the ``CAP`` and ``SCALE`` of the cycle in which its
+       vector was accepted inside the block
+   * - Two decisions complete in one cycle
+     - They leave in engine order; the engine is not visible, so the order is
+       free as far as the ports show
+
+Decision stream
+---------------
+
+``dec_tvalid``, ``dec_tdata`` and ``dec_tuser`` come from flops and hold
+until ``dec_tready``. Decisions leave in completion order, not in the order
+of the vectors. Each accepted vector produces exactly one decision, unless a
+core reset intervenes.
+
+Registers
+---------
+
+The AHB-Lite slave decodes ``haddr[7:2]`` and treats every transfer as a
+32-bit access. ``hsize``, ``hburst`` and ``hprot`` are not decoded. Reads and
+writes of the fabric-side registers complete with no wait state. A read of a
+core-domain register waits while a snapshot of the core state is taken (a few
+fabric cycles). An unmapped address reads 0 and ignores writes, and a write
+to a read-only register is ignored, both with OKAY.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x00
+     - ``ID``
+     - RO
+     - 0x4B534401
+     - Identification
+   * - 0x04
+     - ``CTRL``
+     - RW
+     - 0
+     - bit 0 ``ENABLE``: inputs are refused while clear
+   * - 0x08
+     - ``CAP``
+     - RW
+     - 24
+     - bits 4:0, expansion cap in passes; a write below 8 stores 8 and a write
+       above 24 stores 24 (the whole 32-bit value is compared)
+   * - 0x0C
+     - ``SCALE``
+     - RW
+     - 0
+     - bits 3:0, right shift applied to each squared residual
+   * - 0x10
+     - ``STATUS``
+     - RO
+     - see fields
+     - bit 0 ``IDLE`` (core: no vector held, no search running, no decision
+       waiting); bit 1 ``UPDATE_PENDING`` (fabric: a register update has not
+       yet reached the core); bit 2 ``CORE_RESET`` (fabric view of the core
+       reset); bits 31:16 ``BUNDLE_VALID``
+   * - 0x14
+     - ``VECTORS``
+     - RO
+     - 0
+     - vectors accepted on ``vec_*``
+   * - 0x18
+     - ``DECISIONS``
+     - RO
+     - 0
+     - decision beats sent on ``dec_*``
+   * - 0x1C
+     - ``CAPPED``
+     - RO
+     - 0
+     - decision beats sent with the cap flag
+   * - 0x20
+     - ``DROPS``
+     - RO
+     - 0
+     - heap entries dropped
+   * - 0x24
+     - ``FRAMING``
+     - RO
+     - 0
+     - factor bundles discarded by framing errors
+
+The counters are 32 bits, wrap around, and are cleared by a core reset.
+``STATUS``'s core fields and all counters are read from one snapshot. The
+``CAP``, ``SCALE`` and ``CTRL`` read back the fabric-side values at once.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Outcome
+   * - ``core_rst_n`` low (any length)
+     - Within 4 core cycles ``fct_tready``, ``vec_tready`` and ``dec_tvalid``
+       fall at a core clock edge; on the next edge every context, buffer and
+       counter of the core domain is cleared, bundles become invalid, and the
+       core copies of ``CTRL``, ``CAP`` and ``SCALE`` return to 0, 24 and 0.
+       The core logic stays in reset for at least 16 core cycles after
+       ``core_rst_n`` rises. Vectors whose decision beat had not completed are
+       lost.
+   * - AHB read of ``VECTORS`` to ``FRAMING`` while ``STATUS.CORE_RESET`` is set
+     - ERROR response (two cycles); no snapshot is taken
+   * - AHB read of ``STATUS`` while ``STATUS.CORE_RESET`` is set
+     - OKAY, with ``IDLE`` and ``BUNDLE_VALID`` read as 0
+   * - AHB write while the core domain is in reset
+     - Taken on the fabric side and sent to the core once its reset ends
+   * - ``CORE_RESET`` timing
+     - Set within 2 fabric cycles after the core logic enters reset, cleared
+       within 3 fabric cycles after it leaves. An AHB access in the first
+       fabric cycle after ``core_rst_n`` rises therefore always sees it set.
+   * - After a core reset ends
+     - The fabric side sends ``CTRL``, ``CAP`` and ``SCALE`` again, all three
+       together. ``UPDATE_PENDING`` is set until they arrive; the inputs stay
+       closed until then.
+   * - ``fab_rst_n`` low
+     - ``hreadyout`` is 1 and ``hresp`` OKAY; transfers are ignored and read
+       0. The registers return to their reset values. Searches go on with the
+       values they hold, and vectors already waiting keep theirs.
+   * - After a fabric reset ends
+     - The reset values of ``CTRL``, ``CAP`` and ``SCALE`` are sent to the
+       core (which therefore closes the inputs), with ``UPDATE_PENDING`` set
+       until they arrive. An access in the first fabric cycle after the reset
+       ends is served normally.

@@ -1,0 +1,578 @@
+Kohuhu-SD specification
+=======================
+
+Kohuhu-SD is a best-first sphere detector for four-layer 256-QAM MIMO. The QR
+block upstream turns each 4x4 complex channel into an 8x8 real upper
+triangular factor ``R`` and rotates each received vector into ``y``, so that
+detection becomes a search over an eight-level real tree with sixteen
+branches (16-PAM) at each level. Each search engine walks that tree
+best-first: it always expands the open node with the smallest partial
+distance, generating the node's best child and its next sibling in
+Schnorr-Euchner order, and stops at the first leaf. A cap on the number of
+expansions bounds the work, and a search that reaches the cap completes by
+slicing. The block is one flat partition in ASAP7 on a seven-metal stack,
+clocked at 1.15 GHz.
+
+The child-expansion arithmetic (parent metric plus the squared residual) and
+the argument that low-ranked candidates can be dropped with little loss follow
+*Design Methodology for Voltage-Overscaled Ultra-Low-Power Systems*, section IV
+(Case Study: Error-Resilient K-Best Decoder). The timing-error registers in
+that paper and in *iRazor: Current-Based Error Detection and Correction Scheme
+for PVT Variation in 40-nm ARM Cortex-R4 Processor* are background only,
+since the ASAP7 library has no such cells.
+
+Ports, registers and everything visible outside the block are in
+*Kohuhu-SD interface*. This page explains how the block works inside and
+gives every number that the reference model and the testbench rely on.
+
+Block diagram
+-------------
+
+.. code-block:: text
+
+                 +-------------+   broadcast rows (128 b)   +-----------+
+   fct_* ------->|             |=========+=========+=======>| engine 0  |--+
+                 | sd_dispatch |         |         |        +-----------+  |
+   vec_* ------->|             |----+    v         v        | engine 1  |--+
+                 +-------------+    |  engine 2  engine 3   +-----------+  |
+                        ^           |  (register slice east)               |
+                        |           +--> waiting-vector registers          v
+                 +-------------+                                   +-----------+
+   h*  <-------->|  sd_regs    |  cap, scale, enable, counters     | sd_egress |--> dec_*
+   (fab_clk)     +-------------+                                   +-----------+
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - ``sd_dispatch``
+     - Both input streams, bundle valid bits and in-use counts, the factor
+       broadcast, and the engines' waiting-vector registers
+   * - ``sd_engine`` (x ``NUM_ENGINES``)
+     - Eight search contexts on one eight-stage expansion loop
+   * - ``sd_cancel``
+     - Interference cancellation, the seven-term multiply-add
+   * - ``sd_enumerate``
+     - Slicer, Schnorr-Euchner sibling order, residuals, squares and metrics
+   * - ``sd_heap``
+     - Bounded min-heap and spill store for each context
+   * - ``sd_node_store``
+     - Node records in two 128x64 SRAMs
+   * - ``sd_factor_store``
+     - Sixteen bundles of factor rows in two 128x64 SRAMs
+   * - ``sd_egress``
+     - Decisions from all engines in completion order onto ``dec_*``
+   * - ``sd_regs``
+     - AHB-Lite registers on ``fab_clk`` and both crossings
+   * - ``sd_reset``
+     - Reset synchronizer and port gating for one domain
+   * - wrappers
+     - ``sd_sram_128x64``, ``sd_sram_64x64``, ``sd_clock_gate``, ``sd_sync``
+
+``NUM_ENGINES`` is 4 (range 2 to 5). No module other than the wrappers names
+a library cell or a macro.
+
+Numbers and formats
+-------------------
+
+All arithmetic is on two's complement integers. The tree has levels 7 (top)
+down to 0 (leaves). The search is always done on the real model
+
+.. math::
+
+   \|y - R s\|^2 = \sum_i \Big( y_i - \sum_{j \ge i} R_{ij} s_j \Big)^2
+
+with ``R`` upper triangular. A node at level ``l`` has fixed symbols at levels
+``l`` to 7. The tree root is a virtual node at level 8 with no symbols.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Format
+     - Notes
+   * - ``R(i,j)``, ``y(i)``
+     - signed 16 bit
+     - ``R(i,j)`` for ``j < i`` is ignored. Diagonal entries must be positive.
+   * - symbol index ``k``
+     - 4 bit
+     - value ``v(k) = 2k - 15``
+   * - ``b`` (cancelled receive value)
+     - signed 23 bit
+     - exact, no overflow is possible
+   * - residual ``e``
+     - signed 24 bit
+     - exact
+   * - squared residual ``a``
+     - 30 bit
+     - ``min(|e|, 32767)^2 >> SCALE``
+   * - metric ``M``
+     - unsigned 20 bit
+     - saturates at ``MAX = 2^20 - 1``
+   * - ``SCALE``
+     - 4 bit
+     - right shift, 0 to 15
+   * - ``CAP``
+     - 5 bit
+     - 8 to 24 passes
+
+For a node at level ``l`` with parent symbols fixed, the cancelled value for
+its level is
+
+.. math::
+
+   b_l = y_l - \sum_{j = l+1}^{7} R(l,j)\, v(k_j)
+
+which is at most seven terms (level 0). Its own residual is
+``e = b_l - R(l,l) v(k_l)``.
+
+Slicing. The best symbol at level ``l`` is the number of thresholds that
+``b_l`` reaches, ``k = #{ m in -7..7 : b_l >= 2 m R(l,l) }``, so a value that
+falls exactly on a decision boundary takes the upper symbol, and values beyond
+the constellation take index 0 or 15. No divider is needed.
+
+Schnorr-Euchner order. At each level the symbols are visited in order of
+growing distance from ``b_l / R(l,l)``: the sliced index ``k0`` first, then
+alternately one step up and one step down, starting up when the sliced
+residual is zero or positive (``e >= 0``) and down when it is negative. Once
+one side reaches index 0 or 15, the rest come from the other side. Because
+the visited set is always a run of indices ``lo..hi`` around ``k0``, the
+next sibling of a node with index ``k`` follows from ``k0``, the first
+direction and ``k`` alone:
+
+* with ``k = k0``: ``lo = hi = k0``, and the next step goes in the first
+  direction if that side has room;
+* with ``k = k0 + m`` above (``m >= 1``): ``hi = k``, and ``lo = max(0, k0 - m
+  + 1)`` if the first direction is up, ``max(0, k0 - m)`` if it is down; the
+  next step goes down;
+* with ``k = k0 - m`` below: ``lo = k``, and ``hi = min(15, k0 + m)`` if the
+  first direction is up, ``min(15, k0 + m - 1)`` if it is down; the next step
+  goes up;
+* a step goes to ``lo - 1`` or ``hi + 1``; if its side has no room
+  (``lo = 0`` or ``hi = 15``) it goes to the other side instead, and there is
+  no sibling once ``lo = 0`` and ``hi = 15``.
+
+For example, with ``k0 = 14`` and the first direction up, the order is 14,
+15, 13, 12, 11 and so on down to 0.
+
+The squared residual never decreases along this order, which the sibling
+metric below depends on.
+
+Metrics. A child of a node with metric ``M`` gets
+
+.. math::
+
+   M_{child} = \min(MAX,\; M + a_{child})
+
+where ``a`` is the clamped, scaled square defined in the table. The tree root
+has metric 0. A sibling's metric is recovered from the node's own metric
+without storing the parent's:
+
+.. math::
+
+   M_{sibling} = \min(MAX,\; M + a_{sibling} - a_{own})
+
+This equals ``min(MAX, M_parent + a_sibling)`` exactly, also under
+saturation, because ``a_sibling >= a_own`` and a saturated node can only have
+saturated siblings.
+
+Search
+------
+
+Heap entries. Every open node is one 32-bit heap entry:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31:12
+     - metric ``M``
+   * - 11:9
+     - level ``l`` (0 to 7)
+   * - 8:4
+     - record index ``r``
+   * - 3:0
+     - symbol index ``k`` at the node's own level
+
+Entries are ordered by the key ``{M, r}`` (25 bits, metric first). Record
+indices are unique among live entries, so no two keys are equal and the order
+of extraction is the same for any correct priority queue. The reference
+model relies on this.
+
+Records. A node record holds what the entry has no room for:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Bits
+     - Field
+   * - path (``u_sram_path``)
+     - 31:0
+     - symbol indices of levels 7 to ``l+1``, level ``j`` in bits ``4j+3:4j``;
+       other levels 0
+   * - residual (``u_sram_resid``)
+     - 22:0
+     - ``b_l``
+   * -
+     - 26:23
+     - sliced index ``k0`` at level ``l``
+   * -
+     - 27
+     - first direction (1 up)
+   * -
+     - 31:28
+     - 0
+
+A node and its later siblings share one record, since they differ only in
+the symbol that the entry carries. A record is written when a child is
+created, and every pass creates at most one child, so a search never needs
+more records than passes. Records are therefore allocated in pass order (the
+child created in pass ``t`` gets record ``t - 1``) and are never freed within
+a search. With at most 24 passes, 32 records a context cannot run out, and
+the deepest node's record can never be reused.
+
+Passes. Pass 1 expands the tree root: its child is the best symbol at level
+7, with ``b_7 = y_7``, and it has no sibling. Every later pass extracts the
+smallest entry (the heap root or the spill store's head, whichever is
+smaller) and expands it into up to two new entries: its best child (one
+level down, a new record) and its next sibling (same level, same record, next
+index in Schnorr-Euchner order). The child of a level-1 node is a leaf (level
+0). A pass that extracts a leaf ends the search with that leaf.
+
+The cap. Let ``t`` be the pass number and ``L = CAP - t + 1`` the passes left,
+this one included. Each context keeps its deepest node so far (the first node
+created at the smallest level; the tree root counts as level 8, and a leaf
+counts). Slicing from a node at level ``l >= 1`` takes ``l`` passes: each
+takes the current node's best child only, and the pass that makes the leaf
+ends the search. At the start of a pass, in this order:
+
+#. if the smallest entry is a leaf, the search ends with it (cap flag 0);
+#. else if ``L`` equals the smallest entry's level, slicing starts from it;
+#. else if ``L`` equals ``max(l_deep, 1)``, the search completes from the
+   deepest node: by slicing from it if it is not a leaf, or, with one pass
+   left, by returning the deepest leaf;
+#. otherwise the pass is an ordinary expansion.
+
+In cases 2 and 3 the cap flag is set. Passes left fall by one a pass and the
+deepest level by at most one, so ``L - max(l_deep, 1)`` falls by zero or one
+a pass and case 3 cannot be stepped over. Every search therefore ends within
+``CAP`` passes. With ``CAP = 8`` every search is a pure slice from the root
+with the cap flag set. Passes that slice or end the search write nothing to
+the heap or the spill store after extraction.
+
+Decision. The decision is the leaf's path: its eight indices, packed as the
+interface gives, its metric, the vector's tag and the cap flag.
+
+Heap and spill store
+--------------------
+
+Each context has a heap of 31 slots, numbered 1 to 31 as a binary heap (the
+children of slot ``h`` are ``2h`` and ``2h+1``), and a spill store of
+``SPILL_DEPTH`` entries kept sorted, smallest first. Slots 1 to 7 (levels 1
+to 3) are flops. Slots 8 to 15 (level 4) live in ``u_sram_l4`` and slots 16 to
+31 (level 5) in ``u_sram_l5``, one sibling pair a word. Valid bits for all 31
+slots are flops. The valid slots always form a subtree that contains the
+root, so a free slot has no valid descendant.
+
+One pass changes the heap along a single path from the root, the descent.
+Its inputs are whether the root was extracted (a hole at the root) and a
+sorted carry list ``C`` of at most two entries: the new entries of the pass,
+topped up to two with the spill store's head when the pass made only one. At
+each slot ``h`` on the path, from level 1 down:
+
+* With a hole at ``h``: the smallest of ``C``'s head and the valid children of
+  ``h`` fills ``h``. If a child wins, it moves up and the hole moves to it.
+  If ``C``'s head wins it is placed, and the descent carries on without a
+  hole. If ``C`` is empty and no child is valid, the slot becomes free and the
+  descent ends.
+* Without a hole, if ``h`` is free, ``C``'s head is placed there. If ``h`` is
+  valid and ``C``'s head is smaller than it, they swap, and the displaced
+  entry joins ``C`` in order.
+* Without a hole the path goes on to the child whose subtree has more free
+  slots, the left one on a tie.
+
+Entries still in ``C`` after level 5 go to the spill store. If the spill
+store would then hold more than ``SPILL_DEPTH`` entries, the largest of them
+is dropped and counted in ``DROPS``.
+
+Each step places an entry only at a slot whose parent is smaller, so the heap
+order always holds, and the extraction at the start of a pass (the smaller
+of the root and the spill head) always returns the smallest open node. The
+descent touches one level-4 pair word and one level-5 pair word, so each of
+the two heap SRAMs sees exactly one read and one write for each context and
+pass. A pass whose extraction came from the spill store leaves the root in
+place and starts its descent without a hole.
+
+A heap holds at most 24 entries at the largest cap (one in, two out a pass),
+within 31 slots, so entries wait in the spill store only when the descent's
+path is full. ``SPILL_DEPTH`` is set from the reference model over the whole
+SNR range of the workloads at caps 8, 11 and 24, so that no entry is dropped.
+
+Engine pipeline
+---------------
+
+Each engine has eight contexts. Context ``c`` starts a pass on every cycle
+``T`` with ``T mod 8 = c``, and the same context starts its next pass at
+``T + 8``. The loop from extraction (S0) to the root write (S7) is exactly
+eight cycles. The rest of the descent (S8 to S11) falls in the same
+context's next S0 to S3, which read only the root, the spill store and the
+node store.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - S0
+     - Choose the entry: heap root or spill head, slicing node or deepest
+       node, or the tree root for pass 1. Apply the cap rule. Read the node
+       store at the entry's record.
+   * - S1
+     - Record out. Read the factor row of the child level ``l - 1`` from the
+       factor store. Diagonal ``R(l,l)`` from the context's cache.
+   * - S2
+     - Factor row out, written into the diagonal cache. Seven partial
+       products and the first carry-save levels. Next sibling index, own and
+       sibling residuals.
+   * - S3
+     - End of the adder tree, ``b`` for the child level. Squares of the own
+       and sibling residuals.
+   * - S4
+     - Slice ``b`` against ``2m R(l-1,l-1)``. Child residual. Write the
+       child's record.
+   * - S5
+     - Square of the child residual.
+   * - S6
+     - Scale, add and saturate the child and sibling metrics. Update the
+       deepest node and the slicing node.
+   * - S7
+     - Order the new entries, three-way compare at the root, write the root.
+       A pass that ends the search hands its decision to the engine's
+       decision register here.
+   * - S8
+     - Level 2 of the descent. Read the level-4 pair word.
+   * - S9
+     - Level 3 of the descent. Read the level-5 pair word.
+   * - S10
+     - Level 4 of the descent.
+   * - S11
+     - Level 5 of the descent, write both pair words, spill what is left.
+
+The figures of each stage (the worst placed path at the slow corner) are
+kept in the run records. A stage that misses the cycle is split in the RTL,
+never made multicycle.
+
+Contexts and vectors. A free context loads the engine's waiting-vector
+register (``y``, tag, bundle, cap and scale) at S0 of its next slot and runs
+pass 1 in that same slot. At S7 of the pass that ends a search, the decision
+moves into the engine's one-entry decision register if it is empty. The
+context is then free, and its next slot can start the next vector. If the
+decision register is still full, the context repeats the same final pass
+eight cycles later, which does not count against the cap.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Words used
+     - Content
+     - Port use per pass
+   * - ``u_factor_store/u_sram_lo``, ``u_sram_hi``
+     - ``fakeregfile_128x64``
+     - 128
+     - bundle x row (address ``{bundle, row}``), columns 0-3 and 4-7
+     - one read at S1; writes come only from the broadcast
+   * - ``u_node_store/u_sram_path``, ``u_sram_resid``
+     - ``fakeregfile_128x64``
+     - 128
+     - 32 records a context, two a word (address ``{context, r[4:1]}``,
+       half ``r[0]``), written with the bit mask
+     - one read at S0, one write at S4
+   * - ``u_heap/u_sram_l4``
+     - ``fakeregfile_64x64``
+     - 32
+     - level-4 pairs (address ``{context, pair}``)
+     - one read at S8, one write at S11
+   * - ``u_heap/u_sram_l5``
+     - ``fakeregfile_64x64``
+     - 64
+     - level-5 pairs (address ``{context, pair}``)
+     - one read at S9, one write at S11
+
+That is six macros an engine and 24 at four engines. All macros sit behind
+``sd_sram_128x64`` and ``sd_sram_64x64``. The macros' read data appears
+after the clock edge that takes the address and stays until the next read.
+The fakeregfile Liberty has a typical view only, with 218 ps from clock to
+data and 50 ps of setup and hold, so every path through a macro carries a
+10% derate in timing.
+
+Dispatcher
+----------
+
+Factor framing. A bundle is eight beats, rows 0 to 7 in order, with
+``fct_tlast`` on row 7 only. The dispatcher counts beats from the first beat
+after reset or after the end of the previous bundle. A bundle becomes valid
+only when its eighth beat carries ``fct_tlast`` and every beat had the same
+index. A framing error discards the bundle being assembled, is counted in
+``FRAMING``, and the dispatcher resynchronizes at once:
+
+* ``fct_tlast`` on rows 0 to 6: the bundle is discarded, and the next beat is
+  row 0;
+* an index change on rows 1 to 7: the bundle is discarded, and the beat with
+  the new index is row 0 of a new bundle;
+* no ``fct_tlast`` on row 7: the bundle is discarded, and the next beat is
+  row 0.
+
+A core reset that cuts a bundle leaves at most seven of its beats, which
+arrive with ``fct_tlast`` too early and are discarded by the first rule.
+The first complete bundle after a reset is always accepted.
+
+Broadcast. Every accepted row is written to the factor store of every engine
+through a register slice at each engine (two for the east engines), gated
+by its own clock gate that the broadcast valid opens, so an idle engine still
+receives every bundle. The loop never uses the factor store's write port.
+A bundle's valid bit is set once its last row has been written into every
+engine's factor store.
+
+Resource rules. Each of the 16 bundles has a valid bit and an in-use count
+(vectors accepted for that bundle whose searches have not ended).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - First row of a bundle whose in-use count is not zero
+     - The row waits until the count reaches zero.
+   * - A first row is waiting for bundle ``b``
+     - New vectors for ``b`` wait too, so the searches in progress drain and
+       the rewrite starts within one search time.
+   * - First row of a rewrite accepted
+     - The bundle's valid bit clears in that cycle, so a vector for that
+       bundle in the same cycle waits.
+   * - Vector whose bundle is not valid
+     - Waits at the head of the vector stream.
+   * - Vector accepted
+     - It keeps the factors, ``CAP`` and ``SCALE`` that stand in that cycle
+       for its whole search.
+
+A waiting row or vector holds only its own stream. The factor stream waits
+only for searches that are already running, which always end, and the vector
+stream waits only for a bundle that the factor stream delivers, so neither
+stream can deadlock the other.
+
+Which engine takes a vector is not specified. Decisions leave in completion
+order and carry the tag.
+
+Egress
+------
+
+Each engine has one decision register. The egress moves decisions from the
+engines' registers to the ``dec_*`` output register in the order in which they
+completed; decisions that complete in the same cycle leave in engine order.
+The output holds its beat until ``dec_tready``. Long backpressure fills the
+decision registers, after which contexts repeat their final passes and then
+stop taking new vectors, and the vector stream then waits.
+
+Throughput and latency
+----------------------
+
+At the cap, every search takes 24 passes of 8 cycles. Each engine's eight
+contexts then finish eight vectors every 192 cycles, one every 24 cycles,
+and four engines accept one vector every 6 cycles. The testbench's workload
+run measures this as ``cycles_per_vector``.
+
+Without contention, the latency from the vector beat to its decision beat is
+at most 2 cycles into the waiting-vector register, up to 7 to the context's
+slot, 23 passes and 8 stages of the last pass (192 cycles), and 3 cycles
+through the decision register and the egress: 204 cycles against the
+specification's 216.
+
+Registers and crossings
+-----------------------
+
+The registers live in ``sd_regs`` on ``fab_clk``; their map is in *Kohuhu-SD
+interface*. The read-write registers (``CTRL``, ``CAP``, ``SCALE``) are held
+on the fabric side and copied into the core domain as one set by a
+four-phase request-acknowledge handshake, so the core always applies all
+three together, and the enable never opens the inputs ahead of the cap and
+scaling that go with it. Core-domain state (``STATUS``'s core fields and the
+counters) is read through a snapshot taken in one core cycle on request, by a
+second four-phase handshake, while the AHB transfer waits.
+
+The request, acknowledge and reset-state signals cross through two-flop
+synchronizers (``sd_sync``). The data words are held stable by the sending
+side from the request until the acknowledge and are taken on the
+synchronized request, so they are qualified crossings.
+
+Resets
+------
+
+Both resets are active low and asserted asynchronously. In each domain
+``sd_reset`` catches the assertion in a synchronizer with an asynchronous
+clear, so that a pulse shorter than a clock period is seen, and then
+synchronizes it into the clock domain in two more flops. The port handshake
+outputs of that domain close on the first clock edge after that, and the
+domain's logic is reset from the next edge on, by a synchronous reset held
+for at least 16 cycles after the reset input is released. The ports thus
+change only at clock edges, and no port accepts a transfer while the logic
+behind it is in reset. Every clock gate is open while the reset is asserted,
+so every slot-gated bank is reset.
+
+Synchronous resets are used throughout, because no ASAP7 scan flop has an
+asynchronous reset. Only the synchronizer flops have an asynchronous clear,
+and they are not scanned.
+
+A core reset empties every context and the egress, clears all bundle valid
+bits, in-use counts and counters, returns the core copies of ``CTRL``, ``CAP``
+and ``SCALE`` to their reset values, and holds ``fct_tready``, ``vec_tready``
+and ``dec_tvalid`` low. Vectors accepted before the reset whose decision beat
+has not completed are lost. A fabric reset returns the registers to their
+reset values and does not touch searches. After either reset ends, the fabric
+side sends all three read-write registers across again, with ``STATUS``
+showing the update pending until it is done, and inputs stay closed until
+then, because the core's enable is clear.
+
+Modes and test
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clocks
+     - ``scan_en``, ``test_mode``
+   * - ``func``
+     - ``core_clk`` 870 ps, ``fab_clk`` 2.5 ns
+     - 0, 0
+   * - ``shift``
+     - both 10 ns
+     - 1, 1
+
+Every flop except the reset and crossing synchronizers is replaced by a scan
+flop after the floorplan and stitched by location after the first global
+placement, in chains kept within one clock domain, none over about 1,200
+flops. The 32 scan ports carry up to 32 chains. Clock gates (``sd_clock_gate``
+over the library's ICG cell) open in test mode.
+
+Clock gating enables each group of a context's registers in the cycles when
+the stage that writes it holds that context (S2 for the diagonal cache, S6
+for the deepest and slicing nodes, S7 for the root, S8 to S11 for levels 2
+and 3, the valid bits and the spill store, the load for the vector), and
+stops an idle engine's loop. The factor broadcast slice has its own gate.
+
+Floorplan and power
+-------------------
+
+The floorplan, the centre band, the power grid and their derivations are in
+*Kohuhu-SD floorplan and power*.

@@ -1,0 +1,85 @@
+# Kohuhu-SD sign-off limits, from the specification
+
+kind = "block"
+kit = "asap7"
+
+# ceiling on synthesized cells, twice the 82,000 estimate
+cells = 164000
+
+[limits]
+ir_drop_pct = 3
+
+# seven-metal stack
+[routing]
+top_layer = "M7"
+top_supply_layer = "M7"
+
+# macro power assumed for IR drop
+[power]
+macro_mw.fakeregfile_128x64 = 3.0
+macro_mw.fakeregfile_64x64 = 2.0
+
+# functional clocks
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 0.870
+uncertainty_ns = [0.008, 0.026]
+
+[[timing.clock]]
+name = "fab_clk"
+modes = ["func"]
+period_ns = 2.500
+uncertainty_ns = [0.008, 0.026]
+
+# scan shift at 100 MHz
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.026]
+
+# west streams
+[[timing.port]]
+name = "fct_*"
+modes = ["func"]
+input_ns = [0.0, 0.350]
+output_ns = [0.0, 0.390]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "vec_*"
+modes = ["func"]
+input_ns = [0.0, 0.350]
+output_ns = [0.0, 0.390]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# east stream
+[[timing.port]]
+name = "dec_*"
+modes = ["func"]
+input_ns = [0.0, 0.350]
+output_ns = [0.0, 0.390]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# AHB-Lite, south
+[[timing.port]]
+name = "h*"
+modes = ["func"]
+input_ns = [0.0, 1.250]
+output_ns = [0.0, 1.250]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# throughput at the cap, four engines
+[[goal]]
+figure = "bench_cycles_per_vector"
+max = 6.0
+
+# latency without contention, last input beat to decision beat
+[[goal]]
+figure = "bench_max_latency_cycles"
+max = 216
