@@ -1,0 +1,195 @@
+Kohuhu-SD design review
+=======================
+
+The plan was reviewed twice before the RTL was written, each time by readers
+who had only the requirements and the plan and worked concrete cases through
+it. Every fault that they could show is listed here with its failing case,
+its severity, the fix now in the specification, and the test or run that
+covers it. Runs are named as the testbench names them (``+test=NAME`` in
+``tb/kohuhu_sd_tb.sv``), model checks by their file under ``model/``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - With 9 entries in 31 slots, the sift-down of ``x`` filled one path and
+       left no free slot next to it for ``y``, so ``y`` was dropped from a heap
+       far from full (769 of 3,000 vectors at the cap in a small model).
+     - serious
+     - The descent carries ``y`` down a path to the subtree with more free
+       slots, and an entry that still finds no slot waits in a per-context
+       spill store in flops, which takes part in every extraction. Its depth
+       comes from the model at caps 8, 11 and 24 over the whole SNR range.
+     - ``model/`` spill-depth study (runs/model_spill_depth.rst); bench
+       ``+test=heap`` (``heap_fill`` case, ``DROPS`` read at the end of every
+       run)
+   * - R2
+     - The best node's depth jumps when a shallow node becomes best, so the
+       test "passes left equal the best node's depth" can be stepped over and
+       a search overruns the cap (cap 11: differences 3, 3, 3, 2, 2, -2).
+     - serious
+     - Each context keeps its deepest node, and slicing starts from it when
+       the passes left equal its level; that difference falls by at most one
+       a pass, so it cannot be stepped over (specification, *Search*).
+     - model assertion on every search; bench ``+test=caps`` (``depth_jump``
+       at caps 8, 11, 24) and ``+test=latency`` (latency bound by the cap)
+   * - R3
+     - The decision, the egress and the next vector could not meet the
+       context's next slot, so each vector took 25 passes (6.25 cycles a
+       vector).
+     - serious
+     - One-entry decision register and waiting-vector register per engine;
+       a context frees at S7 of its last pass and starts the next vector in
+       its next slot.
+     - bench ``+test=workload`` (``FIGURE cycles_per_vector``)
+   * - R4
+     - A core reset between rows 3 and 4 of bundle 2 let rows 4 to 7 arrive
+       as rows 0 to 3 with ``fct_tlast``, and bundle 2 became valid with
+       stale rows.
+     - serious
+     - A bundle is valid only after exactly eight beats of one index closed
+       by ``fct_tlast``; the cut bundle's remaining beats end early and are
+       discarded as a framing error.
+     - bench ``+test=core_reset`` (reset mid-bundle)
+   * - R5
+     - Gating a context's registers only in its own slot lost the root write;
+       stopping an idle engine's clock lost its factor writes.
+     - serious
+     - Each register group is enabled when the stage that writes it holds its
+       context; the broadcast slice and factor-store writes have their own
+       gate, opened by the broadcast valid.
+     - bench ``+test=framing`` (engines idle while bundles arrive) and
+       ``+test=workload``; gate-level simulation in sign-off
+   * - R6
+     - A 2 ns core reset reached only four slots, and ``vec_tready`` high at
+       the asserting edge took a beat that the cleared register then lost.
+     - serious
+     - Clock gates open during reset, the core reset held for at least 16
+       cycles, and the handshake outputs closed by the reset logic before the
+       rest of the domain is reset.
+     - bench ``+test=core_reset`` and ``+test=fab_reset`` (short pulses
+       mid-traffic, access in the first cycle after)
+   * - R7
+     - A pass that extracted a leaf still wrote heap levels 3 to 5 after the
+       context's next search had started.
+     - serious
+     - A pass that ends a search writes nothing to the heap after S0, and a
+       new search clears the context's valid bits and spill store.
+     - bench ``+test=heap`` (``leaf_quick``, back-to-back searches)
+   * - R8
+     - Two stacked 128x64 macros in each half of a 145 um die left 104 to 220
+       M4 tracks in the middle for about 400 east-west nets.
+     - serious
+     - Each engine's six macros stand in one row along the north or south
+       edge, leaving a macro-free centre band sized from its track count.
+     - the placed layout and its congestion map (runs/)
+   * - R9
+     - Stages S3 and S5 (square, shift, add and saturate in one stage) came
+       to about 1,040 ps against about 774 ps.
+     - serious
+     - Residuals in S2 and S4, squares in S3 and S5, scaling and the metric
+       add in S6, ordering and the root compare in S7.
+     - placed slow-corner timing, worst path of each stage (runs/)
+   * - R10
+     - At 97,000 cells for four engines, "nearest to 82,000" picked three
+       engines and cut throughput and macros.
+     - serious
+     - ``NUM_ENGINES`` stays at 4 unless four engines pass the machine's limit
+       of about 110,000 cells; a count off 82,000 corrects the size estimate.
+     - first synthesis record (runs/)
+   * - R11
+     - "Values at acceptance" and "searches that start later" disagreed
+       across a reset of one domain.
+     - minor
+     - One rule, the value at acceptance; all read-write registers are sent
+       again after either reset, with an update-pending status.
+     - bench ``+test=fab_reset`` and ``+test=core_reset``
+   * - R12
+     - A factor row and a vector for the same bundle in one cycle were both
+       accepted.
+     - minor
+     - The first row of a rewrite clears the valid bit in the cycle that it
+       is taken, so the vector waits.
+     - bench ``+test=rewrite``
+   * - R13
+     - Rails, taps and fill would enter the north-east keep-out.
+     - minor
+     - Rows under the keep-out are cut before taps and the grid.
+     - floorplan check (``make check-floorplan``)
+   * - R14
+     - The IR budget named no feed-point pitch.
+     - minor
+     - M7 feed points on a 40 um array for each rail, VDD and VSS half a
+       pitch apart, stated in the integration notes.
+     - sign-off ``ir`` with those sources
+   * - R15
+     - The sibling's parent metric was stored nowhere.
+     - minor
+     - Recovered as the node's metric less its own scaled square, which is
+       exact under saturation because the sibling's square is never smaller.
+     - ``model/test_model.py`` and every bench metric check
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - S1
+     - Discarding beats up to the next ``fct_tlast`` after every core reset
+       threw away the first complete bundle after power-up, and the vector
+       stream then waited for a bundle that would not come again.
+     - serious
+     - The discard rule is gone. The eight-beat rule already rejects the rest
+       of a cut bundle, and the first complete bundle after a reset is
+       accepted.
+     - bench ``+test=core_reset`` (complete bundle right after reset)
+   * - S2
+     - Letting ``y`` or a spill entry take any free slot put 12 under 20, so
+       20 was extracted before 12 and a leaf could end a search early.
+     - serious
+     - The descent places an entry only on its own path, where every parent
+       is smaller, so the heap order always holds. This was in the
+       specification before the RTL was written.
+     - model cross-check against a plain priority queue on every vector;
+       bench ``+test=heap``
+   * - S3
+     - Steady vector traffic on a bundle kept its in-use count above zero,
+       so its rewrite never started.
+     - serious
+     - A first row that waits for bundle ``b`` refuses new vectors for ``b``,
+       so running searches drain and the rewrite starts within one search
+       time.
+     - bench ``+test=rewrite``
+   * - S4
+     - ``tready`` and ``dec_tvalid`` gated directly by an asynchronously
+       asserted reset could fall inside a neighbour's setup window.
+     - serious
+     - The handshake outputs close at a core clock edge from a flop behind
+       the reset synchronizer, and the logic behind them is reset only from
+       the next edge.
+     - bench ``+test=core_reset`` (outputs change only at clock edges);
+       port outputs start at flops, which the timing reports show
+   * - S5
+     - After a core reset the enable could arrive ahead of ``CAP`` and
+       ``SCALE``, so a vector ran with the reset cap and scaling.
+     - serious
+     - The three read-write registers cross as one set in one handshake, so
+       the enable arrives with the values that go with it.
+     - bench ``+test=core_reset`` (decisions after the reset use the restored
+       ``CAP`` and ``SCALE``)
