@@ -1,0 +1,240 @@
+"""Checks of the reference model against hand-worked examples."""
+
+import os
+import sys
+
+import pytest
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from channel import Channel, make_generator
+from kohuhu_model import (MAX_METRIC, Entry, PlainQueue, Search, StructuralHeap, detect,
+                          next_sibling, pack_symbols, search, slice_index, square, value)
+
+
+def diagonal_rows(diagonal):
+    return [[diagonal if column == row else 0 for column in range(8)] for row in range(8)]
+
+
+def sibling_order(k0, up):
+    order = [k0]
+    while True:
+        following = next_sibling(k0, up, order[-1])
+        if following is None:
+            return order
+        order.append(following)
+
+
+def entry(key):
+    return Entry(key >> 5, 3, key & 31, 0)
+
+
+# Slicing
+
+@pytest.mark.parametrize("b, expected", [
+    (0, 8), (-1, 7), (19, 8), (20, 9), (-20, 7), (-21, 6),
+    (139, 14), (140, 15), (141, 15), (-140, 1), (-141, 0),
+    (4_000_000, 15), (-4_000_000, 0),
+])
+def test_slice_thresholds(b, expected):
+    assert slice_index(b, 10) == expected
+
+
+def test_slice_is_nearest_symbol():
+    for diagonal in (1, 3, 10, 517):
+        for b in range(-18 * diagonal, 18 * diagonal + 1):
+            nearest = min(range(16), key=lambda k: (abs(b - diagonal * value(k)), -k))
+            assert slice_index(b, diagonal) == nearest
+
+
+# Schnorr-Euchner order
+
+def test_order_from_14_up():
+    assert sibling_order(14, True) == [14, 15, 13, 12, 11, 10, 9, 8, 7, 6, 5, 4, 3, 2, 1, 0]
+
+
+def test_order_from_5_down():
+    assert sibling_order(5, False) == [5, 4, 6, 3, 7, 2, 8, 1, 9, 0, 10, 11, 12, 13, 14, 15]
+
+
+@pytest.mark.parametrize("k0, up", [(0, False), (0, True), (15, True), (15, False)])
+def test_order_from_the_edges(k0, up):
+    expected = list(range(16)) if k0 == 0 else list(range(15, -1, -1))
+    assert sibling_order(k0, up) == expected
+
+
+def test_order_alternates_and_covers_all():
+    for k0 in range(16):
+        for up in (False, True):
+            order = sibling_order(k0, up)
+            assert sorted(order) == list(range(16))
+            low = high = k0
+            go_up = up
+            for following in order[1:]:
+                if (go_up and high < 15) or low == 0:
+                    high += 1
+                    assert following == high
+                else:
+                    low -= 1
+                    assert following == low
+                go_up = not go_up
+
+
+def test_squares_never_decrease_along_the_order():
+    diagonal = 7
+    for b in range(-130, 131):
+        k0 = slice_index(b, diagonal)
+        up = b - diagonal * value(k0) >= 0
+        squares = [square(b - diagonal * value(k), 0) for k in sibling_order(k0, up)]
+        assert squares == sorted(squares)
+
+
+# Metrics
+
+def level7_node(y7, diagonal, scale):
+    rows = diagonal_rows(diagonal)
+    y = [0] * 7 + [y7]
+    context = Search(rows, y, 24, scale, PlainQueue())
+    return context, context.best_child(0, 8, 0, 1)
+
+
+def test_square_clamps_and_scales():
+    assert square(32767, 0) == 32767 ** 2
+    assert square(-40000, 0) == 32767 ** 2
+    assert square(1000, 4) == 62500
+    assert square(-7, 2) == 12
+
+
+def test_sibling_metric_without_saturation():
+    # b = 30000, k0 = 15 (e = 15000), first sibling 14 (e = 17000)
+    context, node = level7_node(30000, 1000, 10)
+    assert (node.index, node.metric) == (15, 219726)
+    sibling = context.next_entry(node)
+    assert (sibling.index, sibling.metric) == (14, 282226)
+
+
+def test_sibling_metric_saturates_from_an_open_node():
+    context, node = level7_node(30000, 1000, 8)
+    assert node.metric == 878906
+    sibling = context.next_entry(node)
+    assert (sibling.index, sibling.metric) == (14, MAX_METRIC)
+
+
+def test_sibling_metric_of_a_saturated_node():
+    context, node = level7_node(30000, 1000, 0)
+    assert node.metric == MAX_METRIC
+    sibling = context.next_entry(node)
+    assert (sibling.index, sibling.metric) == (14, MAX_METRIC)
+    third = context.next_entry(sibling)
+    assert (third.index, third.metric) == (13, MAX_METRIC)
+
+
+# Heap and spill store
+
+def keys(heap):
+    return {slot: heap.slots[slot].key for slot in range(1, 32) if heap.slots[slot] is not None}
+
+
+def test_descent_places_left_on_a_tie_then_right():
+    heap = StructuralHeap(spill_depth=1)
+    heap.update(False, [entry(20), entry(10)])
+    assert keys(heap) == {1: 10, 2: 20}
+    heap.update(False, [entry(30)])
+    assert keys(heap) == {1: 10, 2: 20, 3: 30}
+    heap.update(False, [entry(5)])
+    assert keys(heap) == {1: 5, 2: 10, 3: 30, 4: 20}
+
+
+def test_descent_spills_and_drops_the_largest():
+    heap = StructuralHeap(spill_depth=1)
+    for slot, key in zip((1, 2, 4, 8, 16), (2, 3, 4, 5, 6)):
+        heap.slots[slot] = entry(key)
+
+    heap.update(True, [entry(101), entry(100)])
+    assert keys(heap) == {1: 3, 2: 4, 4: 5, 8: 6, 16: 100}
+    assert [item.key for item in heap.spill] == [101]
+    assert heap.drops == 0
+
+    heap.update(True, [entry(103), entry(102)])
+    assert keys(heap) == {1: 4, 2: 5, 4: 6, 8: 100, 16: 102}
+    assert [item.key for item in heap.spill] == [101]
+    assert heap.drops == 1
+
+
+def test_single_new_entry_is_topped_up_from_the_spill():
+    heap = StructuralHeap(spill_depth=2)
+    for slot, key in zip((1, 2, 4, 8, 16), (2, 3, 4, 5, 6)):
+        heap.slots[slot] = entry(key)
+    heap.spill = [entry(50), entry(60)]
+    heap.update(True, [entry(7)])
+    assert keys(heap) == {1: 3, 2: 4, 4: 5, 8: 6, 16: 7}
+    assert [item.key for item in heap.spill] == [50, 60]
+    assert heap.smallest().key == 3
+
+
+def test_extraction_from_the_spill_keeps_the_root():
+    heap = StructuralHeap(spill_depth=2)
+    heap.slots[1] = entry(40)
+    heap.spill = [entry(30)]
+    assert heap.smallest().key == 30
+    heap.update(True, [entry(35), entry(45)])
+    assert keys(heap) == {1: 35, 2: 40, 4: 45}
+    assert heap.spill == []
+
+
+# Search
+
+def test_cap8_is_a_pure_slice():
+    indices = [3, 15, 0, 8, 7, 12, 1, 9]
+    rows = diagonal_rows(100)
+    y = [100 * value(k) + 7 for k in indices]
+    result = search(rows, y, 8, 2)
+    assert result.indices == indices
+    assert (result.metric, result.cap_flag, result.passes, result.ending) == (96, 1, 8, "best")
+
+
+def test_cap8_slice_matches_a_direct_slicer():
+    generator = make_generator(7)
+    for _ in range(50):
+        channel = Channel(generator)
+        _, y = channel.receive(generator, 10)
+        rows = channel.rows
+        metric, path = 0, [0] * 8
+        for level in range(7, -1, -1):
+            b = y[level] - sum(rows[level][j] * value(path[j]) for j in range(level + 1, 8))
+            path[level] = min(15, max(0, b // (2 * rows[level][level]) + 8))
+            metric = min(MAX_METRIC, metric + square(b - rows[level][level] * value(path[level]), 3))
+        result = search(rows, y, 8, 3)
+        assert (result.indices, result.metric, result.cap_flag) == (path, metric, 1)
+
+
+def test_clean_channel_ends_by_leaf_in_nine_passes():
+    indices = [0, 1, 2, 3, 12, 13, 14, 15]
+    y = [100 * value(k) - 5 for k in indices]
+    result = detect(diagonal_rows(100), y, 24, 0)
+    assert result.indices == indices
+    assert (result.metric, result.cap_flag, result.passes, result.ending) == (200, 0, 9, "leaf")
+
+
+def test_packing():
+    assert pack_symbols([1, 2, 3, 4, 5, 6, 7, 8]) == 0x84736251
+    result = search(diagonal_rows(100), [100 * value(k) for k in [1, 2, 3, 4, 5, 6, 7, 8]], 24, 0)
+    assert result.expected_word(0x5A) == 0x0000000084736251_5A
+
+
+@pytest.mark.parametrize("snr_db", [0, 12, 24, 36])
+def test_structural_heap_agrees_with_a_priority_queue(snr_db):
+    generator = make_generator(100 + snr_db)
+    endings = set()
+    for _ in range(40):
+        channel = Channel(generator)
+        _, y = channel.receive(generator, snr_db)
+        for cap in range(8, 25):
+            result = detect(channel.rows, y, cap, 6, spill_depth=64)
+            assert result.passes <= cap
+            assert result.cap_flag == (result.ending != "leaf")
+            if result.ending in ("best", "deepest", "deepest leaf"):
+                assert result.passes == cap
+            endings.add(result.ending)
+    assert "best" in endings
+    assert "leaf" in endings or snr_db < 20
