@@ -67,6 +67,16 @@ package sd_pkg;
     entry_less = entry_key(left) < entry_key(right);
   endfunction
 
+  // rows left after some levels of 3:2 compression
+  function automatic int csa_rows(input int rows, input int levels);
+    int count;
+    count = rows;
+    for (int level = 0; level < levels; level++) begin
+      count = count - count / 3;
+    end
+    csa_rows = count;
+  endfunction
+
   // Path word (level j in bits 4j+3:4j) to the decision symbols, stream k
   // in bits 8k+7:8k with level k+4 above level k.
   function automatic logic [31:0] pack_symbols(input logic [31:0] path);
