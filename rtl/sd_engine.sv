@@ -55,6 +55,7 @@ module sd_engine
     logic [3:0]  sibling;
     logic        has_sibling;
     logic [3:0]  child_symbol;
+    logic [3:0]  scale;
     logic [31:0] path;
   } pass_t;
 
@@ -166,6 +167,7 @@ module sd_engine
     s0_pass.record = entry_record(entry);
     s0_pass.symbol = entry_symbol(entry);
     s0_pass.child_record = s0_load ? 5'd0 : next_record[context_s0];
+    s0_pass.scale = s0_load ? wait_scale : context_scale[context_s0];
   end
 
   assign s0_counted = s0_active && (s0_pass.kind != KIND_HANDOUT);
@@ -232,6 +234,7 @@ module sd_engine
 
   always_ff @(posedge stage_clock[2]) begin
     b_own_s2 <= record_resid[RESID_B_MSB:0];
+    diagonal_own_s2 <= diagonal[stage_context[1]][pass[1].level[2:0]];
   end
 
   // S2: factor row out, diagonal cache write, cancellation starts
@@ -244,7 +247,6 @@ module sd_engine
   assign child_level_s2 = 3'(pass[2].level - 4'd1);
   assign diagonal_child_s2 = factor_row[16*child_level_s2 +: 15];
   assign y_child_s2 = context_y[stage_context[2]][child_level_s2];
-  assign diagonal_own_s2 = diagonal[stage_context[2]][pass[2].level[2:0]];
 
   assign pass_out[2] = pass[2];
 
@@ -594,11 +596,11 @@ module sd_engine
     .s2_sibling(pass[2].sibling),
     .s3_b_child(signed'(b_child_s3)),
     .s3_diagonal_child(diagonal_child_s3),
-    .s4_scale(context_scale[stage_context[4]]),
+    .s4_scale(pass[4].scale),
     .s4_b_child(b_child_s4),
     .s4_k0(k0_child_s4),
     .s4_up(up_child_s4),
-    .s6_scale(context_scale[stage_context[6]]),
+    .s6_scale(pass[6].scale),
     .s6_metric(pass[6].metric),
     .s6_child_metric(child_metric_s6),
     .s6_sibling_metric(sibling_metric_s6)

@@ -1,26 +1,18 @@
-// Clamped square min(|e|, 32767)^2 of a residual.
-// A negative residual is squared through its complement x = |e| - 1, using
+// Clamped square min(|e|, 32767)^2 of a residual, from its folded form.
+// A negative residual arrives as its complement x = |e| - 1 and is squared as
 // (x + 1)^2 = x^2 + 2x + 1, so no negation sits in front of the tree.
 module sd_engine_square
   import sd_pkg::*;
 (
-  input  logic signed [23:0] residual,
-  output logic [29:0]        square
+  input  logic        negative,
+  input  logic        clamp,
+  input  logic [14:0] x,
+  output logic [29:0] square
 );
 
   localparam int ROWS = 16;
   localparam int LEVELS = 6;
   localparam logic [29:0] CLAMPED = 30'(32767 * 32767);
-
-  logic        negative;
-  logic [22:0] magnitude;
-  logic [14:0] x;
-  logic        clamp;
-
-  assign negative = residual[23];
-  assign magnitude = residual[22:0] ^ {23{negative}};
-  assign x = magnitude[14:0];
-  assign clamp = (|magnitude[22:15]) | (negative & (&x));
 
   // folded partial products of x^2, then the 2x + 1 row
   logic [29:0] rows [ROWS];

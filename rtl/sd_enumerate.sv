@@ -93,12 +93,12 @@ module sd_enumerate
     residual = signed'(sum);
   endfunction
 
-  logic signed [23:0] own_residual;
-  logic signed [23:0] sibling_residual;
+  logic [16:0] own_folded;
+  logic [16:0] sibling_folded;
 
   always_ff @(posedge clk_s3) begin
-    own_residual <= residual(s2_b, s2_diagonal, s2_symbol);
-    sibling_residual <= residual(s2_b, s2_diagonal, s2_sibling);
+    own_folded <= fold_residual(residual(s2_b, s2_diagonal, s2_symbol));
+    sibling_folded <= fold_residual(residual(s2_b, s2_diagonal, s2_sibling));
   end
 
   // S3 squares and child multiples
@@ -106,12 +106,16 @@ module sd_enumerate
   logic [29:0] sibling_square;
 
   sd_engine_square u_own_square (
-    .residual(own_residual),
+    .negative(own_folded[15]),
+    .clamp(own_folded[16]),
+    .x(own_folded[14:0]),
     .square(own_square)
   );
 
   sd_engine_square u_sibling_square (
-    .residual(sibling_residual),
+    .negative(sibling_folded[15]),
+    .clamp(sibling_folded[16]),
+    .x(sibling_folded[14:0]),
     .square(sibling_square)
   );
 
@@ -180,11 +184,11 @@ module sd_enumerate
   assign s4_k0 = b_negative ? {1'b0, ~count} : {1'b1, count};
   assign s4_up = !child_residual[23];
 
-  logic signed [23:0] child_residual_q;
+  logic [16:0] child_folded;
   logic [29:0] square_difference_q;
 
   always_ff @(posedge clk_s5) begin
-    child_residual_q <= signed'(child_residual);
+    child_folded <= fold_residual(child_residual);
     square_difference_q <= square_difference;
   end
 
@@ -192,7 +196,9 @@ module sd_enumerate
   logic [29:0] child_square;
 
   sd_engine_square u_child_square (
-    .residual(child_residual_q),
+    .negative(child_folded[15]),
+    .clamp(child_folded[16]),
+    .x(child_folded[14:0]),
     .square(child_square)
   );
 

@@ -77,6 +77,16 @@ package sd_pkg;
     csa_rows = count;
   endfunction
 
+  // Residual folded for the squarer: {clamp, negative, x}, with x = |e| for
+  // e >= 0 and x = |e| - 1 for e < 0, and clamp set where |e| > 32767.
+  function automatic logic [16:0] fold_residual(input logic [23:0] residual);
+    logic        negative;
+    logic [22:0] magnitude;
+    negative = residual[23];
+    magnitude = residual[22:0] ^ {23{negative}};
+    fold_residual = {(|magnitude[22:15]) | (negative & (&magnitude[14:0])), negative, magnitude[14:0]};
+  endfunction
+
   // Path word (level j in bits 4j+3:4j) to the decision symbols, stream k
   // in bits 8k+7:8k with level k+4 above level k.
   function automatic logic [31:0] pack_symbols(input logic [31:0] path);
