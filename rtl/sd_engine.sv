@@ -475,7 +475,9 @@ module sd_engine
     end
   end
 
-  // decision register
+  // Decision register. dr_load and done_valid are high in the first cycle
+  // that dr_valid shows the new decision, and a final pass loads it only
+  // while dr_valid is low, so a take and a load never share a cycle.
   logic decision_clock;
 
   sd_clock_gate u_decision_gate (
