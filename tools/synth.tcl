@@ -1,0 +1,75 @@
+# Synthesis of kohuhu_sd with gatesyn
+#   gatesyn tools/synth.tcl FILE_LIST OUT_DIR PLATFORM_DIR
+lassign $argv file_list out_dir platform
+set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 6}]
+set_thread_count $threads
+
+# libraries, slow corner
+# LVT comes first, so it gives the units, the flops and the clock buffers.
+# RVT is read for the clock gate that the RTL instantiates and for the port
+# driver of the constraints, and is barred otherwise.
+set nldm $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+foreach vt {LVT SLVT RVT} {
+  read_liberty $nldm/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+  foreach group {INVBUF_%s_SS_nldm_220122 SIMPLE_%s_SS_nldm_211120 AO_%s_SS_nldm_211120 OA_%s_SS_nldm_211120} {
+    read_liberty $nldm/asap7sc7p5t_[format $group $vt].lib.gz
+  }
+}
+read_liberty $nldm/fakeregfile_128x64.lib
+read_liberty $nldm/fakeregfile_64x64.lib
+
+# wires of the seven-metal stack
+read_lef $platform/asap7_tech_7m.lef
+read_lef $platform/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $platform/asap7sc7p5t_28_SL_1x_220121a.lef
+read_lef $platform/fakeregfile_128x64.lef
+read_lef $platform/fakeregfile_64x64.lef
+flow_source $platform/setRC.tcl
+
+# cells
+# Every flop must have a scan twin for the swap after the floorplan: the Q
+# flops (DFFHQx4, DFFLQx4) have none. Scan flops and clock gates come only
+# from the flow and the RTL. The platform's thin cells stay barred for
+# routing. SLVT gives no flops, and RVT nothing at all.
+set_dont_use {
+  *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_*
+  DFFHQx4_* DFFLQx4_* SDF* ICG* DHL* DLL*
+  DFF*_ASAP7_75t_SL
+  *_ASAP7_75t_R
+}
+
+# registers as written
+# Equivalence and signoff's logic checks pair registers by name, so none may
+# be dropped, joined or inverted.
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+# SLVT share
+# The leakier twin is priced up so that SLVT stays on the late paths only.
+set slvt_price [expr {[info exists ::env(SLVT_PRICE)] ? $::env(SLVT_PRICE) : 0.04}]
+set_layout_estimate -figures [list leak_price $slvt_price]
+
+# sources
+set files {}
+set list [open $file_list]
+foreach line [split [read $list] "\n"] {
+  if {[string trim $line] ne ""} { lappend files [string trim $line] }
+}
+close $list
+read_rtl -top kohuhu_sd {*}$files
+read_sdc -read_dir /opt/signoff constraints/kohuhu_sd.sdc
+
+# The clock gates stay even where their enable is constant.
+set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+
+synthesize
+
+# results
+file mkdir $out_dir/reports
+write_netlist $out_dir/synth.v
+report_results > $out_dir/reports/synth_results.txt
+report_cell_usage -flat > $out_dir/reports/synth_cells.txt
+report_estimate > $out_dir/reports/synth_estimate.txt
+report_checks -path_count 4 > $out_dir/reports/synth_paths.txt
+write_register_record -flat $out_dir/reports/synth_registers.tsv

@@ -1,0 +1,11 @@
+# Commands of the synthesis and layout tools, included by the Makefile
+
+# synthesis: gatesyn runs tools/synth.tcl with FILE_LIST OUT_DIR PLATFORM_DIR
+SYNTHESIZE = gatesyn tools/synth.tcl
+SYNTH_SCRIPT = tools/synth.tcl
+
+# layout: laypnr runs one flow script and exits, with its errors as failures
+LAYOUT = laypnr -exit
+
+# tool versions, hashed with each stage's inputs
+TOOL_VERSIONS = gatesyn --version; laypnr -version
