@@ -86,4 +86,6 @@ class Channel:
 
 
 def make_generator(seed):
+    # RandomState keeps its streams across numpy releases, and the committed cases
+    # depend on that, so do not move to default_rng.
     return np.random.RandomState(seed)

@@ -45,7 +45,11 @@ class Case:
         return Vector(bundle, y, snr_db, indices)
 
     def rows(self, bundle):
-        return self.channels[bundle].rows
+        rows = [list(row) for row in self.channels[bundle].rows]
+        if self.junk_rows is not None:
+            for row in range(8):
+                rows[row][:row] = self.junk_rows[bundle][row][:row]
+        return rows
 
     def decide(self, vector, cap, scale):
         return detect(self.rows(vector.bundle), vector.y, cap, scale)
@@ -54,12 +58,8 @@ class Case:
 
     def factor_rows(self):
         for bundle in range(BUNDLES):
-            for row in range(8):
-                entries = list(self.rows(bundle)[row])
-                if self.junk_rows is not None:
-                    for column in range(row):
-                        entries[column] = self.junk_rows[bundle][row][column]
-                yield pack16(entries)
+            for row in self.rows(bundle):
+                yield pack16(row)
 
     def write(self, root):
         assert len(self.vectors) <= 256
@@ -75,7 +75,7 @@ class Case:
         lines += self.group_lines()
         lines += self.notes
         lines.append("")
-        lines.append(f"{'file':<28} {'capped':>6} {'leaf':>5} {'best':>5} {'deep':>5} {'dleaf':>5} "
+        lines.append(f"{'file':<28} {'right':>5} {'capped':>6} {'leaf':>5} {'best':>5} {'deep':>5} {'dleaf':>5} "
                      f"{'satur':>5} {'at MAX':>6} {'passes':>6} {'heap':>4} {'level':>5} "
                      f"{'spill':>5} {'drops':>5}")
         for cap, scale in self.settings:
@@ -85,8 +85,10 @@ class Case:
             write_hex(os.path.join(folder, name),
                       (decision.expected_word(tag) for tag, decision in enumerate(decisions)), 16)
             endings = [decision.ending for decision in decisions]
+            right = sum(decision.indices == vector.indices
+                        for decision, vector in zip(decisions, self.vectors))
             lines.append(
-                f"{name:<28} {sum(d.cap_flag for d in decisions):>6} {endings.count('leaf'):>5} "
+                f"{name:<28} {right:>5} {sum(d.cap_flag for d in decisions):>6} {endings.count('leaf'):>5} "
                 f"{endings.count('best'):>5} {endings.count('deepest'):>5} "
                 f"{endings.count('deepest leaf'):>5} {sum(d.saturated for d in decisions):>5} "
                 f"{sum(d.metric == MAX_METRIC for d in decisions):>6} "
@@ -107,10 +109,11 @@ class Case:
         return lines
 
 
-LEGEND = """Columns: vectors with the cap flag set, endings (leaf extracted, slicing from
-the best node, slicing from the deepest node, deepest leaf returned), vectors
-with any saturated metric in the search, decisions whose metric is MAX, and the
-largest passes used, heap entries, heap level, spill occupancy and drops.
+LEGEND = """Columns: decisions equal to the sent symbols, vectors with the cap flag
+set, endings (leaf extracted, slicing from the best node, slicing from the
+deepest node, deepest leaf returned), vectors with any saturated metric in the
+search, decisions whose metric is MAX, and the largest passes used, heap
+entries, heap level, spill occupancy and drops.
 SNR is the received signal power over the noise power at one receive antenna.
 Spill occupancy is checked against a spill store of SPILL_DEPTH = %d.""" % SPILL_DEPTH
 

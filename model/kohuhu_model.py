@@ -20,11 +20,6 @@ def value(index):
     return 2 * index - 15
 
 
-def to_signed(word, bits):
-    word &= (1 << bits) - 1
-    return word - (1 << bits) if word >> (bits - 1) else word
-
-
 def fits_signed(number, bits):
     return -(1 << (bits - 1)) <= number < (1 << (bits - 1))
 
@@ -78,15 +73,6 @@ def pack_symbols(indices):
     return word
 
 
-def unpack_symbols(word):
-    indices = [0] * LEVELS
-    for stream in range(4):
-        byte = (word >> (8 * stream)) & 0xFF
-        indices[stream] = byte & 15
-        indices[stream + 4] = byte >> 4
-    return indices
-
-
 # Heap entries and node records
 
 class Entry:
@@ -101,10 +87,6 @@ class Entry:
         self.index = index
         self.key = (metric << 5) | record
 
-    @property
-    def word(self):
-        return (self.metric << 12) | (self.level << 9) | (self.record << 4) | self.index
-
     def __repr__(self):
         return f"Entry(M={self.metric}, l={self.level}, r={self.record}, k={self.index})"
 
@@ -116,10 +98,6 @@ class Record:
     k0: int
     up: bool
     parent_metric: int
-
-    @property
-    def resid_word(self):
-        return (int(self.up) << 27) | (self.k0 << 23) | (self.b & ((1 << 23) - 1))
 
 
 # Heap and spill store

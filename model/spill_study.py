@@ -24,94 +24,127 @@ def draw(snr_db, count, seed):
 
 
 def run_point(job):
-    cap, snr_db, count, scale, depths = job
-    workload = draw(snr_db, count, seed=1000 + snr_db)
-    occupancy = []
+    cap, snr_db, count, scale, depths, seed = job
+    workload = draw(snr_db, count, seed + snr_db)
+    decisions = []
     summary = collections.Counter()
-    summary["max_passes"] = 0
-    summary["max_entries"] = 0
-    summary["max_heap"] = 0
     for rows, y in workload:
         decision = detect(rows, y, cap, scale, spill_depth=UNBOUNDED)
-        occupancy.append(decision.max_spill)
+        decisions.append(decision)
         summary["vectors"] += 1
         summary["capped"] += decision.cap_flag
         summary["saturated"] += decision.saturated
         summary[decision.ending] += 1
-        summary["max_passes"] = max(summary["max_passes"], decision.passes)
-        summary["max_entries"] = max(summary["max_entries"], decision.max_entries)
-        summary["max_heap"] = max(summary["max_heap"], decision.max_heap)
+        for field in ("passes", "max_entries", "max_heap", "max_spill"):
+            summary[field] = max(summary[field], getattr(decision, field))
 
     # Only vectors that overflow a depth can drop there, and up to the first drop the
     # search is the same as with an unbounded store, so the rest need no rerun.
     drops = {}
     for depth in depths:
-        total = vectors = 0
-        for (rows, y), seen in zip(workload, occupancy):
-            if seen > depth:
+        total = vectors = changed = 0
+        for (rows, y), reference in zip(workload, decisions):
+            if reference.max_spill > depth:
                 result = search(rows, y, cap, scale, spill_depth=depth)
                 assert result.drops > 0
                 total += result.drops
                 vectors += 1
-        drops[depth] = (total, vectors)
-    return cap, snr_db, max(occupancy), summary, drops
+                changed += not result.same_decision(reference)
+        drops[depth] = (total, vectors, changed)
+    return cap, snr_db, summary, drops
 
 
-def every_cap(snr_points, count, scale):
+def every_cap(snr_points, count, scale, seed):
     for snr_db in snr_points:
-        for rows, y in draw(snr_db, count, seed=5000 + snr_db):
+        for rows, y in draw(snr_db, count, seed + snr_db):
             for cap in range(MIN_CAP, MAX_CAP + 1):
                 decision = detect(rows, y, cap, scale, spill_depth=UNBOUNDED)
                 assert decision.passes <= cap
+
+
+def simple_table(header, rows):
+    widths = [max(len(str(item)) for item in column) for column in zip(header, *rows)]
+    rule = "  ".join("=" * width for width in widths)
+    lines = [rule, "  ".join(f"{item:>{width}}" for item, width in zip(header, widths)), rule]
+    lines += ["  ".join(f"{item!s:>{width}}" for item, width in zip(row, widths)) for row in rows]
+    return "\n".join(lines + [rule])
+
+
+def percent(part, whole):
+    return f"{100 * part / whole:.1f}"
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--vectors", type=int, default=3000)
     parser.add_argument("--snr", type=int, nargs=2, default=(0, 35))
+    parser.add_argument("--band", type=int, default=5, help="SNR band width of the first table")
     parser.add_argument("--caps", type=int, nargs="+", default=(8, 11, 24))
     parser.add_argument("--scale", type=int, default=6)
     parser.add_argument("--depths", type=int, nargs=2, default=(1, 8))
+    parser.add_argument("--seed", type=int, default=1000)
     parser.add_argument("--jobs", type=int, default=2)
     arguments = parser.parse_args()
 
     depths = list(range(arguments.depths[0], arguments.depths[1] + 1))
     snr_points = range(arguments.snr[0], arguments.snr[1] + 1)
-    jobs = [(cap, snr_db, arguments.vectors, arguments.scale, depths)
+    jobs = [(cap, snr_db, arguments.vectors, arguments.scale, depths, arguments.seed)
             for cap in arguments.caps for snr_db in snr_points]
     start = time.time()
     with multiprocessing.Pool(arguments.jobs) as pool:
         results = pool.map(run_point, jobs, chunksize=1)
 
-    # per cap and SNR
-    print(f"{'cap':>4} {'SNR':>4} {'vectors':>7} {'capped':>7} {'leaf':>6} {'best':>6} "
-          f"{'deep':>6} {'dleaf':>6} {'sat':>5} {'passes':>6} {'entries':>7} {'heap':>4} {'spill':>5}")
-    for cap, snr_db, occupancy, summary, _ in results:
-        print(f"{cap:>4} {snr_db:>4} {summary['vectors']:>7} {summary['capped']:>7} "
-              + " ".join(f"{summary[ending]:>6}" for ending in ENDINGS)
-              + f" {summary['saturated']:>5} {summary['max_passes']:>6} {summary['max_entries']:>7}"
-              f" {summary['max_heap']:>4} {occupancy:>5}")
-
-    # per cap and depth
+    # endings and occupancy by SNR band
+    rows = []
+    for cap in arguments.caps:
+        for low in range(snr_points[0], snr_points[-1] + 1, arguments.band):
+            high = min(low + arguments.band - 1, snr_points[-1])
+            band = collections.Counter()
+            for result_cap, snr_db, summary, _ in results:
+                if result_cap == cap and low <= snr_db <= high:
+                    for field, amount in summary.items():
+                        if field in ("passes", "max_entries", "max_heap", "max_spill"):
+                            band[field] = max(band[field], amount)
+                        else:
+                            band[field] += amount
+            vectors = band["vectors"]
+            rows.append([cap, f"{low}-{high}" if high > low else f"{low}", vectors,
+                         percent(band["capped"], vectors),
+                         *(percent(band[ending], vectors) for ending in ENDINGS),
+                         percent(band["saturated"], vectors), band["passes"],
+                         band["max_entries"], band["max_spill"]])
+    print(simple_table(["CAP", "SNR dB", "vectors", "capped %", "leaf %", "best %", "deepest %",
+                        "deepest leaf %", "saturated %", "max passes", "max entries",
+                        "max spill"], rows))
     print()
-    print(f"{'cap':>4} {'depth':>5} {'drops':>7} {'vectors':>7} {'worst SNR':>9}")
+
+    # drops by depth
+    rows = []
     for cap in arguments.caps:
         for depth in depths:
-            per_snr = [(drops[depth], snr_db) for c, snr_db, _, _, drops in results if c == cap]
+            per_snr = [(drops[depth], snr_db) for result_cap, snr_db, _, drops in results
+                       if result_cap == cap]
             total = sum(item[0][0] for item in per_snr)
+            if total == 0 and any(row[0] == cap and row[2] == 0 for row in rows):
+                continue
             vectors = sum(item[0][1] for item in per_snr)
+            changed = sum(item[0][2] for item in per_snr)
             worst = max(per_snr)[1] if total else "-"
-            print(f"{cap:>4} {depth:>5} {total:>7} {vectors:>7} {worst:>9}")
+            rows.append([cap, depth, total, vectors, changed, worst])
+    print(simple_table(["CAP", "SPILL_DEPTH", "drops", "vectors", "decisions changed",
+                        "worst SNR dB"], rows))
+    print()
 
     for cap in arguments.caps:
-        occupancy = max(item[2] for item in results if item[0] == cap)
-        passes = max(item[3]["max_passes"] for item in results if item[0] == cap)
-        entries = max(item[3]["max_entries"] for item in results if item[0] == cap)
-        print(f"cap {cap}: max spill occupancy {occupancy}, max passes {passes}, "
-              f"max entries in heap and spill {entries}")
+        summaries = [summary for result_cap, _, summary, _ in results if result_cap == cap]
+        print(f"CAP {cap}: max spill occupancy {max(s['max_spill'] for s in summaries)}, "
+              f"max passes {max(s['passes'] for s in summaries)}, "
+              f"max entries in heap and spill {max(s['max_entries'] for s in summaries)}, "
+              f"max heap entries {max(s['max_heap'] for s in summaries)}")
 
-    every_cap(range(0, 36, 5), 100, arguments.scale)
-    print(f"every cap {MIN_CAP} to {MAX_CAP}: no search took more passes than CAP")
+    every_cap(range(snr_points[0], snr_points[-1] + 1, 5), 100, arguments.scale,
+              arguments.seed + 4000)
+    print(f"every CAP from {MIN_CAP} to {MAX_CAP}: no search took more passes than CAP")
     print(f"{len(jobs) * arguments.vectors} searches in {time.time() - start:.0f} s")
     return 0
 

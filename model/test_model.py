@@ -80,13 +80,17 @@ def test_order_alternates_and_covers_all():
                 go_up = not go_up
 
 
-def test_squares_never_decrease_along_the_order():
-    diagonal = 7
+def test_sibling_metrics_never_decrease_along_the_order():
+    rows = diagonal_rows(7)
     for b in range(-130, 131):
-        k0 = slice_index(b, diagonal)
-        up = b - diagonal * value(k0) >= 0
-        squares = [square(b - diagonal * value(k), 0) for k in sibling_order(k0, up)]
-        assert squares == sorted(squares)
+        context = Search(rows, [0] * 7 + [b], 24, 0, PlainQueue())
+        node = context.best_child(0, 8, 0, 1)
+        metrics = []
+        while node is not None:
+            metrics.append(node.metric)
+            node = context.next_entry(node)
+        assert len(metrics) == 16
+        assert metrics == sorted(metrics)
 
 
 # Metrics
@@ -163,13 +167,11 @@ def test_descent_spills_and_drops_the_largest():
 
 def test_single_new_entry_is_topped_up_from_the_spill():
     heap = StructuralHeap(spill_depth=2)
-    for slot, key in zip((1, 2, 4, 8, 16), (2, 3, 4, 5, 6)):
-        heap.slots[slot] = entry(key)
+    heap.slots[1] = entry(2)
     heap.spill = [entry(50), entry(60)]
     heap.update(True, [entry(7)])
-    assert keys(heap) == {1: 3, 2: 4, 4: 5, 8: 6, 16: 7}
-    assert [item.key for item in heap.spill] == [50, 60]
-    assert heap.smallest().key == 3
+    assert keys(heap) == {1: 7, 2: 50}
+    assert [item.key for item in heap.spill] == [60]
 
 
 def test_extraction_from_the_spill_keeps_the_root():
@@ -216,6 +218,39 @@ def test_clean_channel_ends_by_leaf_in_nine_passes():
     assert (result.metric, result.cap_flag, result.passes, result.ending) == (200, 0, 9, "leaf")
 
 
+def offset_vector(indices, offsets):
+    return [100 * value(k) + offset for k, offset in zip(indices, offsets)]
+
+
+def test_deepest_node_rule_slices_after_a_jump_of_two_levels():
+    # level 3 lies beyond the constellation, so once its node exists every level-7 to
+    # level-4 sibling is smaller and the best node sits three levels above it
+    indices = [4, 9, 2, 0, 11, 6, 13, 8]
+    y = offset_vector(indices, [5] * 8)
+    y[3] = 1800
+    result = detect(diagonal_rows(100), y, 9, 0)
+    assert result.indices == [4, 9, 2, 15, 11, 6, 13, 8]
+    assert (result.metric, result.cap_flag, result.passes, result.ending) == (90175, 1, 9, "deepest")
+
+
+def test_best_node_rule_slices_after_a_jump_of_one_level():
+    indices = [4, 9, 2, 0, 11, 6, 13, 8]
+    y = offset_vector(indices, [5, 5, 5, 5, 95, 5, 5, 5])
+    y[3] = 1800
+    result = detect(diagonal_rows(100), y, 9, 0)
+    assert result.indices == [4, 9, 2, 15, 12, 6, 13, 8]
+    assert (result.metric, result.cap_flag, result.passes, result.ending) == (101175, 1, 9, "best")
+
+
+def test_deepest_leaf_is_returned_on_the_last_pass():
+    indices = [4, 9, 2, 0, 11, 6, 13, 8]
+    y = offset_vector(indices, [5] * 8)
+    y[0] = -1800
+    result = detect(diagonal_rows(100), y, 9, 0)
+    assert result.indices == [0, 9, 2, 0, 11, 6, 13, 8]
+    assert (result.metric, result.cap_flag, result.passes, result.ending) == (90175, 1, 9, "deepest leaf")
+
+
 def test_packing():
     assert pack_symbols([1, 2, 3, 4, 5, 6, 7, 8]) == 0x84736251
     result = search(diagonal_rows(100), [100 * value(k) for k in [1, 2, 3, 4, 5, 6, 7, 8]], 24, 0)
@@ -238,3 +273,75 @@ def test_structural_heap_agrees_with_a_priority_queue(snr_db):
             endings.add(result.ending)
     assert "best" in endings
     assert "leaf" in endings or snr_db < 20
+
+
+# Independent search with a plain list, full sibling orders and parent metrics
+
+def reference_search(rows, y, cap, scale):
+    def child_of(parent, pass_number):
+        level = parent["level"] - 1
+        path = parent["path"]
+        diagonal = rows[level][level]
+        b = y[level] - sum(rows[level][j] * value(path[j]) for j in range(level + 1, 8))
+        k0 = min(15, max(0, b // (2 * diagonal) + 8))
+        order = [k0]
+        low = high = k0
+        go_up = b - diagonal * value(k0) >= 0
+        while len(order) < 16:
+            if (go_up and high < 15) or low == 0:
+                high += 1
+                order.append(high)
+            else:
+                low -= 1
+                order.append(low)
+            go_up = not go_up
+        squares = [min(abs(b - diagonal * value(k)), 32767) ** 2 >> scale for k in order]
+        return node_at(parent["metric"], level, path, order, squares, 0, pass_number - 1)
+
+    def node_at(parent_metric, level, path, order, squares, position, record):
+        path = list(path)
+        path[level] = order[position]
+        return {"metric": min(MAX_METRIC, parent_metric + squares[position]), "level": level,
+                "path": path, "order": order, "squares": squares, "position": position,
+                "parent_metric": parent_metric, "record": record}
+
+    root = {"metric": 0, "level": 8, "path": [0] * 8}
+    deepest = root
+    open_nodes = []
+    for pass_number in range(1, cap + 1):
+        left = cap - pass_number + 1
+        if pass_number == 1:
+            best = root
+        else:
+            best = min(open_nodes, key=lambda node: (node["metric"], node["record"]))
+        if best["level"] == 0:
+            return best["path"], best["metric"], 0, pass_number
+        if left in (best["level"], max(deepest["level"], 1)):
+            node = best if left == best["level"] else deepest
+            passes = pass_number + max(node["level"], 1) - 1
+            while node["level"] > 0:
+                node = child_of(node, pass_number)
+            return node["path"], node["metric"], 1, passes
+        if best is not root:
+            open_nodes.remove(best)
+            if best["position"] < 15:
+                open_nodes.append(node_at(best["parent_metric"], best["level"], best["path"],
+                                          best["order"], best["squares"], best["position"] + 1,
+                                          best["record"]))
+        child = child_of(best, pass_number)
+        open_nodes.append(child)
+        if child["level"] < deepest["level"]:
+            deepest = child
+    raise AssertionError("reference search ran past CAP")
+
+
+@pytest.mark.parametrize("snr_db", [2, 16, 30])
+def test_model_agrees_with_an_independent_search(snr_db):
+    generator = make_generator(300 + snr_db)
+    for _ in range(25):
+        channel = Channel(generator)
+        _, y = channel.receive(generator, snr_db)
+        for cap in (8, 9, 10, 11, 14, 17, 20, 24):
+            result = search(channel.rows, y, cap, 5, spill_depth=64)
+            expected = reference_search(channel.rows, y, cap, 5)
+            assert (result.indices, result.metric, result.cap_flag, result.passes) == expected
