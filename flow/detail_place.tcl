@@ -1,0 +1,38 @@
+# Repair and detailed placement at the slow corner, hold at the fast one
+source flow/libraries.tcl
+set flow_dir $::env(FLOW_DIR)
+set reports $flow_dir/reports
+read_db $flow_dir/5_stitched.odb
+read_sdc constraints/kohuhu_sd.sdc
+
+# port buffers and electrical repair, then legal places
+buffer_ports
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+# timing
+# Setup is repaired against the slow corner and hold against the fast one,
+# where the register files' inputs need their buffers. A small hold margin
+# is kept for the clock tree that comes after this step.
+estimate_parasitics -placement
+repair_timing -setup
+repair_timing -hold -hold_margin 10
+detailed_placement
+improve_placement
+check_placement -verbose
+
+# reports
+estimate_parasitics -placement
+report_worst_slack -max > $reports/place_slack.txt
+report_wns -max >> $reports/place_slack.txt
+report_tns -max >> $reports/place_slack.txt
+report_worst_slack -min >> $reports/place_slack.txt
+report_tns -min >> $reports/place_slack.txt
+report_checks -path_delay max -group_path_count 20 -fields {capacitance slew fanout} -digits 1 > $reports/place_setup.txt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/place_hold.txt
+report_design_area > $reports/place_area.txt
+check_routability -report_file $reports/routability.rpt > $reports/routability.txt
+
+write_db $flow_dir/6_placed.odb
+write_def $flow_dir/placed.def

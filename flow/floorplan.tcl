@@ -1,0 +1,125 @@
+# Floorplan: outline from the synthesized area, rows, tracks and the keep-out
+source flow/libraries.tcl
+set flow_dir $::env(FLOW_DIR)
+
+read_verilog $flow_dir/synth.v
+link_design kohuhu_sd
+read_sdc constraints/kohuhu_sd.sdc
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set site [[ord::get_db] findMaster TAPCELL_ASAP7_75t_L]
+set site [$site getSite]
+set site_width [expr {double([$site getWidth]) / $dbu}]
+set row_height [expr {double([$site getHeight]) / $dbu}]
+
+# outline
+# The core holds the synthesized cells, the growth of every flop into its
+# scan twin, and all 24 register files at 62% utilization, as a 1.5:1
+# rectangle. The scan growth is counted from the twins' own sizes.
+proc master_area {master} {
+  expr {double([$master getWidth]) * [$master getHeight] / pow([[ord::get_db_block] getDbUnitsPerMicron], 2)}
+}
+proc scan_twin {name} {
+  if {[regexp {^DFF([HL])QN(x[123])_ASAP7_75t_(L|SL)$} $name -> edge drive vt]} {
+    return SDF${edge}${drive}_ASAP7_75t_$vt
+  }
+  return ""
+}
+set cell_area 0.0
+set scan_area 0.0
+set macro_area 0.0
+set flops 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + [master_area $master]}]
+    continue
+  }
+  set cell_area [expr {$cell_area + [master_area $master]}]
+  set twin [scan_twin [$master getName]]
+  if {$twin ne ""} {
+    incr flops
+    set scan_area [expr {$scan_area + [master_area [[ord::get_db] findMaster $twin]] - [master_area $master]}]
+  }
+}
+set utilization 0.62
+set aspect 1.5
+set core_target [expr {($cell_area + $scan_area + $macro_area) / $utilization}]
+set rows [expr {int(ceil(sqrt($core_target / $aspect) / $row_height))}]
+set core_height [expr {$rows * $row_height}]
+set sites [expr {int(ceil($aspect * $core_height / $site_width))}]
+set core_width [expr {$sites * $site_width}]
+
+# The margin is six rows, which keeps the M2 rail tracks in step with the
+# rows and gives the pins room outside the grid.
+set margin [expr {6 * $row_height}]
+initialize_floorplan -site [$site getName] -rows $rows -sites $sites -core_space $margin
+source $platform/make_tracks.tcl
+
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set die_width [expr {double([$die dx]) / $dbu}]
+set die_height [expr {double([$die dy]) / $dbu}]
+puts [format "outline: cells %.1f um2, scan growth %.1f um2 (%d flops), register files %.1f um2" \
+  $cell_area $scan_area $flops $macro_area]
+puts [format "outline: core %.3f x %.3f um (%d rows of %d sites), die %.3f x %.3f um" \
+  $core_width $core_height $rows $sites $die_width $die_height]
+
+# north-east keep-out
+# A square a tenth of the die width on a side, rounded out to whole sites
+# and rows. Cells are kept out by a blockage and wires on M1 to M4 by
+# obstructions, and the rows under it are cut now, so that taps, rails and
+# fill never reach it. The row just below is cut too: its upper rail would
+# lie on the keep-out's edge, where the obstructions trim it away from the
+# cells beneath.
+set side [expr {0.1 * $die_width}]
+set core_lx [expr {double([$core xMin]) / $dbu}]
+set core_ly [expr {double([$core yMin]) / $dbu}]
+set keepout_lx [expr {$core_lx + floor(($die_width - $side - $core_lx) / $site_width) * $site_width}]
+set keepout_ly [expr {$core_ly + floor(($die_height - $side - $core_ly) / $row_height) * $row_height}]
+set keepout [list $keepout_lx $keepout_ly $die_width $die_height]
+set keepout_dbu [lmap value $keepout { expr {round($value * $dbu)} }]
+
+odb::dbBlockage_create $block {*}$keepout_dbu
+foreach layer {M1 M2 M3 M4} {
+  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] {*}$keepout_dbu
+}
+
+lassign $keepout_dbu cut_lx cut_ly
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] < $cut_ly || [$box xMax] <= $cut_lx} continue
+  set name [$row getName]
+  lassign [$row getOrigin] x y
+  set kept [expr {($cut_lx - $x) / [$row getSpacing]}]
+  set row_site [$row getSite]
+  set orient [$row getOrient]
+  set direction [$row getDirection]
+  set spacing [$row getSpacing]
+  odb::dbRow_destroy $row
+  if {$kept > 0} {
+    odb::dbRow_create $block $name $row_site $x $y $orient $direction $kept $spacing
+  }
+}
+
+# settings for the later stages and the checks
+set band_height [expr {5 * 5.4}]
+set band_ly [expr {$core_ly + floor(($core_height - $band_height) / 2 / $row_height) * $row_height}]
+set plan [open $flow_dir/floorplan.json w]
+puts $plan [format {{
+  "die": [0, 0, %.3f, %.3f],
+  "core": [%.3f, %.3f, %.3f, %.3f],
+  "keepout": [%.3f, %.3f, %.3f, %.3f],
+  "band": [%.3f, %.3f, %.3f, %.3f],
+  "utilization": %.2f,
+  "aspect": %.2f,
+  "cell_area": %.1f,
+  "scan_area": %.1f,
+  "macro_area": %.1f
+}} $die_width $die_height $core_lx $core_ly [expr {$core_lx + $core_width}] [expr {$core_ly + $core_height}] \
+  {*}$keepout $core_lx $band_ly [expr {$core_lx + $core_width}] [expr {$band_ly + $band_height}] \
+  $utilization $aspect $cell_area $scan_area $macro_area]
+close $plan
+
+write_db $flow_dir/1_floorplan.odb

@@ -1,0 +1,38 @@
+# Technology, cells and timing views of the seven-metal platform
+set platform $::env(PLATFORM_DIR)
+set_thread_count $::env(THREADS)
+
+read_lef $platform/asap7_tech_7m.lef
+foreach vt {L SL R} {
+  read_lef $platform/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $platform/fakeregfile_128x64.lef
+read_lef $platform/fakeregfile_64x64.lef
+
+# slow corner for setup, fast for hold
+# LVT comes first and sets the units. The register files have one typical
+# view, which serves both corners.
+set nldm $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+define_corners slow fast
+foreach {corner tag} {slow SS fast FF} {
+  foreach vt {LVT SLVT RVT} {
+    read_liberty -corner $corner $nldm/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+    foreach group {INVBUF_%s_%s_nldm_220122 SIMPLE_%s_%s_nldm_211120 AO_%s_%s_nldm_211120 OA_%s_%s_nldm_211120} {
+      read_liberty -corner $corner $nldm/asap7sc7p5t_[format $group $vt $tag].lib.gz
+    }
+  }
+  read_liberty -corner $corner $nldm/fakeregfile_128x64.lib
+  read_liberty -corner $corner $nldm/fakeregfile_64x64.lib
+}
+
+# cells the steps may add or resize to
+# As in synthesis: thin cells stay out for routing, SLVT gives no flops or
+# clock gates, and RVT is only there for the RTL's clock gate.
+set_dont_use {
+  *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_*
+  DFFHQx4_* DFFLQx4_* DHL* DLL*
+  *DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL
+  *_ASAP7_75t_R
+}
+source $platform/setRC.tcl
+set_extraction_rules_file $platform/rcx_patterns.rules

@@ -1,0 +1,160 @@
+# Register files in rows along the outer edges, and the pins on their sides
+source flow/libraries.tcl
+set flow_dir $::env(FLOW_DIR)
+read_db $flow_dir/1_floorplan.odb
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_lx [expr {double([$core xMin]) / $dbu}]
+set core_ly [expr {double([$core yMin]) / $dbu}]
+set core_ux [expr {double([$core xMax]) / $dbu}]
+set core_uy [expr {double([$core yMax]) / $dbu}]
+set die_width [expr {double([[$block getDieArea] dx]) / $dbu}]
+set die_height [expr {double([[$block getDieArea] dy]) / $dbu}]
+set site_width 0.054
+set keepout_lx [expr {$core_ux}]
+foreach blockage [$block getBlockages] {
+  set keepout_lx [expr {min($keepout_lx, double([[$blockage getBBox] xMin]) / $dbu)}]
+  set keepout_ly [expr {double([[$blockage getBBox] yMin]) / $dbu}]
+}
+
+proc microns {value} { expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]} }
+
+# register files by engine and role
+# Names are flattened with '.' or '/', and brackets may be escaped.
+set roles {u_sram_lo u_sram_hi u_sram_path u_sram_resid u_sram_l4 u_sram_l5}
+array set macro {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set name [string map {\\ ""} [$inst getName]]
+  if {![regexp {g_engine\[(\d+)\][./]u_engine[./].*(u_sram_\w+)[./]u_macro$} $name -> engine role]} {
+    error "macros: $name is no engine register file"
+  }
+  if {$role ni $roles || [info exists macro($engine,$role)]} {
+    error "macros: unexpected register file $name"
+  }
+  set macro($engine,$role) $inst
+}
+if {[array size macro] != 24} {
+  error "macros: found [array size macro] register files, not 24"
+}
+
+# pin channels
+# The two pin edges of a pair face one channel. Its rows take about five
+# hold buffers on each input net of both macros at 60% density, and keep a
+# row halo on each side.
+set halo 1.0
+set hold_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set buffer_area [expr {[microns [$hold_buffer getWidth]] * [microns [$hold_buffer getHeight]]}]
+array set channel {}
+foreach {first second} $roles {
+  set inputs 0
+  set height 0.0
+  foreach role [list $first $second] {
+    set master [$macro(0,$role) getMaster]
+    foreach term [$master getMTerms] {
+      if {[$term getIoType] eq "INPUT" && [$term getSigType] eq "SIGNAL" && ![string match *clk* [$term getName]]} {
+        incr inputs
+      }
+    }
+    set height [expr {max($height, [microns [$master getHeight]])}]
+  }
+  set width [expr {5 * $inputs * $buffer_area / (0.6 * $height) + 2 * $halo}]
+  set channel($first) [expr {ceil($width / $site_width) * $site_width}]
+  puts [format "macros: channel of %s and %s %.3f um wide for %d inputs" $first $second $channel($first) $inputs]
+}
+
+# rows
+# Each engine's six macros stand upright along the outer edge of its
+# quadrant, in pairs: the first of a pair is mirrored so that its pins face
+# the second's across the channel, and pairs meet back to back. Rows start at
+# the west or east edge of the core, and the north-east row ends a halo short
+# of the keep-out.
+set macro_width [microns [[$macro(0,u_sram_lo) getMaster] getWidth]]
+set row_length [expr {6 * $macro_width}]
+foreach {first second} $roles {
+  set row_length [expr {$row_length + $channel($first)}]
+}
+array set row_start [list \
+  0 $core_lx \
+  1 $core_lx \
+  2 [expr {$keepout_lx - 2 * $halo - $row_length}] \
+  3 [expr {$core_ux - $row_length}]]
+array set row_side {0 north 1 south 2 north 3 south}
+if {$row_start(2) < ($core_lx + $core_ux) / 2} {
+  error "macros: the north-east row does not fit between the centre and the keep-out"
+}
+foreach engine {0 1 2 3} {
+  set x [expr {$core_lx + floor(($row_start($engine) - $core_lx) / $site_width) * $site_width}]
+  foreach {first second} $roles {
+    foreach role [list $first $second] orient {MY R0} {
+      set inst $macro($engine,$role)
+      set height [microns [[$inst getMaster] getHeight]]
+      set y [expr {$row_side($engine) eq "north" ? $core_uy - $height : $core_ly}]
+      place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+      $inst setPlacementStatus FIRM
+      set x [expr {$x + $macro_width + ($orient eq "MY" ? $channel($first) : 0)}]
+    }
+  }
+}
+
+# pins
+# fct on the upper and vec on the lower half of the west edge, dec on the
+# east edge below the keep-out, all on M4 and clear of the macro rows. AHB,
+# both clocks and both resets sit at the south centre on M5: core_clk there
+# is the nearest edge point to the middle of the four engines, and the
+# fabric side of the registers sits beside its bus. The scan ports have the
+# north edge, which no functional port uses: the chains are stitched in
+# strips from west to east, and each chain's input and output lie together
+# at the top of its strip.
+proc spread {names edge layer from to} {
+  set block [ord::get_db_block]
+  set width [expr {double([[$block getDieArea] dx]) / [$block getDbUnitsPerMicron]}]
+  set height [expr {double([[$block getDieArea] dy]) / [$block getDbUnitsPerMicron]}]
+  set count [llength $names]
+  set step [expr {($to - $from) / $count}]
+  set at [expr {$from + $step / 2}]
+  foreach name $names {
+    switch $edge {
+      west { set location [list 0 $at] }
+      east { set location [list $width $at] }
+      south { set location [list $at 0] }
+      north { set location [list $at $height] }
+    }
+    place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
+    set at [expr {$at + $step}]
+  }
+}
+proc ports {pattern} {
+  set names {}
+  foreach term [[ord::get_db_block] getBTerms] {
+    if {[string match $pattern [$term getName]]} { lappend names [$term getName] }
+  }
+  lsort -dictionary $names
+}
+
+set macro_128 [microns [[$macro(0,u_sram_lo) getMaster] getHeight]]
+set middle [expr {($core_ly + $core_uy) / 2}]
+spread [ports fct_*] west M4 [expr {$middle + 1}] [expr {$core_uy - $macro_128 - 2}]
+spread [ports vec_*] west M4 [expr {$core_ly + $macro_128 + 2}] [expr {$middle - 1}]
+spread [ports dec_*] east M4 [expr {$core_ly + $macro_128 + 2}] [expr {min($middle + 10, $keepout_ly - 2)}]
+
+set centre [expr {$die_width / 2}]
+set ahb [concat [ports h*] [ports fab_*]]
+spread $ahb south M5 [expr {$centre - 20}] [expr {$centre + 8}]
+spread [list core_rst_n core_clk] south M5 [expr {$centre + 9}] [expr {$centre + 11}]
+
+set scan {}
+foreach name [ports scan_in*] {
+  regexp {\[(\d+)\]} $name -> index
+  lappend scan [list $index $name scan_out\[$index\]]
+}
+set scan_names {}
+foreach pair [lsort -integer -index 0 $scan] {
+  lappend scan_names [lindex $pair 1] [lindex $pair 2]
+}
+spread $scan_names north M5 [expr {$core_lx + 2}] [expr {$keepout_lx - 2}]
+spread [list scan_en test_mode] north M5 [expr {$centre - 1}] [expr {$centre + 1}]
+
+write_db $flow_dir/2_macros.odb
