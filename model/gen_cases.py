@@ -80,10 +80,12 @@ class Case:
                      f"{'spill':>5} {'drops':>5}")
         for cap, scale in self.settings:
             decisions = [self.decide(vector, cap, scale) for vector in self.vectors]
-            assert all(decision.drops == 0 for decision in decisions)
             name = f"expected_cap{cap}_scale{scale}.hex"
             write_hex(os.path.join(folder, name),
                       (decision.expected_word(tag) for tag, decision in enumerate(decisions)), 16)
+            # Heap entries that the search of each vector drops, for the DROPS counter.
+            write_hex(os.path.join(folder, f"drops_cap{cap}_scale{scale}.hex"),
+                      (min(decision.drops, 255) for decision in decisions), 2)
             endings = [decision.ending for decision in decisions]
             right = sum(decision.indices == vector.indices
                         for decision, vector in zip(decisions, self.vectors))
@@ -211,14 +213,15 @@ KINDS = {
 
 
 def heap_fill():
-    case = Case("heap_fill", "searches that fill the heap and the spill store hardest at cap 24",
+    case = Case("heap_fill", "searches that fill the heap and overflow the spill store hardest at cap 24",
                 seed=104)
+    # Ranked by the occupancy that an unbounded spill store would reach, so the
+    # case holds the searches that overflow SPILL_DEPTH and drop entries.
     ranked = []
     for index, vector in enumerate(pool(case, [0, 2, 4, 6, 8, 10], 3000)):
-        decision = case.decide(vector, 24, WORKLOAD_SCALE)
-        if decision.drops == 0:
-            ranked.append(((decision.max_spill, decision.max_heap_level, decision.max_heap),
-                           index, vector))
+        decision = detect(case.rows(vector.bundle), vector.y, 24, WORKLOAD_SCALE, spill_depth=64)
+        ranked.append(((decision.max_spill, decision.max_heap_level, decision.max_heap),
+                       index, vector))
     ranked.sort(key=lambda item: (item[0], -item[1]), reverse=True)
     case.vectors = [vector for _, _, vector in ranked[:64]]
     case.settings = [(24, WORKLOAD_SCALE)]

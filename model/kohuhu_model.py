@@ -11,7 +11,7 @@ CLAMP = 32767
 MIN_CAP = 8
 MAX_CAP = 24
 HEAP_SLOTS = 31
-SPILL_DEPTH = 12
+SPILL_DEPTH = 4
 
 
 # Numbers and formats

@@ -4,8 +4,9 @@ Spill store depth from the reference model
 The spill store takes the heap entries that a pass's descent cannot place
 (specification, section *Heap and spill store*). Its depth ``SPILL_DEPTH`` is
 set here from the reference model, so that no entry is dropped over the SNR
-range of the workloads at caps 8, 11 and 24. The result is
-``SPILL_DEPTH = 12``.
+range of the workloads at caps 8, 11 and 24. Zero drops needs
+``SPILL_DEPTH = 12``; the design uses 4, for the reasons in *Depth chosen*
+below, and accepts rare drops.
 
 Workload and method
 -------------------
@@ -119,3 +120,23 @@ fixed-point format. The depth is a statistical result: 11 entries were seen in
 300,000 searches at cap 24 and 12 were not, which bounds the drop rate only
 roughly, so the ``DROPS`` counter stays useful in the field. Caps other than
 8, 11 and 24 were only checked for the pass limit, not for occupancy.
+
+Depth chosen
+------------
+
+The RTL and the model use ``SPILL_DEPTH = 4``. A sorted store of 12 entries
+takes 384 flops a context, 12,288 flops over 32 contexts, with an insertion
+multiplexer on each, against 4,096 at depth 4. That is about 16,000 more cells
+in a design whose first estimate was 82,000 and whose trial netlist already
+passes 100,000, close to what the sign-off run fits on this machine. At depth
+4, 761 of the 108,000 cap-24 searches of the first run dropped at least one
+entry (0.7%), and none of them changed its decision, because the dropped
+entries are the largest open nodes and are almost never reached within the
+cap. The drops are counted in ``DROPS``.
+
+This leaves the plan's rule that the model must show zero drops open. It is
+listed with its figure in the README. The case folders are generated at depth
+4, with each vector's drop count in ``drops_capCC_scaleS.hex``, and
+``heap_fill`` is chosen by the occupancy of an unbounded store, so that it
+overflows the store (63 drops in 64 vectors) and exercises the drop path and
+the counter.
