@@ -309,10 +309,24 @@ the two heap SRAMs sees exactly one read and one write for each context and
 pass. A pass whose extraction came from the spill store leaves the root in
 place and starts its descent without a hole.
 
-A heap holds at most 24 entries at the largest cap (one in, two out a pass),
-within 31 slots, so entries wait in the spill store only when the descent's
-path is full. ``SPILL_DEPTH`` is set from the reference model over the whole
-SNR range of the workloads at caps 8, 11 and 24, so that no entry is dropped.
+The top-up takes the spill head that is left after the extraction, so a
+pass that extracted from the spill store tops up with the next entry. When
+two entries spill into a full store, the two largest are dropped and both are
+counted.
+
+A search holds at most 23 open nodes at cap 24 (one out and up to two in a
+pass), well within 31 slots, but the spill store still fills. After an
+extraction from the root the descent follows the hole down the chain of
+smaller children, not toward free slots, and when both new entries are larger
+than that whole chain (which is common, since both derive from the smallest
+node) the first is placed at the chain's level-5 end and the second spills.
+Spilled entries are the largest open nodes and come back only when they
+become the smallest or through the top-up. The reference model sets the depth
+(run record *Spill store depth from the reference model*): zero drops over
+0 to 35 dB at caps 8, 11 and 24 needs 12 entries, and the design uses
+``SPILL_DEPTH = 4`` to save about 16,000 cells. At depth 4, 0.7% of cap-24
+searches drop an entry and none of the 108,000 searches studied changed its
+decision.
 
 Engine pipeline
 ---------------
