@@ -72,8 +72,13 @@ $(FLOW_DIR)/floorplan.json: $(FLOW_DIR)/1_floorplan.odb
 $(FLOW_DIR)/power_sources.toml: $(FLOW_DIR)/3_grid.odb
 $(FLOW_DIR)/placed.def: $(FLOW_DIR)/6_placed.odb
 
+# worst path of each loop stage
+$(REPORTS)/stages.txt: $(call stamps,flow/report_stages.tcl $(LAYOUT_COMMON) $(FLOW_DIR)/6_placed.odb $(SDC)) \
+    $(HASH)/tools.versions
+	$(call run_stage,report_stages,$(LAYOUT) flow/report_stages.tcl)
+
 floorplan: $(FLOW_DIR)/3_grid.odb
-place: $(FLOW_DIR)/6_placed.odb
+place: $(FLOW_DIR)/6_placed.odb $(REPORTS)/stages.txt
 
 # checks
 check-floorplan: $(FLOW_DIR)/6_placed.odb
@@ -94,7 +99,7 @@ picture: $(PICTURE)
 $(PICTURE): $(call stamps,$(FLOW_DIR)/placed.def flow/picture.tcl)
 	@mkdir -p $(LOGS)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/placed.def PICTURE_PNG=$@ PICTURE_RESOLUTION=0.5 \
-	  CONGESTION_PNG=$(REPORTS)/congestion.png CONGESTION_REPORT=$(REPORTS)/congestion.rpt \
+	  CONGESTION_PNG=$(REPORTS)/congestion.png \
 	  openroad -exit -no_init -threads $(THREADS) flow/picture.tcl > $(LOGS)/picture.log 2>&1 \
 	  || { tail -20 $(LOGS)/picture.log; exit 1; }
 

@@ -103,9 +103,17 @@ foreach row [$block getRows] {
   }
 }
 
-# settings for the later stages and the checks
+# centre band
+# About 410 nets run east-west through the middle: the factor broadcast to
+# the east engines (128 data, 7 address, valid), the vector bus to their
+# waiting registers (128 + 21) and the west engines' decisions to the egress
+# (2 x 63). One 5.4 um pitch of M6 straps holds 112 M4 tracks and 84 M6
+# tracks less about 12 under the strap pair, so 185 tracks. Buses may take
+# half of them, and 410 / 92 rounds up to five pitches, 27 um. The band is
+# kept free of macros and held to that by the floorplan check.
 set band_height [expr {5 * 5.4}]
 set band_ly [expr {$core_ly + floor(($core_height - $band_height) / 2 / $row_height) * $row_height}]
+# settings for the later stages and the checks
 set plan [open $flow_dir/floorplan.json w]
 puts $plan [format {{
   "die": [0, 0, %.3f, %.3f],

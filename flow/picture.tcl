@@ -15,6 +15,6 @@ save_image -resolution $::env(PICTURE_RESOLUTION) {*}$plain $::env(PICTURE_PNG)
 
 # congestion of a global route, for the picture only
 set_routing_layers -signal M2-M7
-global_route -allow_congestion -congestion_report_file $::env(CONGESTION_REPORT)
+global_route -allow_congestion
 save_image -resolution $::env(PICTURE_RESOLUTION) {*}$plain -display_option {Nets/Signal false} \
   -display_option {{Heat Maps/Routing Congestion} true} $::env(CONGESTION_PNG)
