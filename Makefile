@@ -98,7 +98,7 @@ PICTURE := doc/kohuhu_sd_placement.png
 picture: $(PICTURE)
 $(PICTURE): $(call stamps,$(FLOW_DIR)/placed.def flow/picture.tcl)
 	@mkdir -p $(LOGS)
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/placed.def PICTURE_PNG=$@ PICTURE_RESOLUTION=0.5 \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/placed.def PICTURE_PNG=$@ \
 	  CONGESTION_PNG=$(REPORTS)/congestion.png \
 	  openroad -exit -no_init -threads $(THREADS) flow/picture.tcl > $(LOGS)/picture.log 2>&1 \
 	  || { tail -20 $(LOGS)/picture.log; exit 1; }
