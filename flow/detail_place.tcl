@@ -34,5 +34,12 @@ report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/place_hol
 report_design_area > $reports/place_area.txt
 check_routability -report_file $reports/routability.rpt > $reports/routability.txt
 
+# every cell on the grid
+foreach net {VDD VSS} {
+  if {![check_power_grid -net $net]} {
+    error "detail_place: $net leaves cells off the grid"
+  }
+}
+
 write_db $flow_dir/6_placed.odb
 write_def $flow_dir/placed.def

@@ -130,4 +130,18 @@ puts $plan [format {{
   $utilization $aspect $cell_area $scan_area $macro_area]
 close $plan
 
+# outline derivation, for the documents
+file mkdir $flow_dir/reports
+set text [open $flow_dir/reports/floorplan.txt w]
+puts $text [format "Standard cells after synthesis       %9.1f um2" $cell_area]
+puts $text [format "Scan twins' growth (%5d flops)      %9.1f um2" $flops $scan_area]
+puts $text [format "Register files (24)                  %9.1f um2" $macro_area]
+puts $text [format "Core at %.0f%% utilization            %9.1f um2" [expr {100 * $utilization}] $core_target]
+puts $text [format "Core, %d rows of %d sites, %.1f:1   %.3f x %.3f um" $rows $sites $aspect $core_width $core_height]
+puts $text [format "Die, %.2f um margin                  %.3f x %.3f um" $margin $die_width $die_height]
+puts $text [format "Keep-out at the north-east corner    %.3f x %.3f um" \
+  [expr {[lindex $keepout 2] - [lindex $keepout 0]}] [expr {[lindex $keepout 3] - [lindex $keepout 1]}]]
+puts $text [format "Centre band, five M6 strap pitches   y %.3f to %.3f um" $band_ly [expr {$band_ly + $band_height}]]
+close $text
+
 write_db $flow_dir/1_floorplan.odb

@@ -4,22 +4,22 @@ set flow_dir $::env(FLOW_DIR)
 read_db $flow_dir/1_floorplan.odb
 
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set core [$block getCoreArea]
-set core_lx [expr {double([$core xMin]) / $dbu}]
-set core_ly [expr {double([$core yMin]) / $dbu}]
-set core_ux [expr {double([$core xMax]) / $dbu}]
-set core_uy [expr {double([$core yMax]) / $dbu}]
-set die_width [expr {double([[$block getDieArea] dx]) / $dbu}]
-set die_height [expr {double([[$block getDieArea] dy]) / $dbu}]
-set site_width 0.054
-set keepout_lx [expr {$core_ux}]
-foreach blockage [$block getBlockages] {
-  set keepout_lx [expr {min($keepout_lx, double([[$blockage getBBox] xMin]) / $dbu)}]
-  set keepout_ly [expr {double([[$blockage getBBox] yMin]) / $dbu}]
-}
-
 proc microns {value} { expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]} }
+set core [$block getCoreArea]
+set core_lx [microns [$core xMin]]
+set core_ly [microns [$core yMin]]
+set core_ux [microns [$core xMax]]
+set core_uy [microns [$core yMax]]
+set die_width [microns [[$block getDieArea] dx]]
+set site_width [microns [[[lindex [$block getRows] 0] getSite] getWidth]]
+
+# the keep-out is the design's one placement blockage
+set blockages [$block getBlockages]
+if {[llength $blockages] != 1} {
+  error "macros: expected the keep-out as the only placement blockage"
+}
+set keepout_lx [microns [[[lindex $blockages 0] getBBox] xMin]]
+set keepout_ly [microns [[[lindex $blockages 0] getBBox] yMin]]
 
 # register files by engine and role
 # Names are flattened with '.' or '/', and brackets may be escaped.

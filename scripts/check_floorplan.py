@@ -134,8 +134,10 @@ def read_lef(paths):
     return sizes, classes, routing
 
 
-def overlaps(a, b):
-    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+def overlaps(a, b, tolerance=1e-4):
+    """True if two boxes share area; boxes that only touch do not."""
+    return (a[0] < b[2] - tolerance and b[0] < a[2] - tolerance
+            and a[1] < b[3] - tolerance and b[1] < a[3] - tolerance)
 
 
 class Checks:
