@@ -55,7 +55,6 @@ set ports [llength [lsearch -all [lmap term [$block getBTerms] { $term getName }
 set total 0
 dict for {domain flops} $domains { incr total [llength $flops] }
 set chains {}
-set assigned 0
 set sizes [lmap domain [dict keys $domains] { list $domain [llength [dict get $domains $domain]] }]
 set domain_names [lmap size [lsort -integer -decreasing -index 1 $sizes] { lindex $size 0 }]
 set left $ports
