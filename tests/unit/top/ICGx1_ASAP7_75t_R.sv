@@ -1,0 +1,19 @@
+// Behavioural model of the library's clock gate for the top unit testbench
+module ICGx1_ASAP7_75t_R (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+
+  logic open;
+
+  always_latch begin
+    if (!CLK) begin
+      open = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & open;
+
+endmodule
