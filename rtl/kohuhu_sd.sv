@@ -220,6 +220,7 @@ module kohuhu_sd #(
     .core_clk       (core_clk),
     .core_rst_n     (core_rst_n),
     .core_rst       (core_rst),
+    .core_ports_open(core_ports_open),
     .test_mode      (test_mode),
     .hsel           (hsel),
     .haddr          (haddr),

@@ -281,8 +281,8 @@ module sd_dispatch #(
 
   // Bundle valid after the last write. The broadcast register is the first
   // of WRITE_LATENCY stages. A first row for the same bundle cancels a
-  // completion still on its way, so a back-to-back rewrite is never marked
-  // valid by the bundle before it.
+  // completion still on its way (and wins over one in its last stage), so a
+  // rewrite close behind is never marked valid by the bundle before it.
   localparam int SETTLE = WRITE_LATENCY - 1;
 
   logic [SETTLE-1:0] settle_valid;
@@ -309,7 +309,7 @@ module sd_dispatch #(
   end
 
   assign complete_bundle = settle_bundle[SETTLE-1];
-  assign complete_valid = settle_valid[SETTLE-1] && !(first_row_taken && fct_head_bundle == complete_bundle);
+  assign complete_valid = settle_valid[SETTLE-1];
 
   always_ff @(posedge clk) begin
     if (rst) begin

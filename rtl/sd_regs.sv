@@ -10,6 +10,7 @@ module sd_regs #(
   input  logic                   core_clk,
   input  logic                   core_rst_n,
   input  logic                   core_rst,
+  input  logic                   core_ports_open,
   input  logic                   test_mode,
 
   input  logic                   hsel,
@@ -45,8 +46,7 @@ module sd_regs #(
   logic         snapshot_ack;
   logic         snapshot_ack_fabric;
   logic [176:0] snapshot;
-  logic         core_running;
-  logic         core_running_fabric;
+  logic         core_open_fabric;
 
   sd_regs_fab u_fab (
     .clk             (fab_clk),
@@ -61,7 +61,7 @@ module sd_regs #(
     .hreadyout       (hreadyout),
     .hrdata          (hrdata),
     .hresp           (hresp),
-    .core_reset      (!core_running_fabric),
+    .core_reset      (!core_open_fabric),
     .config_request  (config_request),
     .config_ack      (config_ack_fabric),
     .config_word     (config_word),
@@ -126,15 +126,14 @@ module sd_regs #(
 
   // The core reset pin clears this synchronizer directly, so CORE_RESET is
   // set as soon as core_rst_n falls, also for a pulse shorter than a clock.
-  // Its input is then low, so the release cannot go metastable, and the bit
-  // clears two fabric edges after the core logic leaves reset.
-  assign core_running = !core_rst;
-
+  // Its input is low by then, so the release cannot go metastable. The input
+  // is the core's port gate, which opens on the edge that ends the core
+  // reset, so the bit clears two fabric edges after the core leaves reset.
   sd_sync u_sync_core_reset (
     .clk  (fab_clk),
     .rst_n(core_rst_n),
-    .d    (core_running),
-    .q    (core_running_fabric)
+    .d    (core_ports_open),
+    .q    (core_open_fabric)
   );
 
 endmodule

@@ -743,6 +743,21 @@ module tb_top;
       send_bundle(4'd7);
       send_bundle(4'd8);
       wait_factors_done();
+
+      // a broken rewrite close behind a good bundle leaves it invalid
+      for (int gap = 0; gap < 4; gap++) begin
+        send_bundle(4'd11);
+        if (gap > 0) begin
+          wait_factors_done();
+          repeat (gap - 1) @(negedge core_clk);
+        end
+        send_bundle(4'd11, 3);
+        wait_factors_done();
+        repeat (6) @(negedge core_clk);
+        check(dut.bundle_valid[11] == 1'b0, $sformatf("completion of a bundle marked its broken rewrite valid, gap %0d", gap));
+      end
+      send_bundle(4'd11);
+      wait_factors_done();
       repeat (6) @(negedge core_clk);
       ahb_read(STATUS);
       check(ahb_data[31:16] == 16'hFFDF, $sformatf("BUNDLE_VALID after resending 0x%04x", ahb_data[31:16]));
