@@ -37,6 +37,9 @@ module sd_regs_fab (
   localparam logic [5:0] ADDR_SCALE = 6'h03;
   localparam logic [5:0] ADDR_STATUS = 6'h04;
   localparam logic [5:0] ADDR_VECTORS = 6'h05;
+  localparam logic [5:0] ADDR_DECISIONS = 6'h06;
+  localparam logic [5:0] ADDR_CAPPED = 6'h07;
+  localparam logic [5:0] ADDR_DROPS = 6'h08;
   localparam logic [5:0] ADDR_FRAMING = 6'h09;
 
   // registers
@@ -154,10 +157,10 @@ module sd_regs_fab (
   always_comb begin
     case (read_addr)
       ADDR_STATUS: snapshot_data = {snapshot[175:160], 15'd0, snapshot[176]} | status_fabric;
-      6'h05: snapshot_data = snapshot[31:0];
-      6'h06: snapshot_data = snapshot[63:32];
-      6'h07: snapshot_data = snapshot[95:64];
-      6'h08: snapshot_data = snapshot[127:96];
+      ADDR_VECTORS: snapshot_data = snapshot[31:0];
+      ADDR_DECISIONS: snapshot_data = snapshot[63:32];
+      ADDR_CAPPED: snapshot_data = snapshot[95:64];
+      ADDR_DROPS: snapshot_data = snapshot[127:96];
       default: snapshot_data = snapshot[159:128];
     endcase
   end
