@@ -1,0 +1,63 @@
+# Kohuhu-SD sign-off configuration. The limits are the specification's, in the
+# locked file; the rest follows the implementation.
+include = ["signoff/kohuhu_sd.limits.toml", "signoff/kohuhu_sd.power.toml"]
+design = "design.json"
+
+# A flat block of over 100,000 cells: every tool gets three times its time.
+patience = 3
+
+[files]
+synth = "build/flow/synth.v"
+def = "build/flow/final.def"
+gds = "build/flow/final.gds"
+
+# seven-metal stack, generated from the installed kit by scripts/make_platform.py
+[platform]
+lef = [
+  "build/platform/asap7_tech_7m.lef",
+  "build/platform/asap7sc7p5t_28_L_1x_220121a.lef",
+  "build/platform/asap7sc7p5t_28_SL_1x_220121a.lef",
+  "build/platform/asap7sc7p5t_28_R_1x_220121a.lef",
+]
+gds = [
+  "build/platform/asap7sc7p5t_28_L_220121a.gds",
+  "build/platform/asap7sc7p5t_28_SL_220121a.gds",
+  "build/platform/asap7sc7p5t_28_R_220121a.gds",
+]
+
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = { slow = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib", typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib", fast = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
+model = ["macros/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
+lib = { slow = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib", typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib", fast = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib" }
+model = ["macros/fakeregfile_64x64.v"]
+
+# Ports that the specification's limits leave out: the scan ports in func, and
+# every port in shift. They get 30% of the core period outside the block,
+# as constraints/kohuhu_sd.sdc sets.
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.261]
+output_ns = [0.0, 0.261]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[mode]]
+name = "func"
+sdc = ["constraints/kohuhu_sd.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/kohuhu_sd.sdc"]
+
+# scan flops and chains are put in by the layout flow
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
