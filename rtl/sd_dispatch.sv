@@ -1,10 +1,9 @@
-// Dispatcher for the factor and vector streams.
-// Each stream enters through a two-entry buffer whose tready comes from a
-// flop. Factor rows are framed into bundles and written to every engine's
-// factor store through the broadcast register, and a bundle becomes valid once
-// its last row has reached every store. Vectors go to a free waiting-vector
-// register with the CAP and SCALE of the cycle in which they are taken, and
-// the per-bundle in-use counts keep a rewrite away from running searches.
+// Both input streams enter through two-entry buffers whose tready comes from
+// a flop. Factor rows are framed into bundles and broadcast from one register
+// to every engine's factor store, and a bundle turns valid once its last row
+// is in every store. Vectors go to a free waiting-vector register with the
+// CAP and SCALE of the cycle in which they are taken, and per-bundle in-use
+// counts hold a rewrite back until the searches on the old rows have ended.
 module sd_dispatch #(
   parameter int NUM_ENGINES = 4,
   parameter int WRITE_LATENCY = 3
@@ -202,7 +201,6 @@ module sd_dispatch #(
   logic       claim;
   logic       row_taken;
   logic       first_row_taken;
-  logic       last_row_taken;
   logic       discard;
 
   assign fct_head_valid = fct_count != 2'd0;
@@ -216,7 +214,6 @@ module sd_dispatch #(
   always_comb begin
     row_taken = 1'b0;
     first_row_taken = 1'b0;
-    last_row_taken = 1'b0;
     discard = 1'b0;
     if (first_row) begin
       if (fct_head_last) begin
@@ -230,7 +227,6 @@ module sd_dispatch #(
         discard = 1'b1;
       end else begin
         row_taken = 1'b1;
-        last_row_taken = expected_row == 3'd7;
       end
     end
   end

@@ -1,8 +1,8 @@
-// Fabric side of the register block.
-// The AHB-Lite slave holds CTRL, CAP and SCALE and answers them with no wait
-// state. Every change, and every reset of either domain, is sent to the core
-// as one word by a four-phase handshake. Reads of STATUS and the counters
-// wait for a snapshot of the core state, taken by a second handshake.
+// Fabric side of the registers. The AHB-Lite slave answers CTRL, CAP and
+// SCALE with no wait state and sends every change, and the values after a
+// reset of either domain, to the core as one word by a four-phase handshake.
+// Reads of STATUS and the counters wait for a snapshot of the core state,
+// taken by a second handshake.
 module sd_regs_fab (
   input  logic         clk,
   input  logic         rst,
