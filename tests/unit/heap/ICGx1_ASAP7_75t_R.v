@@ -1,0 +1,19 @@
+// Behavioural model of the library's clock gating cell
+module ICGx1_ASAP7_75t_R (
+  input  CLK,
+  input  ENA,
+  input  SE,
+  output GCLK
+);
+
+  reg open;
+
+  always @(CLK or ENA or SE) begin
+    if (!CLK) begin
+      open = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & open;
+
+endmodule
