@@ -63,7 +63,8 @@ read_sdc -read_dir /opt/signoff constraints/kohuhu_sd.sdc
 # The clock gates stay even where their enable is constant.
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 
-synthesize
+# The inner stages guide the equivalence check of the layout's netlist.
+synthesize -stages $out_dir/stages
 
 # results
 file mkdir $out_dir/reports

@@ -9,3 +9,6 @@ LAYOUT = laypnr -exit
 
 # tool versions, hashed with each stage's inputs
 TOOL_VERSIONS = gatesyn --version; laypnr -version
+
+# equivalence: eqcheck proves a netlist against the RTL, in tools/equiv.sh
+EQUIVALENCE = tools/equiv.sh
