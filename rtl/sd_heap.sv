@@ -657,11 +657,22 @@ module sd_heap #(
     end
   end
 
+  // The drop port carries one entry a cycle, so a second drop of the same
+  // pass is owed and sent in a later cycle.
+  logic [2:0] drops_owed_q;
+  logic [3:0] drops_due;
+  logic [3:0] drops_left;
+
+  assign drops_due = 4'(drops_owed_q) + (merge ? 4'(dropped) : 4'd0);
+  assign drops_left = drops_due - 4'(drops_due != 4'd0);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       drop <= 1'b0;
+      drops_owed_q <= '0;
     end else begin
-      drop <= merge & (dropped != '0);
+      drop <= drops_due != 4'd0;
+      drops_owed_q <= drops_left > 4'd7 ? 3'd7 : drops_left[2:0];
     end
   end
 

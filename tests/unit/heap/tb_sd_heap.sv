@@ -75,6 +75,7 @@ module tb_sd_heap;
 
   // error reporting
   int errors;
+  int cycle;
 
   task automatic fail(input string message);
     errors++;
@@ -354,8 +355,8 @@ module tb_sd_heap;
   logic [31:0] plan_best [CONTEXTS];
   bit          plan_best_valid [CONTEXTS];
 
-  bit          expect_drop [16];
-  int          cycle;
+  int          drops_due [16];
+  int          drops_owed;
   int          live_limit;
   int          trace_file;
 
@@ -555,7 +556,7 @@ module tb_sd_heap;
           fail($sformatf("context %0d dropped %h, which is not live", context_index, dropped[index]));
         end
       end
-      expect_drop[(slot_now + 5) % 16] = drops > 0;
+      drops_due[(slot_now + 5) % 16] += drops;
       if (trace_file != 0) begin
         $fwrite(trace_file, "drops %0d %0d\n", context_index, drops);
       end
@@ -608,8 +609,9 @@ module tb_sd_heap;
       plan_descend[index] = 1'b0;
     end
     for (int index = 0; index < 16; index++) begin
-      expect_drop[index] = 1'b0;
+      drops_due[index] = 0;
     end
+    drops_owed = 0;
 
     rst = 1'b1;
     slot = '0;
@@ -633,11 +635,14 @@ module tb_sd_heap;
       slot = 3'(cycle);
       #1;
 
-      if (drop !== expect_drop[cycle % 16]) begin
-        fail($sformatf("drop %b, expected %b", drop, expect_drop[cycle % 16]));
+      // one pulse a cycle while drops are owed
+      drops_owed += drops_due[cycle % 16];
+      drops_due[cycle % 16] = 0;
+      if (drop !== (drops_owed > 0)) begin
+        fail($sformatf("drop %b with %0d drops owed", drop, drops_owed));
       end
       drops_seen += int'(drop);
-      expect_drop[cycle % 16] = 1'b0;
+      drops_owed -= int'(drops_owed > 0);
 
       // a reset in the middle of the run empties every context
       if (cycle == cycles / 2) begin
@@ -665,8 +670,9 @@ module tb_sd_heap;
           end
         end
         for (int index = 0; index < 16; index++) begin
-          expect_drop[index] = 1'b0;
+          drops_due[index] = 0;
         end
+        drops_owed = 0;
       end
 
       stage7((cycle + 1) % CONTEXTS, cycle % 16);
@@ -684,8 +690,8 @@ module tb_sd_heap;
     if (spill_pops == 0 || topups == 0 || merges == 0 || drops_seen == 0 || deep_holes == 0 || repeats == 0 || extractions < cycles / 16) begin
       fail("the run missed a case: spill pops, top-ups, merges, drops, level-5 holes or repeats");
     end
-    if (live_limit > SLOTS && two_leftovers == 0) begin
-      fail("the full-heap run never merged two leftovers");
+    if (live_limit > SLOTS && (two_leftovers == 0 || double_drops == 0)) begin
+      fail("the full-heap run never merged two leftovers or dropped two entries in a pass");
     end
     if (errors != 0) begin
       $fatal(1, "heap bench: %0d errors", errors);
