@@ -87,12 +87,16 @@ foreach layer {M1 M2 M3 M4} {
 }
 
 lassign $keepout_dbu cut_lx cut_ly
+# The cut rows end four sites short of the keep-out. The M2 rail of the row
+# below runs along the keep-out's lower edge, and ended at its corner it
+# broke the end-of-line keep-out rule against the M2 obstruction.
+set rail_gap 4
 foreach row [$block getRows] {
   set box [$row getBBox]
   if {[$box yMax] < $cut_ly || [$box xMax] <= $cut_lx} continue
   set name [$row getName]
   lassign [$row getOrigin] x y
-  set kept [expr {($cut_lx - $x) / [$row getSpacing]}]
+  set kept [expr {($cut_lx - $x) / [$row getSpacing] - $rail_gap}]
   set row_site [$row getSite]
   set orient [$row getOrient]
   set direction [$row getDirection]

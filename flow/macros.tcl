@@ -76,26 +76,81 @@ set row_length [expr {6 * $macro_width}]
 foreach {first second} $roles {
   set row_length [expr {$row_length + $channel($first)}]
 }
+# Rows that end at a limit start 48 sites early, room for the moves off the
+# M5 tracks below (under eight sites a macro).
+set track_room [expr {48 * $site_width}]
 array set row_start [list \
   0 $core_lx \
   1 $core_lx \
-  2 [expr {$keepout_lx - 2 * $halo - $row_length}] \
-  3 [expr {$core_ux - $row_length}]]
+  2 [expr {$keepout_lx - 2 * $halo - $row_length - $track_room}] \
+  3 [expr {$core_ux - $row_length - $track_room}]]
 array set row_side {0 north 1 south 2 north 3 south}
 if {$row_start(2) < ($core_lx + $core_ux) / 2} {
   error "macros: the north-east row does not fit between the centre and the keep-out"
 }
+# The pins are on M4 at the macro's edge, so each macro's y puts their
+# centres on M4 tracks: rows on the south edge move up to the next track and
+# rows on the north edge down, or the router finds no way into the pins.
+set m4_tracks [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+lassign [$m4_tracks getGridPatternY 0] track_origin track_count track_step
+proc on_track {y master direction} {
+  global track_origin track_step
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  foreach term [$master getMTerms] {
+    if {[$term getSigType] eq "SIGNAL"} {
+      set box [[lindex [$term getMPins] 0] getGeometry]
+      set pin_offset [expr {([[lindex $box 0] yMin] + [[lindex $box 0] yMax]) / 2}]
+      break
+    }
+  }
+  set position [expr {round($y * $dbu) + $pin_offset - $track_origin}]
+  set steps [expr {$direction eq "up" ? ceil(double($position) / $track_step) : floor(double($position) / $track_step)}]
+  expr {double(int($steps) * $track_step + $track_origin - $pin_offset) / $dbu}
+}
+
+# No M5 track may cross the pins either. Where one does, the router drops
+# a V4 onto the pin whose M4 enclosure reaches into the macro, beside its M4
+# supply pins, and leaves spacing violations that it cannot mend. Such a
+# macro moves east a site at a time until the pins lie between two tracks.
+set m5_tracks [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
+lassign [$m5_tracks getGridPatternX 0] m5_origin m5_count m5_step
+proc crosses_track {inst} {
+  global m5_origin m5_step
+  foreach term [$inst getITerms] {
+    if {[$term getSigType] ne "SIGNAL"} continue
+    set box [$term getBBox]
+    set track [expr {$m5_origin + int(ceil(double([$box xMin] - $m5_origin) / $m5_step)) * $m5_step}]
+    return [expr {$track <= [$box xMax]}]
+  }
+  return 0
+}
+
 foreach engine {0 1 2 3} {
   set x [expr {$core_lx + floor(($row_start($engine) - $core_lx) / $site_width) * $site_width}]
   foreach {first second} $roles {
     foreach role [list $first $second] orient {MY R0} {
       set inst $macro($engine,$role)
       set height [microns [[$inst getMaster] getHeight]]
-      set y [expr {$row_side($engine) eq "north" ? $core_uy - $height : $core_ly}]
+      if {$row_side($engine) eq "north"} {
+        set y [on_track [expr {$core_uy - $height}] [$inst getMaster] down]
+      } else {
+        set y [on_track $core_ly [$inst getMaster] up]
+      }
       place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+      for {set moves 0} {[crosses_track $inst] && $moves < 8} {incr moves} {
+        set x [expr {$x + $site_width}]
+        $inst setPlacementStatus PLACED
+        place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+      }
+      if {[crosses_track $inst]} {
+        error "macros: no place off the M5 tracks for [$inst getName]"
+      }
       $inst setPlacementStatus FIRM
       set x [expr {$x + $macro_width + ($orient eq "MY" ? $channel($first) : 0)}]
     }
+  }
+  if {($engine == 2 && $x > $keepout_lx - $halo) || ($engine == 3 && $x > $core_ux)} {
+    error "macros: row $engine runs past its end"
   }
 }
 
