@@ -1,0 +1,35 @@
+# Decap and fill, then detailed route on M2 to M7
+source flow/libraries.tcl
+set flow_dir $::env(FLOW_DIR)
+set reports $flow_dir/reports
+read_db $flow_dir/8_groute.odb
+source flow/timing_setup.tcl
+set_thread_count 8
+
+# decap and fill
+# The kit's decaps carry M1 obstructions, so they go in before the route
+# and the router works around them. Every gap is filled, decaps first, as
+# the kit's checks want full rows. ECO cells later take the place of fill.
+# Each threshold needs its own, to match the implant of its neighbours.
+set fill_cells {}
+foreach vt {L SL R} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fill_cells
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+check_placement -verbose
+
+# route
+detailed_route -output_drc $reports/droute_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+
+# checks
+source flow/route_checks.tcl
+route_checks droute
+
+write_db $flow_dir/9_route.odb
+write_def $flow_dir/route.def
+routed_timing droute
