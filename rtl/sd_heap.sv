@@ -58,6 +58,7 @@ module sd_heap #(
   logic [31:1] context_valid [CONTEXTS];
   logic [31:0] context_spill [CONTEXTS][SPILL_DEPTH];
   logic [SPILL_DEPTH-1:0] context_spill_valid [CONTEXTS];
+  logic [1:0]  context_spill_pops [CONTEXTS];
   logic [31:0] context_best [CONTEXTS];
   logic        context_best_valid [CONTEXTS];
   logic        context_best_spill [CONTEXTS];
@@ -99,8 +100,18 @@ module sd_heap #(
   assign root_valid = context_valid[s7_context][1];
   assign child2_valid = context_valid[s7_context][2];
   assign child3_valid = context_valid[s7_context][3];
-  assign head = context_spill[s7_context][0];
-  assign head_valid = context_spill_valid[s7_context][0];
+  // Pops of the spill head are only counted until the next merge, so the
+  // head is the first entry that has not been popped.
+  always_comb begin
+    head = context_spill[s7_context][0];
+    head_valid = 1'b0;
+    for (int index = 0; index < SPILL_DEPTH && index < 4; index++) begin
+      if (context_spill_pops[s7_context] == 2'(index)) begin
+        head = context_spill[s7_context][index];
+        head_valid = context_spill_valid[s7_context][index];
+      end
+    end
+  end
   assign two = s7_count == 2'd2;
 
   // S7 compares, all side by side
@@ -589,6 +600,7 @@ module sd_heap #(
   // S11 spill merge: every leftover source against every stored entry
   logic [31:0] stored [SPILL_DEPTH];
   logic [SPILL_DEPTH-1:0] stored_valid;
+  logic [1:0]  stored_pops;
   logic [SPILL_DEPTH-1:0] rest0_below;
   logic [SPILL_DEPTH-1:0] rest1_below;
   logic [31:0] merged [SPILL_DEPTH];
@@ -600,8 +612,20 @@ module sd_heap #(
   logic [$clog2(SPILL_DEPTH + 3)-1:0] dropped;
   logic        merge;
 
-  assign stored = context_spill[s11_context];
-  assign stored_valid = context_spill_valid[s11_context];
+  // the pops counted since the last merge leave first
+  assign stored_pops = context_spill_pops[s11_context];
+  assign stored_valid = context_spill_valid[s11_context] >> stored_pops;
+
+  always_comb begin
+    for (int index = 0; index < SPILL_DEPTH; index++) begin
+      stored[index] = context_spill[s11_context][index];
+      for (int shift = 1; shift < 4 && index + shift < SPILL_DEPTH; shift++) begin
+        if (stored_pops == 2'(shift)) begin
+          stored[index] = context_spill[s11_context][index + shift];
+        end
+      end
+    end
+  end
 
   // stored entry j lies below the leftover
   always_comb begin
@@ -649,7 +673,7 @@ module sd_heap #(
   assign room = $bits(room)'(SPILL_DEPTH) - $bits(room)'(s11_popped);
   assign kept = total < room ? total : room;
   assign dropped = total - kept;
-  assign merge = s11_descend & rest0_valid;
+  assign merge = s11_descend & (rest0_valid | (stored_pops != 2'd0));
 
   always_comb begin
     for (int index = 0; index < SPILL_DEPTH; index++) begin
@@ -764,7 +788,7 @@ module sd_heap #(
     logic [31:1] valid_d;
     logic [31:1] valid_q;
 
-    assign valid_write = (at_s0 & (s0_clear | pop_root)) | (at_s7 & s7_descend) | (at_s8 & s8_descend) | (at_s9 & s9_descend) | (at_s10 & s10_descend) | (at_s11 & s11_descend);
+    assign valid_write = (at_s0 & (s0_clear | s0_pop)) | (at_s7 & s7_descend) | (at_s8 & s8_descend) | (at_s9 & s9_descend) | (at_s10 & s10_descend) | (at_s11 & s11_descend);
 
     always_comb begin
       valid_d = valid_q;
@@ -808,47 +832,44 @@ module sd_heap #(
 
     assign context_valid[context_index] = valid_q;
 
-    // spill store: shift out the head at an S0 pop or an S7 top-up, merge at S11
-    logic                   spill_shift;
-    logic                   spill_merge;
-    logic                   spill_clear;
-    logic                   spill_clock;
-    logic [31:0]            spill_q [SPILL_DEPTH];
+    // spill valid bits and the pops not yet merged, on the same gate
     logic [SPILL_DEPTH-1:0] spill_valid_q;
+    logic [1:0]             spill_pops_q;
+    logic                   spill_popped;
 
-    assign spill_shift = (at_s0 & pop_spill) | (at_s7 & topup);
-    assign spill_merge = at_s11 & merge;
-    assign spill_clear = at_s0 & s0_clear;
+    assign spill_popped = (at_s0 & pop_spill) | (at_s7 & topup);
+
+    always_ff @(posedge valid_clock) begin
+      if (rst | (at_s0 & s0_clear)) begin
+        spill_valid_q <= '0;
+        spill_pops_q <= '0;
+      end else if (at_s11 & merge) begin
+        spill_valid_q <= merged_valid;
+        spill_pops_q <= '0;
+      end else if (spill_popped & (spill_pops_q != 2'd3)) begin
+        spill_pops_q <= spill_pops_q + 2'd1;
+      end
+    end
+
+    assign context_spill_valid[context_index] = spill_valid_q;
+    assign context_spill_pops[context_index] = spill_pops_q;
+
+    // spill store, written only by the S11 merge
+    logic        spill_clock;
+    logic [31:0] spill_q [SPILL_DEPTH];
 
     sd_clock_gate u_gate_spill (
       .clk(clk),
-      .enable(spill_shift | spill_merge | spill_clear | rst),
+      .enable((at_s11 & merge) | rst),
       .test_mode(test_mode),
       .gclk(spill_clock)
     );
 
     always_ff @(posedge spill_clock) begin
-      if (rst | spill_clear) begin
-        spill_valid_q <= '0;
-      end else if (spill_merge) begin
-        spill_valid_q <= merged_valid;
-      end else begin
-        spill_valid_q <= spill_valid_q >> 1;
-      end
-    end
-
-    always_ff @(posedge spill_clock) begin
-      for (int index = 0; index < SPILL_DEPTH; index++) begin
-        if (spill_merge) begin
-          spill_q[index] <= merged[index];
-        end else if (index < SPILL_DEPTH - 1) begin
-          spill_q[index] <= spill_q[index + 1];
-        end
-      end
+      spill_q <= merged;
     end
 
     assign context_spill[context_index] = spill_q;
-    assign context_spill_valid[context_index] = spill_valid_q;
 
     // best entry, refreshed at every S7
     logic        best_clock;

@@ -18,7 +18,8 @@ SOURCES := \
   tb_sd_heap.sv
 
 FULL_DEPTHS := 3
-RUNS := $(DEPTHS:%=run-%) $(FULL_DEPTHS:%=full-%)
+SINK_DEPTHS := 4
+RUNS := $(DEPTHS:%=run-%) $(FULL_DEPTHS:%=full-%) $(SINK_DEPTHS:%=sink-%)
 
 .PHONY: all replay clean $(RUNS) $(DEPTHS:%=replay-%)
 
@@ -33,6 +34,11 @@ $(DEPTHS:%=run-%): run-%: $(BUILD)/depth%/Vtb_sd_heap
 # heaps filled to the last slot, which the search itself never does
 $(FULL_DEPTHS:%=full-%): full-%: $(BUILD)/depth%/Vtb_sd_heap
 	$< +seed=$(SEED) +cycles=$(CYCLES) +live=$(FULL_LIVE)
+
+# new entries larger than every live one, which makes the spill head the
+# smallest entry most often
+$(SINK_DEPTHS:%=sink-%): sink-%: $(BUILD)/depth%/Vtb_sd_heap
+	$< +seed=$(SEED) +cycles=$(CYCLES) +style=2
 
 # the same runs replayed through the reference model's heap
 replay: $(DEPTHS:%=replay-%)

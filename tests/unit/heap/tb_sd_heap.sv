@@ -311,6 +311,10 @@ module tb_sd_heap;
   task automatic check_structure(input int context_index);
     logic [31:1] valid;
     logic [SPILL_DEPTH-1:0] spill_valid;
+    logic [31:0] stored;
+    logic [31:0] previous;
+    bit stored_valid;
+    int pops;
     valid = dut.context_valid[context_index];
     spill_valid = dut.context_spill_valid[context_index];
     for (int node = 1; node <= SLOTS; node++) begin
@@ -326,16 +330,23 @@ module tb_sd_heap;
         else fail($sformatf("context %0d slot %0d breaks the heap order", context_index, node));
       end
     end
+    // the design counts pops of the spill head until its next merge
+    pops = int'(dut.context_spill_pops[context_index]);
     for (int index = 0; index < SPILL_DEPTH; index++) begin
-      if (spill_valid[index] != (index < model_spill_count[context_index])) begin
-        fail($sformatf("context %0d spill %0d valid %0b, model count %0d", context_index, index, spill_valid[index], model_spill_count[context_index]));
-      end else if (spill_valid[index] && dut.context_spill[context_index][index] != model_spill[context_index][index]) begin
-        fail($sformatf("context %0d spill %0d holds %h, model %h", context_index, index, dut.context_spill[context_index][index], model_spill[context_index][index]));
+      stored_valid = index + pops < SPILL_DEPTH && spill_valid[index + pops];
+      if (stored_valid) begin
+        stored = dut.context_spill[context_index][index + pops];
       end
-      if (index > 0 && spill_valid[index]) begin
-        assert (spill_valid[index - 1] && key(dut.context_spill[context_index][index - 1]) < key(dut.context_spill[context_index][index]))
+      if (stored_valid != (index < model_spill_count[context_index])) begin
+        fail($sformatf("context %0d spill %0d valid %0b, model count %0d", context_index, index, stored_valid, model_spill_count[context_index]));
+      end else if (stored_valid && stored != model_spill[context_index][index]) begin
+        fail($sformatf("context %0d spill %0d holds %h, model %h", context_index, index, stored, model_spill[context_index][index]));
+      end
+      if (index > 0 && stored_valid) begin
+        assert (key(previous) < key(stored))
         else fail($sformatf("context %0d spill store out of order at %0d", context_index, index));
       end
+      previous = stored;
     end
   endtask
 
@@ -358,6 +369,7 @@ module tb_sd_heap;
   int          drops_due [16];
   int          drops_owed;
   int          live_limit;
+  int          forced_style;
   int          trace_file;
 
   // coverage
@@ -372,6 +384,7 @@ module tb_sd_heap;
   int          searches;
   int          max_live;
   int          double_drops;
+  int          late_pops;
   int          two_leftovers;
 
   function automatic logic [19:0] saturate(input int metric);
@@ -470,7 +483,7 @@ module tb_sd_heap;
       end else begin
         plan_descend[context_index] = 1'b1;
         plan_pop[context_index] = 1'b1;
-        plan_count[context_index] = (live < live_limit && chance(70)) ? 2 : 1;
+        plan_count[context_index] = (live < live_limit && chance(style[context_index] == 2 ? 90 : 70)) ? 2 : 1;
         plan_x[context_index] = new_entry(context_index, new_metric(context_index, s0_best[31:12]), s0_best);
         if (plan_count[context_index] == 2) begin
           plan_y[context_index] = new_entry(context_index, new_metric(context_index, s0_best[31:12]), plan_x[context_index]);
@@ -496,7 +509,7 @@ module tb_sd_heap;
       model_clear(context_index);
       state[context_index] = ACTIVE;
       passes[context_index] = 1;
-      style[context_index] = int'(random_below(4));
+      style[context_index] = forced_style >= 0 ? forced_style : int'(random_below(4));
       spread[context_index] = chance(50) ? 1 + int'(random_below(8)) : 1 + int'(random_below(100000));
       floor_metric[context_index] = METRIC_MAX - 20'(random_below(64));
       plan_descend[context_index] = 1'b1;
@@ -578,6 +591,9 @@ module tb_sd_heap;
       if (dut.merge && dut.rest1_valid) begin
         two_leftovers++;
       end
+      if (dut.merge && dut.stored_pops >= 2'd2) begin
+        late_pops++;
+      end
     end
   end
 
@@ -594,6 +610,9 @@ module tb_sd_heap;
     end
     if (!$value$plusargs("live=%d", live_limit)) begin
       live_limit = SLOTS - 1;
+    end
+    if (!$value$plusargs("style=%d", forced_style)) begin
+      forced_style = -1;
     end
     trace_file = 0;
     if ($value$plusargs("trace=%s", trace_name)) begin
@@ -681,7 +700,7 @@ module tb_sd_heap;
 
     $display("heap bench: depth %0d, seed %0d, %0d cycles, %0d searches, %0d extractions (%0d root, %0d spill)", SPILL_DEPTH, seed, cycles, searches, extractions, root_pops, spill_pops);
     $display("heap bench: %0d top-ups, %0d spill merges, %0d drops, %0d holes at level 5, %0d repeated passes, %0d live at most", topups, merges, drops_seen, deep_holes, repeats, max_live);
-    $display("heap bench: %0d merges of two leftovers, %0d passes with two drops", two_leftovers, double_drops);
+    $display("heap bench: %0d merges of two leftovers, %0d passes with two drops, %0d merges after two or more pops", two_leftovers, double_drops, late_pops);
     if (trace_file != 0) begin
       $fclose(trace_file);
     end
@@ -689,6 +708,9 @@ module tb_sd_heap;
     // the run must have reached every case it is meant to check
     if (spill_pops == 0 || topups == 0 || merges == 0 || drops_seen == 0 || deep_holes == 0 || repeats == 0 || extractions < cycles / 16) begin
       fail("the run missed a case: spill pops, top-ups, merges, drops, level-5 holes or repeats");
+    end
+    if (forced_style == 2 && late_pops == 0) begin
+      fail("the sinking run never merged after two pops");
     end
     if (live_limit > SLOTS && (two_leftovers == 0 || double_drops == 0)) begin
       fail("the full-heap run never merged two leftovers or dropped two entries in a pass");
