@@ -100,6 +100,8 @@ module sd_heap #(
   assign root_valid = context_valid[s7_context][1];
   assign child2_valid = context_valid[s7_context][2];
   assign child3_valid = context_valid[s7_context][3];
+  assign two = s7_count == 2'd2;
+
   // Pops of the spill head are only counted until the next merge, so the
   // head is the first entry that has not been popped.
   always_comb begin
@@ -112,7 +114,6 @@ module sd_heap #(
       end
     end
   end
-  assign two = s7_count == 2'd2;
 
   // S7 compares, all side by side
   logic x_lt_y;
@@ -627,7 +628,7 @@ module sd_heap #(
     end
   end
 
-  // stored entry j lies below the leftover
+  // a stored entry lies below the leftover
   always_comb begin
     for (int index = 0; index < SPILL_DEPTH; index++) begin
       rest0_below[index] = stored_valid[index] & ~((rest0_carry0 & entry_less(s11_carry0, stored[index])) | (rest0_carry1 & entry_less(s11_carry1, stored[index])) | (rest0_leaf & entry_less(s11_node, stored[index])));
@@ -667,7 +668,7 @@ module sd_heap #(
     end
   end
 
-  // keep at most SPILL_DEPTH entries, one fewer after a pop from the store
+  // keep at most SPILL_DEPTH entries, one fewer if the next pass has popped the store
   assign rest_count = 3'(rest0_valid) + 3'(rest1_valid);
   assign total = $bits(total)'(count_ones(31'(stored_valid))) + $bits(total)'(rest_count);
   assign room = $bits(room)'(SPILL_DEPTH) - $bits(room)'(s11_popped);
@@ -731,6 +732,15 @@ module sd_heap #(
     .wr_data(l5_wr_data),
     .wr_mask(l5_wr_mask)
   );
+
+  // port rules
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!s7_descend || s7_count == 2'd1 || s7_count == 2'd2);
+      assert (!s0_pop || s0_best_valid);
+      assert (!(s0_clear && s8_descend));
+    end
+  end
 
   // per-context registers, each group on its own clock gate
   for (genvar context_index = 0; context_index < CONTEXTS; context_index++) begin : g_context
