@@ -1,7 +1,4 @@
-// Unit testbench of sd_heap: eight interleaved contexts against two models.
-// Every extraction is checked against a plain priority queue and against an
-// exact model of the descent, the whole heap of a context is compared with the
-// exact model before each of its descents, and the drop pulses are predicted.
+// Unit testbench of sd_heap against an exact descent model and a plain priority queue
 `timescale 1ns / 1ps
 
 module tb_sd_heap;
