@@ -1,4 +1,4 @@
-// Clock gate over the library's integrated clock gating cell
+// Clock gate over the library's integrated clock gating cell, LVT like the clock tree
 module sd_clock_gate (
   input  logic clk,
   input  logic enable,
@@ -6,7 +6,7 @@ module sd_clock_gate (
   output logic gclk
 );
 
-  ICGx1_ASAP7_75t_R u_cell (
+  ICGx1_ASAP7_75t_L u_cell (
     .CLK(clk),
     .ENA(enable),
     .SE(test_mode),
