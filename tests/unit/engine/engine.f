@@ -9,5 +9,5 @@ rtl/sd_factor_store.sv
 rtl/sd_sram_128x64.sv
 rtl/sd_clock_gate.sv
 macros/fakeregfile_128x64.v
-tests/unit/engine/ICGx1_ASAP7_75t_R.v
+tests/unit/common/ICGx1_ASAP7_75t_L.v
 tests/unit/engine/tb_engine.sv

@@ -14,7 +14,7 @@ SOURCES := \
   $(ROOT)/rtl/sd_heap_step.sv \
   $(ROOT)/rtl/sd_heap.sv \
   $(ROOT)/macros/fakeregfile_64x64.v \
-  ICGx1_ASAP7_75t_R.v \
+  ../common/ICGx1_ASAP7_75t_L.v \
   tb_sd_heap.sv
 
 FULL_DEPTHS := 3

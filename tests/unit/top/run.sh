@@ -10,7 +10,7 @@ cd "$root"
 
 files=(
   tests/unit/top/top_bench_pkg.sv
-  tests/unit/top/ICGx1_ASAP7_75t_R.sv
+  tests/unit/common/ICGx1_ASAP7_75t_L.v
   rtl/sd_clock_gate.sv
   rtl/sd_sync.sv
   rtl/sd_reset.sv

@@ -1,5 +1,5 @@
-// Simulation model of the library clock gate ICGx1_ASAP7_75t_R
-module ICGx1_ASAP7_75t_R (
+// Simulation model of the library clock gate ICGx1_ASAP7_75t_L
+module ICGx1_ASAP7_75t_L (
   input  CLK,
   input  ENA,
   input  SE,
