@@ -6,6 +6,8 @@ SYNTH_SCRIPT = tools/synth.tcl
 
 # layout: laypnr runs one flow script and exits, with its errors as failures
 LAYOUT = laypnr -exit
+# options that only laypnr has, sourced by the flow scripts
+export LAYOUT_HOOKS := tools/laypnr_hooks.tcl
 
 # tool versions, hashed with each stage's inputs
 TOOL_VERSIONS = gatesyn --version; laypnr -version
