@@ -11,7 +11,7 @@ export FLOW_HOME THREADS PLATFORM_DIR FLOW_DIR
 
 include tools/tools.mk
 
-.PHONY: all platform synth floorplan place check-floorplan test-check-floorplan early picture clean-flow FORCE
+.PHONY: all platform synth floorplan place cts route eco final gds check-gds test-check-gds handoff equiv ci-flow check-floorplan test-check-floorplan early picture picture-routed clean-flow FORCE
 all: place
 
 # content stamps
@@ -68,6 +68,20 @@ $(eval $(call layout_stage,4_scan.odb,scan_swap,$(FLOW_DIR)/3_grid.odb))
 $(eval $(call layout_stage,5_global.odb,global_place,$(FLOW_DIR)/4_scan.odb $(SDC)))
 $(eval $(call layout_stage,5_stitched.odb,scan_stitch,$(FLOW_DIR)/5_global.odb))
 $(eval $(call layout_stage,6_placed.odb,detail_place,$(FLOW_DIR)/5_stitched.odb $(SDC)))
+$(eval $(call layout_stage,7_cts.odb,cts,$(FLOW_DIR)/6_placed.odb $(SDC) flow/timing_setup.tcl tools/laypnr_hooks.tcl))
+$(eval $(call layout_stage,8_groute.odb,global_route,$(FLOW_DIR)/7_cts.odb $(SDC) flow/timing_setup.tcl flow/route_layers.tcl))
+$(eval $(call layout_stage,9_route.odb,detail_route,$(FLOW_DIR)/8_groute.odb $(REPORTS)/groute_check.txt $(SDC) \
+  flow/timing_setup.tcl flow/route_checks.tcl))
+$(eval $(call layout_stage,10_eco.odb,eco,$(FLOW_DIR)/9_route.odb $(SDC) flow/timing_setup.tcl flow/route_checks.tcl))
+$(eval $(call layout_stage,final.odb,final,$(FLOW_DIR)/10_eco.odb $(SDC) flow/timing_setup.tcl flow/route_checks.tcl))
+$(FLOW_DIR)/route.def $(FLOW_DIR)/droute_slow.spef: $(FLOW_DIR)/9_route.odb
+
+# Detailed routing starts only from a global route without overflow.
+$(REPORTS)/groute_check.txt: $(FLOW_DIR)/8_groute.odb scripts/check_flow.py
+	python3 scripts/check_flow.py --flow $(FLOW_DIR) --stage groute --pending signoff/pending > $@.tmp \
+	  || { cat $@.tmp; rm -f $@.tmp; exit 1; }
+	mv $@.tmp $@
+$(FLOW_DIR)/final.def $(FLOW_DIR)/final.v $(FLOW_DIR)/final_slow.spef $(FLOW_DIR)/final_fast.spef: $(FLOW_DIR)/final.odb
 $(FLOW_DIR)/floorplan.json: $(FLOW_DIR)/1_floorplan.odb
 $(FLOW_DIR)/power_sources.toml: $(FLOW_DIR)/3_grid.odb
 $(FLOW_DIR)/placed.def: $(FLOW_DIR)/6_placed.odb
@@ -79,6 +93,69 @@ $(REPORTS)/stages.txt: $(call stamps,flow/report_stages.tcl $(LAYOUT_COMMON) $(F
 
 floorplan: $(FLOW_DIR)/3_grid.odb
 place: $(FLOW_DIR)/6_placed.odb $(REPORTS)/stages.txt
+
+# skew and insertion of each clock, registers and register files apart
+define clock_report
+$(REPORTS)/clocks_$(1).txt: $(call stamps,flow/report_clocks.tcl flow/timing_setup.tcl $(LAYOUT_COMMON) $(FLOW_DIR)/$(2) $(SDC)) \
+    $(HASH)/tools.versions
+	$$(call run_stage,clocks_$(1),CLOCK_STAGE=$(1) CLOCK_DB=$(2) $(3) $(LAYOUT) flow/report_clocks.tcl)
+endef
+$(eval $(call clock_report,cts,7_cts.odb))
+$(eval $(call clock_report,final,final.odb,CLOCK_SPEF=final))
+
+cts: $(FLOW_DIR)/7_cts.odb $(REPORTS)/clocks_cts.txt
+route: $(FLOW_DIR)/9_route.odb $(REPORTS)/droute_recorded.txt
+eco: $(FLOW_DIR)/10_eco.odb $(REPORTS)/eco_recorded.txt
+final: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds $(REPORTS)/clocks_final.txt $(REPORTS)/final_recorded.txt
+
+# one row in runs/runs.csv for each new routed database
+$(REPORTS)/droute_recorded.txt: $(FLOW_DIR)/9_route.odb
+$(REPORTS)/eco_recorded.txt: $(FLOW_DIR)/10_eco.odb
+$(REPORTS)/final_recorded.txt: $(FLOW_DIR)/final.odb
+$(REPORTS)/%_recorded.txt:
+	python3 scripts/record_run.py --flow $(FLOW_DIR) --stage $* > $@
+
+# GDS
+# KLayout streams the final DEF with the kit's cell layouts. The register
+# files have no layout and stay empty cells (see scripts/def_to_gds.py).
+CELL_GDS := $(foreach vt,L SL R,$(PLATFORM_DIR)/asap7sc7p5t_28_$(vt)_220121a.gds)
+gds: $(FLOW_DIR)/final.gds
+$(FLOW_DIR)/final.gds: $(call stamps,$(FLOW_DIR)/final.def scripts/def_to_gds.py $(PLATFORM_DIR)/asap7.lyt)
+	$(call run_stage,gds,python3 scripts/def_to_gds.py --def $(FLOW_DIR)/final.def --lyt $(PLATFORM_DIR)/asap7.lyt \
+	  --lef $(PLATFORM_DIR)/asap7_tech_7m.lef $(PLATFORM_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
+	  $(PLATFORM_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/asap7sc7p5t_28_R_1x_220121a.lef \
+	  $(PLATFORM_DIR)/fakeregfile_128x64.lef $(PLATFORM_DIR)/fakeregfile_64x64.lef \
+	  --gds $(CELL_GDS) --allow-empty 'fakeregfile_.*' --out $@)
+
+# layer check of the GDS, and its own test on a bad copy
+check-gds: $(FLOW_DIR)/final.gds
+	python3 scripts/check_gds_layers.py $(FLOW_DIR)/final.gds
+test-check-gds: $(FLOW_DIR)/final.gds
+	python3 scripts/test_check_gds_layers.py $(FLOW_DIR)/final.gds
+
+# views for the chip team
+HANDOFF := $(FLOW_DIR)/handoff
+handoff: $(HANDOFF)/kohuhu_sd.lef $(HANDOFF)/kohuhu_sd_slow.lib $(HANDOFF)/kohuhu_sd_fast.lib $(FLOW_DIR)/final.gds
+	@mkdir -p $(HANDOFF)
+	cp $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.v $(FLOW_DIR)/final_slow.spef $(FLOW_DIR)/final_fast.spef $(HANDOFF)/
+	cp $(SDC) $(HANDOFF)/kohuhu_sd.sdc
+	cd $(HANDOFF) && sha256sum kohuhu_sd.lef kohuhu_sd_*.lib final.* kohuhu_sd.sdc > manifest.sha256
+$(HANDOFF)/kohuhu_sd.lef: $(call stamps,flow/abstract.tcl $(LAYOUT_COMMON) $(FLOW_DIR)/final.odb)
+	@mkdir -p $(HANDOFF)
+	$(call run_stage,abstract,$(LAYOUT) flow/abstract.tcl)
+$(HANDOFF)/kohuhu_sd_%.lib: $(call stamps,flow/timing_view.tcl $(LAYOUT_COMMON) $(FLOW_DIR)/final.odb $(SDC))
+	@mkdir -p $(HANDOFF)
+	grep -v set_driving_cell $(SDC) > $(HANDOFF)/view_$*.sdc
+	$(call run_stage,timing_view_$*,VIEW_CORNER=$* $(LAYOUT) flow/timing_view.tcl)
+
+# equivalence of the final netlist with the RTL
+equiv: $(FLOW_DIR)/final.odb
+	$(EQUIVALENCE) $(FLOW_DIR)/final.v $(FLOW_DIR)/equiv
+
+# the flow as CI runs it: through detailed routing and the timing ECO's
+# route, then the checks of that database
+ci-flow: $(FLOW_DIR)/10_eco.odb
+	python3 scripts/check_flow.py --flow $(FLOW_DIR) --stage eco --pending signoff/pending
 
 # checks
 check-floorplan: $(FLOW_DIR)/6_placed.odb
@@ -102,6 +179,14 @@ $(PICTURE): $(call stamps,$(FLOW_DIR)/placed.def flow/picture.tcl)
 	  CONGESTION_PNG=$(REPORTS)/congestion.png \
 	  openroad -exit -no_init -threads $(THREADS) flow/picture.tcl > $(LOGS)/picture.log 2>&1 \
 	  || { tail -20 $(LOGS)/picture.log; exit 1; }
+
+ROUTED_PICTURE := doc/kohuhu_sd_routed.png
+picture-routed: $(ROUTED_PICTURE)
+$(ROUTED_PICTURE): $(call stamps,$(FLOW_DIR)/final.def flow/picture_routed.tcl)
+	@mkdir -p $(LOGS)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_PNG=$@ \
+	  openroad -exit -no_init -threads $(THREADS) flow/picture_routed.tcl > $(LOGS)/picture_routed.log 2>&1 \
+	  || { tail -20 $(LOGS)/picture_routed.log; exit 1; }
 
 clean-flow:
 	rm -rf $(FLOW_DIR) $(PLATFORM_DIR)

@@ -27,11 +27,13 @@ foreach inst [$block getInsts] {
 puts "cts: [expr {[llength $register_file_pins] / 2}] register file clock pins taken off the tree"
 
 # trees
-# LVT buffers only, whole sizes. The skew bound keeps the builder from
-# trading skew for slack, which signoff's port skew limit (30 ps) would not
-# allow at the registers on port paths.
+# LVT buffers only, whole sizes. The layout tool's own limits on skew and
+# slew come from its hooks (LAYOUT_HOOKS): unbounded, its builder trades
+# skew for slack, which signoff's port skew limit (30 ps) would not allow at
+# the registers on port paths.
+source $::env(LAYOUT_HOOKS)
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx24_ASAP7_75t_L -max_skew 25 -max_slew 45
+clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx24_ASAP7_75t_L {*}[tree_limits]
 report_cts -out_file $reports/cts_tree.txt
 
 # register file clock pins onto the tree
@@ -63,24 +65,29 @@ proc drives_registers {inst} {
   }
   return 0
 }
-array set feeders {}
-foreach net [$block getNets] {
-  set driver ""
-  set leaves 0
-  foreach term [$net getITerms] {
-    if {[$term isOutputSignal]} {
-      set driver $term
-    } elseif {[regexp {^BUF} [[[$term getInst] getMaster] getName]] && [drives_registers [$term getInst]]} {
-      incr leaves
+proc feeders {} {
+  set block [ord::get_db_block]
+  set found {}
+  foreach net [$block getNets] {
+    set driver ""
+    set leaves 0
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver $term
+      } elseif {[regexp {^BUF} [[[$term getInst] getMaster] getName]] && [drives_registers [$term getInst]]} {
+        incr leaves
+      }
     }
+    if {$driver eq "" || $leaves == 0} continue
+    if {![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} continue
+    set root [ungated_root $net]
+    if {$root eq ""} continue
+    lassign [[$driver getInst] getLocation] x y
+    dict lappend found $root [list [microns $x] [microns $y] $net]
   }
-  if {$driver eq "" || $leaves == 0} continue
-  if {![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} continue
-  set root [ungated_root $net]
-  if {$root eq ""} continue
-  lassign [[$driver getInst] getLocation] x y
-  lappend feeders($root) [list [microns $x] [microns $y] $net]
+  return $found
 }
+set feeders [feeders]
 
 set macro_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 array set macro_pins {}
@@ -91,14 +98,14 @@ set index 0
 set register_file_buffers {}
 foreach name [lsort [array names macro_pins]] {
   lassign $macro_pins($name) term root
-  if {![info exists feeders($root)]} {
+  if {![dict exists $feeders $root]} {
     error "cts: no ungated feeder of $root for $name"
   }
   set box [$term getBBox]
   set px [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
   set py [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
   set best ""
-  foreach feeder $feeders($root) {
+  foreach feeder [dict get $feeders $root] {
     lassign $feeder x y net
     set distance [expr {abs($x - $px) + abs($y - $py)}]
     if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $net] }
@@ -142,37 +149,46 @@ proc output_pin {net} {
     }
   }
 }
-set sample {}
-set count 0
-foreach pin [all_registers -clock core_clk -clock_pins] {
-  if {[regexp {^(ICG|fakeregfile)} [get_property [get_property [$pin instance] liberty_cell] name]]} continue
-  if {[incr count] % 20 == 0} { lappend sample [arrival $pin] }
-}
-set target [expr {[tcl::mathop::+ {*}$sample] / [llength $sample]}]
-puts [format "cts: register mean arrival %.1f ps at the slow corner, from %d registers" $target [llength $sample]]
-foreach {buffer root name} $register_file_buffers {
-  set feeder [[$buffer findITerm A] getNet]
-  set macro_pin [get_pins "$name/rclk"]
-  set stage [expr {[arrival $macro_pin] - [arrival [output_pin $feeder]]}]
-  lassign [$buffer getLocation] bx by
-  set bx [microns $bx]
-  set by [microns $by]
-  set best ""
-  foreach candidate $feeders($root) {
-    lassign $candidate x y net
-    if {abs($x - $bx) + abs($y - $by) > 60} continue
-    set error [expr {abs([arrival [output_pin $net]] + $stage - $target)}]
-    if {$best eq "" || $error < [lindex $best 0]} { set best [list $error $net] }
+proc balance_register_files {buffers} {
+  set sample {}
+  set count 0
+  foreach pin [all_registers -clock core_clk -clock_pins] {
+    if {[regexp {^(ICG|fakeregfile)} [get_property [get_property [$pin instance] liberty_cell] name]]} continue
+    if {[incr count] % 20 == 0} { lappend sample [arrival $pin] }
   }
-  if {$best ne "" && [lindex $best 1] ne $feeder} {
-    [$buffer findITerm A] disconnect
-    [$buffer findITerm A] connect [lindex $best 1]
+  set target [expr {[tcl::mathop::+ {*}$sample] / [llength $sample]}]
+  puts [format "cts: register mean arrival %.1f ps at the slow corner, from %d registers" $target [llength $sample]]
+  set feeders [feeders]
+  foreach {buffer root name} $buffers {
+    set feeder [[$buffer findITerm A] getNet]
+    set macro_pin [get_pins "$name/rclk"]
+    set stage [expr {[arrival $macro_pin] - [arrival [output_pin $feeder]]}]
+    lassign [$buffer getLocation] bx by
+    set bx [microns $bx]
+    set by [microns $by]
+    set best ""
+    foreach candidate [dict get $feeders $root] {
+      lassign $candidate x y net
+      if {abs($x - $bx) + abs($y - $by) > 60} continue
+      set error [expr {abs([arrival [output_pin $net]] + $stage - $target)}]
+      if {$best eq "" || $error < [lindex $best 0]} { set best [list $error $net] }
+    }
+    if {$best ne "" && [lindex $best 1] ne $feeder} {
+      unset_dont_touch [$buffer getName]
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm A] connect [lindex $best 1]
+    }
+    set_dont_touch [$buffer getName]
+    puts [format "cts: %s fed from %s, %.1f ps off the mean" [$buffer getName] [[[$buffer findITerm A] getNet] getName] \
+      [expr {$best eq "" ? [arrival $macro_pin] - $target : [lindex $best 0]}]]
   }
-  puts [format "cts: %s fed from %s, %.1f ps off the mean" [$buffer getName] [[[$buffer findITerm A] getNet] getName] \
-    [expr {$best eq "" ? [arrival $macro_pin] - $target : [lindex $best 0]}]]
-  set_dont_touch [$buffer getName]
 }
-estimate_parasitics -placement
+
+# Twice, since a new feeder changes the buffer's own stage a little.
+foreach round {1 2} {
+  balance_register_files $register_file_buffers
+  estimate_parasitics -placement
+}
 report_worst_slack -max > $reports/cts_slack_before.txt
 report_tns -max >> $reports/cts_slack_before.txt
 report_worst_slack -min >> $reports/cts_slack_before.txt
@@ -181,8 +197,14 @@ report_tns -min >> $reports/cts_slack_before.txt
 # repair
 # Setup is repaired at the slow corner and hold at the fast one. The hold
 # margin leaves room for the routed wires, which add early delay unevenly.
+# Setup repair resizes and moves the tree's buffers, so the register files
+# are balanced again before hold is repaired on the final clocks.
 repair_design
 repair_timing -setup
+detailed_placement
+estimate_parasitics -placement
+balance_register_files $register_file_buffers
+estimate_parasitics -placement
 repair_timing -hold -hold_margin 5
 detailed_placement
 check_placement -verbose

@@ -68,7 +68,7 @@ proc route_checks {stage} {
 proc routed_timing {stage} {
   set flow_dir $::env(FLOW_DIR)
   set reports $flow_dir/reports
-  extract_parasitics
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
   foreach corner {slow fast} {
     write_spef $flow_dir/${stage}_$corner.spef
     read_spef -corner $corner $flow_dir/${stage}_$corner.spef
@@ -78,6 +78,8 @@ proc routed_timing {stage} {
   puts $summary "setup_tns [format %.2f [total_negative_slack -max]]"
   puts $summary "hold_wns [format %.2f [worst_slack -min]]"
   puts $summary "hold_tns [format %.2f [total_negative_slack -min]]"
+  with_output_to_variable limits { report_check_types -max_slew -max_capacitance -max_fanout -violators }
+  puts $summary "limit_violations [regexp -all {VIOLATED} $limits]"
   close $summary
   report_checks -path_delay max -group_path_count 10 -digits 1 > $reports/${stage}_setup.txt
   report_checks -path_delay min -group_path_count 10 -digits 1 > $reports/${stage}_hold.txt

@@ -10,9 +10,10 @@ set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
 
 # register file hold margin
-# The register files' hold checks come from one typical view, and the
-# inputs need about 50 ps beyond it at both corners. It is given as extra
-# hold uncertainty on their clock pins, which touches no other endpoint.
+# The register files' hold checks come from one typical view, and their
+# inputs are given 50 ps of hold at both corners in place of the 8 ps of
+# the constraints. It is set as hold uncertainty on their clock pins, which
+# touches no other endpoint.
 set register_file_clocks [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ fakeregfile_*"] \
   -filter "name == rclk || name == wclk"]
-set_clock_uncertainty -hold [expr {8 + 50}] $register_file_clocks
+set_clock_uncertainty -hold 50 $register_file_clocks

@@ -3,8 +3,8 @@
 
 It fails on an unconstrained endpoint, a constraint that matches nothing, an
 illegal macro, an unconnected supply, an unrouted net, global route
-overflow, a router rule violation, or negative slack that the pending list
-does not name (kohuhu_sd:flow:setup or kohuhu_sd:flow:hold). A report that
+overflow, a router rule violation, a slew, load or fanout miss, or negative
+slack that the pending list does not name (kohuhu_sd:flow:setup or kohuhu_sd:flow:hold). A report that
 is missing, or a line that cannot be read, fails too.
 """
 
@@ -177,6 +177,10 @@ def main():
                 raise ValueError(f"{args.stage}_timing.txt lacks {key}")
             slack = float(timing[key])
             judge.check(f"{prefix}:{side}", slack >= 0, f"worst {side} slack {slack:.2f} ps")
+        if "limit_violations" not in timing:
+            raise ValueError(f"{args.stage}_timing.txt lacks limit_violations")
+        judge.check(f"{prefix}:limits", timing["limit_violations"] == "0",
+                    f"{timing['limit_violations']} slew, load or fanout misses")
     except (OSError, ValueError) as error:
         judge.broken(f"{prefix}:slack", str(error))
 
