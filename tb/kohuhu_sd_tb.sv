@@ -25,6 +25,7 @@ module kohuhu_sd_tb;
   localparam int LATENCY_OVERHEAD = 12;
 
   localparam real FAB_PERIOD = 2.5;
+  localparam real DRIVE_DELAY = 0.1;
   localparam real FAB_PHASE = 0.314;
 
   localparam int FACTOR_SETS = 2;
@@ -466,10 +467,11 @@ module kohuhu_sd_tb;
     waiting_tuser = '0;
   end
 
-  // Factor and vector sources. A beat is offered at a clock edge and held
-  // until the edge that takes it, as AXI4-Stream requires. A vector whose
-  // tag is still outstanding is held back so that every tag is unique in
-  // flight.
+  // Factor and vector sources. A beat is offered just after a clock edge
+  // and held until the edge that takes it, as AXI4-Stream requires. Inputs
+  // never change at an edge, so no simulator can let the design see them
+  // early. A vector whose tag is still outstanding is held back so that
+  // every tag is unique in flight.
   initial begin
     fct_tvalid = 1'b0;
     fct_tdata = '0;
@@ -477,6 +479,7 @@ module kohuhu_sd_tb;
     fct_tlast = 1'b0;
     forever begin
       @(posedge core_clk);
+      #(DRIVE_DELAY);
       if (factor_presenting && factor_taken)
         factor_presenting = 1'b0;
       if (!factor_presenting && factor_queue.size() > 0
@@ -485,10 +488,10 @@ module kohuhu_sd_tb;
         factor_presenting = 1'b1;
         factor_first_offered = cycle;
       end
-      fct_tvalid <= factor_presenting;
-      fct_tdata <= factor_current.data;
-      fct_tuser <= factor_current.bundle;
-      fct_tlast <= factor_current.last;
+      fct_tvalid = factor_presenting;
+      fct_tdata = factor_current.data;
+      fct_tuser = factor_current.bundle;
+      fct_tlast = factor_current.last;
     end
   end
 
@@ -498,6 +501,7 @@ module kohuhu_sd_tb;
     vec_tuser = '0;
     forever begin
       @(posedge core_clk);
+      #(DRIVE_DELAY);
       if (vector_presenting && vector_taken)
         vector_presenting = 1'b0;
       if (!vector_presenting && vector_queue.size() > 0 && !pending[vector_queue[0].tag]
@@ -505,9 +509,9 @@ module kohuhu_sd_tb;
         vector_current = vector_queue.pop_front();
         vector_presenting = 1'b1;
       end
-      vec_tvalid <= vector_presenting;
-      vec_tdata <= vector_current.y;
-      vec_tuser <= {vector_current.bundle, vector_current.tag};
+      vec_tvalid = vector_presenting;
+      vec_tdata = vector_current.y;
+      vec_tuser = {vector_current.bundle, vector_current.tag};
     end
   end
 
@@ -515,10 +519,11 @@ module kohuhu_sd_tb;
     dec_tready = 1'b0;
     forever begin
       @(posedge core_clk);
+      #(DRIVE_DELAY);
       case (ready_mode)
-        READY_ALWAYS: dec_tready <= 1'b1;
-        READY_NEVER:  dec_tready <= 1'b0;
-        default:      dec_tready <= (random_below(100) < ready_percent);
+        READY_ALWAYS: dec_tready = 1'b1;
+        READY_NEVER:  dec_tready = 1'b0;
+        default:      dec_tready = (random_below(100) < ready_percent);
       endcase
     end
   end
@@ -544,7 +549,7 @@ module kohuhu_sd_tb;
   endfunction
 
   // Everything is sampled half a cycle before the edge that it describes,
-  // where no output can be changing; a handshake seen here happens at the
+  // where no output can be changing. A handshake seen here happens at the
   // next edge (cycle + 1).
   always @(negedge core_clk) begin
     vector_taken = 1'b0;
@@ -953,7 +958,7 @@ module kohuhu_sd_tb;
   endtask
 
   // Counters against the beats that the bench saw since the last core
-  // reset; only meaningful with the streams at rest.
+  // reset. Only meaningful with the streams at rest.
   task automatic check_counters(input string what);
     reg_expect(ADDR_VECTORS, seen_vectors, {what, ": VECTORS"});
     reg_expect(ADDR_DECISIONS, seen_decisions, {what, ": DECISIONS"});
@@ -1143,7 +1148,7 @@ module kohuhu_sd_tb;
       fail($sformatf("latency %0d cycles over the specification's %0d", latency_max, LATENCY_LIMIT));
   endtask
 
-  // Depth jumps at caps 8, 11 and 24, back to back; the latency run bounds
+  // Depth jumps at caps 8, 11 and 24, back to back. The latency run bounds
   // their passes one at a time.
   task automatic run_caps();
     int scale;
@@ -1183,7 +1188,11 @@ module kohuhu_sd_tb;
     push_vectors(0, 0, 0, 80, 0);
     wait_seen_vectors(48, 4000);
     ready_mode = READY_NEVER;
-    wait_cycles(30);
+    for (int guard = 0; guard < 400 && dec_tvalid !== 1'b1; guard++)
+      @(posedge core_clk);
+    if (dec_tvalid !== 1'b1)
+      fail("no decision waiting on dec_tready before the core reset");
+    wait_cycles(5 + random_below(8));
 
     // The counter read is taken at the first fabric edge after the rise.
     @(posedge fab_clk);
@@ -1285,8 +1294,8 @@ module kohuhu_sd_tb;
     configure(11, scale, 1'b1);
     load_all_bundles(0);
 
-    // 34 vectors fill the contexts and two waiting registers; the gap lets
-    // them all leave the input buffer before the reset.
+    // Thirty-four vectors fill the contexts and two waiting registers, and
+    // the pause lets them all leave the input buffer before the reset.
     push_vectors(0, 0, 0, 34, 0);
     wait_vectors_sent(4000);
     wait_cycles(30);
@@ -1498,7 +1507,7 @@ module kohuhu_sd_tb;
     // fct_tlast on row 2
     for (int row = 0; row < 3; row++)
       push_raw_row(4, {random_word(), random_word(), random_word(), random_word()}, row == 2);
-    // index change on row 3; the new index starts a bundle of its own
+    // index change on row 3, which starts a bundle of its own
     for (int row = 0; row < 3; row++)
       push_raw_row(6, {random_word(), random_word(), random_word(), random_word()}, 1'b0);
     push_bundle(0, 9);
@@ -1548,7 +1557,7 @@ module kohuhu_sd_tb;
     drain(4000);
   endtask
 
-  // Heap fill and quick leaves at cap 24; DROPS must stay 0.
+  // heap fill and quick leaves at cap 24
   task automatic run_heap();
     int scale;
     watchdog_cycles = 20000;

@@ -20,6 +20,10 @@ module kohuhu_sd_tb_ahb (
   localparam logic [1:0] IDLE = 2'b00;
   localparam logic [1:0] NONSEQ = 2'b10;
 
+  // Inputs change a little after the edge, never at it, so that no
+  // simulator can let the slave see them at the edge that they follow.
+  localparam real DRIVE_DELAY = 0.1;
+
   // One slave on the bus, so the bus ready is its own.
   assign hready = hreadyout;
 
@@ -51,8 +55,8 @@ module kohuhu_sd_tb_ahb (
     sampled_data <= hrdata;
   end
 
-  // One transfer. With at_once set, the address phase is driven right away
-  // and is taken at the next edge; otherwise it is driven at the next edge.
+  // One transfer. With at_once set, called at an edge, the address phase
+  // is driven in this cycle, otherwise in the next one.
   // Waits counts the data-phase cycles with hreadyout low. A two-cycle
   // ERROR response is required whenever hresp is seen high.
   task automatic transfer(input bit write, input logic [7:0] address, input logic [31:0] data,
@@ -70,16 +74,18 @@ module kohuhu_sd_tb_ahb (
 
     if (!at_once)
       @(posedge clk);
-    hsel <= 1'b1;
-    htrans <= NONSEQ;
-    haddr <= address;
-    hwrite <= write;
+    #(DRIVE_DELAY);
+    hsel = 1'b1;
+    htrans = NONSEQ;
+    haddr = address;
+    hwrite = write;
 
     @(posedge clk);
-    hsel <= 1'b0;
-    htrans <= IDLE;
-    hwrite <= 1'b0;
-    hwdata <= write ? data : 32'h0;
+    #(DRIVE_DELAY);
+    hsel = 1'b0;
+    htrans = IDLE;
+    hwrite = 1'b0;
+    hwdata = write ? data : 32'h0;
 
     waits = 0;
     resp_before = 1'b0;
@@ -123,20 +129,22 @@ module kohuhu_sd_tb_ahb (
     protocol_ok = 1'b1;
     if (!at_once)
       @(posedge clk);
-    hsel <= 1'b1;
-    htrans <= NONSEQ;
-    haddr <= address;
-    hwrite <= 1'b0;
+    #(DRIVE_DELAY);
+    hsel = 1'b1;
+    htrans = NONSEQ;
+    haddr = address;
+    hwrite = 1'b0;
     for (int i = 0; i <= count; i++) begin
       @(posedge clk);
       if (sampled_ready !== 1'b1 || sampled_resp !== 1'b0)
         protocol_ok = 1'b0;
-      if (i == count - 1) begin
-        hsel <= 1'b0;
-        htrans <= IDLE;
-      end
       if (i > 0)
         values[i-1] = sampled_data;
+      if (i == count - 1) begin
+        #(DRIVE_DELAY);
+        hsel = 1'b0;
+        htrans = IDLE;
+      end
     end
     busy = 1'b0;
   endtask
