@@ -214,10 +214,18 @@ module sd_engine
   logic        s1_has_sibling;
   logic [2:0]  s1_child_row;
 
-  always_comb begin
-    s1_path = (pass[1].level == 4'(ROOT_LEVEL)) ? 32'd0 : record_path;
-    if (pass[1].level != 4'(ROOT_LEVEL)) begin
-      s1_path[4*pass[1].level[2:0] +: 4] = pass[1].symbol;
+  // The node's own symbol goes into its level's field. Written as a select
+  // for each level, because a part-select write at a variable offset was
+  // read as no write at all by the Yosys front end that sign-off uses.
+  for (genvar level = 0; level < 8; level++) begin : g_s1_path
+    always_comb begin
+      if (pass[1].level == 4'(ROOT_LEVEL)) begin
+        s1_path[4*level +: 4] = 4'd0;
+      end else if (pass[1].level[2:0] == 3'(level)) begin
+        s1_path[4*level +: 4] = pass[1].symbol;
+      end else begin
+        s1_path[4*level +: 4] = record_path[4*level +: 4];
+      end
     end
   end
 
