@@ -108,19 +108,23 @@ proc on_track {y master direction} {
   expr {double(int($steps) * $track_step + $track_origin - $pin_offset) / $dbu}
 }
 
-# No M5 track may cross the pins either. Where one does, the router drops
-# a V4 onto the pin whose M4 enclosure reaches into the macro, beside its M4
-# supply pins, and leaves spacing violations that it cannot mend. Such a
-# macro moves east a site at a time until the pins lie between two tracks.
+# The pins must also lie midway between two M5 tracks. With a track across
+# a pin, the router drops a V4 onto it whose M4 enclosure reaches into the
+# macro beside its M4 supply pins; with a track 2 nm off the pin's edge it
+# still left spacing violations to the pin. Such a macro moves east a site
+# at a time until its pins' centres lie within 3 nm of a midpoint. Sites
+# (54 nm) and tracks (48 nm) repeat together every eight sites.
 set m5_tracks [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
 lassign [$m5_tracks getGridPatternX 0] m5_origin m5_count m5_step
-proc crosses_track {inst} {
+proc off_centre {inst} {
   global m5_origin m5_step
   foreach term [$inst getITerms] {
     if {[$term getSigType] ne "SIGNAL"} continue
     set box [$term getBBox]
-    set track [expr {$m5_origin + int(ceil(double([$box xMin] - $m5_origin) / $m5_step)) * $m5_step}]
-    return [expr {$track <= [$box xMax]}]
+    set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+    set offset [expr {($centre - $m5_origin) % $m5_step}]
+    set tolerance [expr {0.003 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+    return [expr {abs($offset - $m5_step / 2.0) > $tolerance}]
   }
   return 0
 }
@@ -137,13 +141,13 @@ foreach engine {0 1 2 3} {
         set y [on_track $core_ly [$inst getMaster] up]
       }
       place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
-      for {set moves 0} {[crosses_track $inst] && $moves < 8} {incr moves} {
+      for {set moves 0} {[off_centre $inst] && $moves < 8} {incr moves} {
         set x [expr {$x + $site_width}]
         $inst setPlacementStatus PLACED
         place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
       }
-      if {[crosses_track $inst]} {
-        error "macros: no place off the M5 tracks for [$inst getName]"
+      if {[off_centre $inst]} {
+        error "macros: no place between M5 tracks for [$inst getName]"
       }
       $inst setPlacementStatus FIRM
       set x [expr {$x + $macro_width + ($orient eq "MY" ? $channel($first) : 0)}]

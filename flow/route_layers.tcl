@@ -6,11 +6,11 @@
 # keeps nothing back (its straps already take a fifth of it), and the spare
 # vertical M7 takes more. M2 and M3 keep some room for pin access. A uniform
 # 0.3 left 25 edges over and 0.25 left 17; 0.4 on M2 left one after repair,
-# and 0.05 on M6 left two over the south-east row once the hold buffers
-# were in.
+# 0.05 on M6 left two over the south-east row once the hold buffers were
+# in, and 0.3 on M5 one in the pin channel of the south-west row.
 set_global_routing_layer_adjustment M2 0.3
 set_global_routing_layer_adjustment M3 0.25
 set_global_routing_layer_adjustment M4 0.15
-set_global_routing_layer_adjustment M5 0.3
+set_global_routing_layer_adjustment M5 0.2
 set_global_routing_layer_adjustment M6 0.0
 set_global_routing_layer_adjustment M7 0.35
