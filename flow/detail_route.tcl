@@ -24,6 +24,7 @@ global_connect
 check_placement -verbose
 
 # route
+# The kit's technology LEF has no antenna rules, so no diodes are needed.
 detailed_route -output_drc $reports/droute_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
 
 # checks

@@ -24,8 +24,10 @@ read_liberty $nldm/fakeregfile_128x64.lib
 read_liberty $nldm/fakeregfile_64x64.lib
 read_db $flow_dir/final.odb
 
-# The constraints lose their set_driving_cell lines, which would count the
-# clock port's driver into every arc of the view.
+# The views are of the functional mode. The constraints lose their
+# set_driving_cell lines, which would count the clock port's driver into
+# every arc of the view.
+set ::SIGNOFF_MODE func
 set ::clock_tree_built 1
 read_sdc $flow_dir/handoff/view_$corner.sdc
 set_propagated_clock [all_clocks]

@@ -17,11 +17,12 @@ from pathlib import Path
 DESIGN = "kohuhu_sd"
 
 # logs of the stages that read the constraints on the way to the stage judged
+PLACED = ["floorplan", "global_place", "detail_place", "cts", "global_route"]
 LOGS = {
-    "groute": ["cts", "global_route"],
-    "droute": ["cts", "global_route", "detail_route"],
-    "eco": ["cts", "global_route", "detail_route", "eco"],
-    "final": ["cts", "global_route", "detail_route", "eco", "final"],
+    "groute": PLACED,
+    "droute": PLACED + ["detail_route"],
+    "eco": PLACED + ["detail_route", "eco"],
+    "final": PLACED + ["detail_route", "eco", "final"],
 }
 
 UNMATCHED = re.compile(r"\[WARNING STA-\d+\] .*(not found|does nothing)")
