@@ -6,8 +6,8 @@ set_thread_count $threads
 
 # libraries, slow corner
 # LVT comes first, so it gives the units, the flops and the clock buffers.
-# RVT is read for the clock gate that the RTL instantiates and for the port
-# driver of the constraints, and is barred otherwise.
+# RVT is read for the port driver of the constraints, and is barred
+# otherwise.
 set nldm $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 foreach vt {LVT SLVT RVT} {
   read_liberty $nldm/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
