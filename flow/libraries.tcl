@@ -27,7 +27,7 @@ foreach {corner tag} {slow SS fast FF} {
 
 # cells the steps may add or resize to
 # As in synthesis: thin cells stay out for routing, SLVT gives no flops or
-# clock gates, and RVT is only there for the RTL's clock gate.
+# clock gates, and RVT is only there for the constraints' port driver.
 set_dont_use {
   *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_*
   DFFHQx4_* DFFLQx4_* DHL* DLL*

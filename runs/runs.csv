@@ -1,0 +1,11 @@
+time_utc,commit,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc_markers,design_area_um2,utilization_pct,note
+2026-12-20 17:27,uncommitted,droute,,,,0,,,,"stopped at the start: DRT-0073, 4525 register file pins without access (pins off M4 tracks)"
+2026-12-20 17:39,uncommitted,droute,,,,0,1373,,,router gave up after 5 rounds: M5 tracks across the north-east row's pins
+2026-12-20 17:47,uncommitted,droute,5.44,0.00,-0.58,2,1,,,M2 rail end at the keep-out corner; two global route edges over on M6
+2026-12-20 18:12,cdeee42,droute,9.90,0.00,1.93,0,0,30560,71,netlist before the LVT clock gates; tree from the first register file balance
+2026-12-20 18:12,cdeee42,eco,9.82,0.00,2.83,0,0,30743,71,netlist before the LVT clock gates; tree from the first register file balance
+2026-12-20 18:12,cdeee42,final,9.82,0.00,2.83,0,0,30743,71,netlist before the LVT clock gates; tree from the first register file balance
+2026-12-20 18:26,1ab9e3d,droute,,,,0,12,,,new netlist (LVT clock gates); stopped by hand after 6 min at 12 violations: an M5 track 2 nm off a register file's pin edge
+2026-12-20 18:43,a43ec9c,droute,12.64,0.00,-2.04,0,0,30033,70,"whole flow from synthesis in 9 min 58 s (make ci-flow, 8 threads)"
+2026-12-20 18:42,a43ec9c,eco,12.27,0.00,3.01,0,0,30213,71,ECO: hold -2.04 to +3.01 ps and one slew miss mended
+2026-12-20 18:45,a43ec9c,final,12.27,0.00,3.01,0,0,30213,71,final netlist proved equal to the RTL; GDS has nothing above M7
