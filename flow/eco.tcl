@@ -28,85 +28,85 @@ if {$setup_before >= 0 && $hold_before >= $hold_margin && $limit_misses == 0} {
   foreach corner {slow fast} {
     file copy -force $flow_dir/droute_$corner.spef $flow_dir/eco_$corner.spef
   }
-  file copy -force $reports/droute_timing.txt $reports/eco_timing.txt
-  file copy -force $reports/droute_checks.txt $reports/eco_checks.txt
-  return
-}
-
-# state before the repair
-set block [ord::get_db_block]
-proc net_pins {net} {
-  lsort [concat [lmap term [$net getITerms] { list [[$term getInst] getName] [[$term getMTerm] getName] }] \
-    [lmap term [$net getBTerms] { $term getName }]]
-}
-array set pins_before {}
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set pins_before([$net getName]) [net_pins $net]
-}
-array set place_before {}
-foreach inst [$block getInsts] {
-  set place_before([$inst getName]) [concat [$inst getLocation] [[$inst getMaster] getName]]
-}
-
-# repair
-# Fill gives way to the new cells and is laid again before the route.
-set fill_cells {}
-foreach vt {L SL R} {
-  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  foreach report {timing checks check_setup area setup hold limits violators} {
+    file copy -force $reports/droute_$report.txt $reports/eco_$report.txt
   }
-}
-remove_fillers
-global_route -start_incremental
-# Hold repair also sizes cells down, which can bring back a slew miss on the
-# heavy register file mask nets, so the limits are repaired once more last.
-repair_design
-repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
-repair_design
-detailed_placement
-filler_placement $fill_cells
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-global_connect
-
-# wires of touched nets
-# A net whose pins changed, or whose cells moved or were resized, loses its
-# wires and is routed again from new guides.
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[info exists place_before($name)]
-      && $place_before($name) eq [concat [$inst getLocation] [[$inst getMaster] getName]]} continue
-  foreach term [$inst getITerms] {
-    if {[$term getNet] ne "NULL" && ![[$term getNet] isSpecial]} { dict set touched [[$term getNet] getName] 1 }
+} else {
+  # state before the repair
+  set block [ord::get_db_block]
+  proc net_pins {net} {
+    lsort [concat [lmap term [$net getITerms] { list [[$term getInst] getName] [[$term getMTerm] getName] }] \
+      [lmap term [$net getBTerms] { $term getName }]]
   }
-}
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set name [$net getName]
-  if {![info exists pins_before($name)] || $pins_before($name) ne [net_pins $net]} { dict set touched $name 1 }
-}
-set destroyed 0
-foreach name [dict keys $touched] {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr destroyed
+  array set pins_before {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set pins_before([$net getName]) [net_pins $net]
   }
+  array set place_before {}
+  foreach inst [$block getInsts] {
+    set place_before([$inst getName]) [concat [$inst getLocation] [[$inst getMaster] getName]]
+  }
+
+  # repair
+  # Fill gives way to the new cells and is laid again before the route.
+  set fill_cells {}
+  foreach vt {L SL R} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+      lappend fill_cells ${cell}_ASAP7_75t_$vt
+    }
+  }
+  remove_fillers
+  global_route -start_incremental
+  # Hold repair also sizes cells down, which can bring back a slew miss on the
+  # heavy register file mask nets, so the limits are repaired once more last.
+  repair_design
+  repair_timing -setup
+  repair_timing -hold -hold_margin $hold_margin
+  repair_design
+  detailed_placement
+  filler_placement $fill_cells
+  add_global_connection -net VDD -pin_pattern {^VDD$} -power
+  add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+  global_connect
+
+  # wires of touched nets
+  # A net whose pins changed, or whose cells moved or were resized, loses its
+  # wires and is routed again from new guides.
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[info exists place_before($name)]
+        && $place_before($name) eq [concat [$inst getLocation] [[$inst getMaster] getName]]} continue
+    foreach term [$inst getITerms] {
+      if {[$term getNet] ne "NULL" && ![[$term getNet] isSpecial]} { dict set touched [[$term getNet] getName] 1 }
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {![info exists pins_before($name)] || $pins_before($name) ne [net_pins $net]} { dict set touched $name 1 }
+  }
+  set destroyed 0
+  foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  puts $record "touched nets [dict size $touched], wires taken up $destroyed"
+  global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+
+  # route
+  detailed_route -output_drc $reports/eco_drc_route.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+
+  route_checks eco
+  write_db $flow_dir/10_eco.odb
+  write_def $flow_dir/eco.def
+  routed_timing eco
+  with_output_to_variable limits { report_check_types -max_slew -max_capacitance -violators }
+  puts $record [format "after: setup %.2f ps, hold %.2f ps, %d slew or load misses" [worst_slack -max] [worst_slack -min] \
+    [regexp -all {VIOLATED} $limits]]
+  close $record
 }
-puts $record "touched nets [dict size $touched], wires taken up $destroyed"
-global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
-
-# route
-detailed_route -output_drc $reports/eco_drc_route.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
-
-route_checks eco
-write_db $flow_dir/10_eco.odb
-write_def $flow_dir/eco.def
-routed_timing eco
-with_output_to_variable limits { report_check_types -max_slew -max_capacitance -violators }
-puts $record [format "after: setup %.2f ps, hold %.2f ps, %d slew or load misses" [worst_slack -max] [worst_slack -min] \
-  [regexp -all {VIOLATED} $limits]]
-close $record
