@@ -336,13 +336,15 @@ Resets
    * - Event
      - Outcome
    * - ``core_rst_n`` low (any length)
-     - Within 4 core cycles ``fct_tready``, ``vec_tready`` and ``dec_tvalid``
-       fall at a core clock edge; on the next edge every context, buffer and
-       counter of the core domain is cleared, bundles become invalid, and the
-       core copies of ``CTRL``, ``CAP`` and ``SCALE`` return to 0, 24 and 0.
-       The core logic stays in reset for at least 16 core cycles after
-       ``core_rst_n`` rises. Vectors whose decision beat had not completed are
-       lost.
+     - ``fct_tready``, ``vec_tready`` and ``dec_tvalid`` are low from the
+       third core clock edge after ``core_rst_n`` falls, changing only at that
+       edge; a beat can still transfer on the first three edges. The core
+       logic is reset from the fourth edge on: every context, buffer and
+       counter is cleared, bundles become invalid, and the core copies of
+       ``CTRL``, ``CAP`` and ``SCALE`` return to 0, 24 and 0. The core reset
+       ends, and the ports may reopen, on the 20th core edge after
+       ``core_rst_n`` rises. Vectors whose decision beat had not completed
+       are lost.
    * - AHB read of ``VECTORS`` to ``FRAMING`` while ``STATUS.CORE_RESET`` is set
      - ERROR response (two cycles); no snapshot is taken
    * - AHB read of ``STATUS`` while ``STATUS.CORE_RESET`` is set
@@ -350,19 +352,25 @@ Resets
    * - AHB write while the core domain is in reset
      - Taken on the fabric side and sent to the core once its reset ends
    * - ``CORE_RESET`` timing
-     - Set within 2 fabric cycles after the core logic enters reset, cleared
-       within 3 fabric cycles after it leaves. An AHB access in the first
-       fabric cycle after ``core_rst_n`` rises therefore always sees it set.
+     - Set within 3 fabric cycles after ``core_rst_n`` falls (a pulse of any
+       length is caught), and cleared 2 fabric edges after the core logic
+       leaves reset. An AHB access in the first fabric cycle after
+       ``core_rst_n`` rises therefore always sees it set.
    * - After a core reset ends
      - The fabric side sends ``CTRL``, ``CAP`` and ``SCALE`` again, all three
        together. ``UPDATE_PENDING`` is set until they arrive; the inputs stay
        closed until then.
-   * - ``fab_rst_n`` low
+   * - ``fab_rst_n`` low, and for 20 fabric cycles after it rises
      - ``hreadyout`` is 1 and ``hresp`` OKAY; transfers are ignored and read
-       0. The registers return to their reset values. Searches go on with the
-       values they hold, and vectors already waiting keep theirs.
+       0. The fabric logic's reset ends on the 20th fabric edge after
+       ``fab_rst_n`` rises. The registers return to their reset values.
+       Searches go on with the values they hold, and vectors already waiting
+       keep theirs.
    * - After a fabric reset ends
      - The reset values of ``CTRL``, ``CAP`` and ``SCALE`` are sent to the
        core (which therefore closes the inputs), with ``UPDATE_PENDING`` set
        until they arrive. An access in the first fabric cycle after the reset
        ends is served normally.
+   * - Core reset while a counter read waits for its snapshot
+     - The read completes with ERROR once ``CORE_RESET`` is set; a waiting
+       ``STATUS`` read completes with OKAY and the core fields as 0.

@@ -1,0 +1,62 @@
+#!/usr/bin/env bash
+# The checks that every landing runs, in two parallel lanes: the function
+# checks of sign-off beside the full-size layout flow, then the checks that
+# need the layout. Each check's log is in build/ci/; a check that cannot run
+# counts as failed.
+set -u
+cd "$(dirname "$0")/.."
+
+PYTHON=${PYTHON:-python3}
+out=build/ci
+mkdir -p "$out"
+rm -f "$out"/*.status
+
+step() {
+  local name=$1
+  shift
+  local start
+  start=$(date +%s)
+  if "$@" > "$out/$name.log" 2>&1; then
+    echo "pass" > "$out/$name.status"
+  else
+    echo "fail" > "$out/$name.status"
+  fi
+  echo "$name: $(cat "$out/$name.status") in $(( $(date +%s) - start )) s"
+}
+
+# lane 1: model, then sign-off's function checks on the RTL
+function_lane() {
+  step model_tests "$PYTHON" -m pytest -q model
+  step model_cases "$PYTHON" model/gen_cases.py --check
+  step signoff_function signoff run signoff/kohuhu_sd.toml --only lock,design,bench,mutants \
+    --out build/signoff/ci_function -j 4
+}
+
+# lane 2: the flow at full size through detailed routing, and its own checks
+layout_lane() {
+  step flow make ci-flow
+  step floorplan_check make check-floorplan
+  step floorplan_check_test make test-check-floorplan
+  step gds_layers make check-gds
+  step gds_layers_test make test-check-gds
+}
+
+function_lane &
+layout_lane &
+wait
+
+# checks that need the layout
+step signoff_early make early
+step equivalence make equiv
+
+passed=$(grep -l '^pass' "$out"/*.status 2>/dev/null | wc -l)
+failed=$(grep -l '^fail' "$out"/*.status 2>/dev/null | wc -l)
+for status in "$out"/*.status; do
+  if grep -q '^fail' "$status"; then
+    name=$(basename "$status" .status)
+    echo "--- $name failed; last lines of $out/$name.log"
+    tail -15 "$out/$name.log"
+  fi
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ] && [ "$passed" -gt 0 ]
