@@ -285,7 +285,9 @@ def scale():
     junk = make_generator(109)
     case.junk_rows = [[[int(junk.randint(-32768, 32768)) for _ in range(8)] for _ in range(8)]
                       for _ in range(BUNDLES)]
-    case.settings = [(24, MIXED_SCALE), (24, ALTERNATE_SCALE)]
+    # Scales 0 and 2 keep the low bits of every square in the metric, where
+    # scales 5 and 10 shift them out.
+    case.settings = [(24, MIXED_SCALE), (24, ALTERNATE_SCALE), (24, 0), (24, 2)]
     return case
 
 
