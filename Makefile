@@ -11,7 +11,7 @@ export FLOW_HOME THREADS PLATFORM_DIR FLOW_DIR
 
 include tools/tools.mk
 
-.PHONY: all platform synth floorplan place cts route eco final gds check-gds test-check-gds handoff equiv ci-flow check-floorplan test-check-floorplan early picture picture-routed clean-flow FORCE
+.PHONY: all ci platform synth floorplan place cts route eco final gds check-gds test-check-gds handoff equiv ci-flow check-floorplan test-check-floorplan early picture picture-routed clean-flow FORCE
 all: place
 
 # content stamps
@@ -155,6 +155,10 @@ equiv: $(FLOW_DIR)/final.odb
 # route, then the checks of that database
 ci-flow: $(FLOW_DIR)/10_eco.odb
 	python3 scripts/check_flow.py --flow $(FLOW_DIR) --stage eco --pending signoff/pending
+
+# what every landing runs: the README's test command
+ci:
+	bash scripts/ci.sh
 
 # checks
 check-floorplan: $(FLOW_DIR)/6_placed.odb
