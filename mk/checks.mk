@@ -3,9 +3,10 @@
 # The targets have no prerequisites on the flow's outputs, so that a check
 # never starts a layout run. A missing input fails the check instead.
 CHECKS_DIR := build/checks
+SIMULATE := $(CURDIR)/tools/simulate.sh
 
-.PHONY: checks check-vt test-check-vt
-checks: check-vt
+.PHONY: checks check-vt test-check-vt check-scan test-check-scan
+checks: check-vt check-scan
 
 # threshold flavours
 check-vt:
@@ -13,3 +14,11 @@ check-vt:
 	python3 scripts/check_vt.py --netlist $(FLOW_DIR)/final.v --max-slvt 35 --out $(CHECKS_DIR)/vt.txt
 test-check-vt:
 	python3 scripts/test_check_vt.py $(FLOW_DIR)/final.v
+
+# scan shift through every chain of the final netlist
+check-scan:
+	SIMULATE=$(SIMULATE) python3 scripts/scan_shift.py --netlist $(FLOW_DIR)/final.v \
+	  --report $(REPORTS)/scan_chains.txt --out $(CHECKS_DIR)/scan
+test-check-scan:
+	SIMULATE=$(SIMULATE) python3 scripts/test_scan_shift.py --netlist $(FLOW_DIR)/final.v \
+	  --report $(REPORTS)/scan_chains.txt --out $(CHECKS_DIR)/scan_test
