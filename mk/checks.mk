@@ -5,8 +5,8 @@
 CHECKS_DIR := build/checks
 SIMULATE := $(CURDIR)/tools/simulate.sh
 
-.PHONY: checks check-vt test-check-vt check-scan test-check-scan
-checks: check-vt check-scan
+.PHONY: checks check-vt test-check-vt check-scan test-check-scan check-reset test-check-reset
+checks: check-vt check-scan check-reset
 
 # threshold flavours
 check-vt:
@@ -22,3 +22,9 @@ check-scan:
 test-check-scan:
 	SIMULATE=$(SIMULATE) python3 scripts/test_scan_shift.py --netlist $(FLOW_DIR)/final.v \
 	  --report $(REPORTS)/scan_chains.txt --out $(CHECKS_DIR)/scan_test
+
+# reset of the RTL from an unknown state
+check-reset:
+	SIMULATE=$(SIMULATE) python3 scripts/check_reset.py --out $(CHECKS_DIR)/reset
+test-check-reset:
+	SIMULATE=$(SIMULATE) python3 scripts/test_check_reset.py --out $(CHECKS_DIR)/reset_test
