@@ -170,6 +170,7 @@ def main():
     faults = []
     parity = {}
     chained = set()
+    rows = []
     for index, (clock, edge, length) in report.items():
         parity[index] = length % 2
         try:
@@ -181,10 +182,13 @@ def main():
         chained.update(flops)
         parity[index] = (len(flops) + inverters) % 2
         agree = "agrees" if len(flops) == length else "DISAGREES"
-        print(f"netlist: chain {index} ({clock} {edge}): {len(flops)} flops, {inverters} inverters, "
-              f"parity {parity[index]}; report {length} flops, {agree}")
+        rows.append(f"chain {index:2d}  {clock} {edge}  netlist {len(flops):5d} flops, {inverters:3d} inverters, "
+                    f"parity {parity[index]}  report {length:5d} flops  {agree}")
         if len(flops) != length:
+            print(f"netlist: {rows[-1]}")
             faults.append(f"chain {index} has {len(flops)} flops in the netlist, {length} in the report")
+    with open(os.path.join(out, "chains.txt"), "w") as table:
+        table.write("\n".join(rows) + "\n")
     outside = scan_flops - chained
     if outside and len(faults) == 0:
         faults.append(f"{len(outside)} scan flops on no chain (e.g. {sorted(outside)[0]})")
