@@ -82,13 +82,19 @@ def main():
     notes = []
     for cap in args.caps:
         endings = {}
+        decisions = [(tag, model.detect(bundles[bundle], y, cap, args.scale, spill_depth=4))
+                     for bundle, tag, y in vectors]
         with open(folder / f"expected_cap{cap}_scale{args.scale}.hex", "w") as out:
             out.write(HEADER)
-            for bundle, tag, y in vectors:
-                decision = model.detect(bundles[bundle], y, cap, args.scale, spill_depth=4)
+            for tag, decision in decisions:
                 endings[decision.ending] = endings.get(decision.ending, 0) + 1
                 out.write(f"{decision.expected_word(tag):016x}\n")
-        notes.append(f"cap {cap}: {endings}")
+        with open(folder / f"drops_cap{cap}_scale{args.scale}.hex", "w") as out:
+            out.write(HEADER)
+            for tag, decision in decisions:
+                out.write(f"{min(decision.drops, 255):02x}\n")
+        drops = sum(decision.drops for _, decision in decisions)
+        notes.append(f"cap {cap}: {endings}, {drops} drops")
 
     with open(folder / "info.txt", "w") as out:
         out.write(f"{args.count} vectors, SNR {args.snr[0]} to {args.snr[1]} dB, scale {args.scale}\n")

@@ -1,19 +1,14 @@
 #!/bin/bash
 # Builds the engine unit testbench and runs it on generated and model cases.
-# HEAP=standin uses the behavioural heap under tests/unit/engine, HEAP=rtl the
-# heap in rtl/. Every missing case file counts as a failure.
+# Every missing case file counts as a failure.
 set -u
 cd "$(dirname "$0")/../../.."
 
-heap=${HEAP:-rtl}
-build=build/engine/$heap
+build=build/engine/rtl
 cases=build/engine/cases
 jobs=${JOBS:-2}
 
 heap_files=(rtl/sd_heap.sv rtl/sd_heap_step.sv rtl/sd_sram_64x64.sv macros/fakeregfile_64x64.v)
-if [ "$heap" = standin ]; then
-  heap_files=(tests/unit/engine/heap_standin/sd_heap.sv)
-fi
 
 build_bench() {
   local folder=$1

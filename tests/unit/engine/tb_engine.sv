@@ -72,6 +72,7 @@ module tb_engine;
   logic [127:0] loaded [128];
   logic [139:0] vectors [MAX_VECTORS];
   logic [63:0]  expected [MAX_VECTORS];
+  logic [7:0]   expected_drops [MAX_VECTORS];
   logic         received [MAX_VECTORS];
   int           load_cycle [MAX_VECTORS];
 
@@ -81,6 +82,7 @@ module tb_engine;
   int  decisions = 0;
   int  done_pulses = 0;
   int  drops = 0;
+  int  drops_wanted;
   int  take_percent = 100;
   int  longest = 0;
   int  count;
@@ -97,20 +99,31 @@ module tb_engine;
     $display("FAIL %s", message);
   endtask
 
-  task automatic read_case(input string folder, input string expected_file);
+  task automatic read_case(input string folder, input string expected_file, input string drops_file);
     for (int index = 0; index < MAX_VECTORS; index++) begin
       expected[index] = NO_DECISION;
+      expected_drops[index] = '1;
       received[index] = 1'b0;
     end
     $readmemh({folder, "/factors.hex"}, factors);
     $readmemh({folder, "/vectors.hex"}, vectors);
     $readmemh({folder, "/", expected_file}, expected);
+    $readmemh({folder, "/", drops_file}, expected_drops);
     count = 0;
     while (count < MAX_VECTORS && expected[count] != NO_DECISION) begin
       count++;
     end
     if (count == 0) begin
       $fatal(1, "no expected decisions in %s/%s", folder, expected_file);
+    end
+
+    // the model's drops for each vector, 255 standing for 255 or more
+    drops_wanted = 0;
+    for (int index = 0; index < count; index++) begin
+      if ($isunknown(expected_drops[index]) || expected_drops[index] == 8'hFF) begin
+        $fatal(1, "%s/%s has no line %0d", folder, drops_file, index);
+      end
+      drops_wanted += int'(expected_drops[index]);
     end
   endtask
 
@@ -230,23 +243,31 @@ module tb_engine;
     end
   end
 
-  task automatic run_phase(input string folder, input string expected_file, input bit changed_only);
-    read_case(folder, expected_file);
+  task automatic run_phase(input string folder, input string expected_file, input string drops_file,
+                           input bit changed_only);
+    read_case(folder, expected_file, drops_file);
     broadcast(changed_only);
     decisions = 0;
+    drops = 0;
     checking = 1'b1;
     fork
       send_vectors();
       wait_decisions();
     join
     checking = 1'b0;
-    $display("%s %s: %0d vectors, longest load-to-decision %0d cycles", folder, expected_file, count, longest);
+    if (drops != drops_wanted) begin
+      fail($sformatf("%s %s: %0d heap entries dropped, the model drops %0d", folder, expected_file, drops,
+                     drops_wanted));
+    end
+    $display("%s %s: %0d vectors, %0d drops, longest load-to-decision %0d cycles", folder, expected_file, count,
+             drops, longest);
   endtask
 
   initial begin
     string folder;
     string second;
     string expected_file;
+    string drops_file;
     if (!$value$plusargs("case=%s", folder)) begin
       $fatal(1, "missing +case=FOLDER");
     end
@@ -261,6 +282,7 @@ module tb_engine;
     end
     trace = $test$plusargs("trace");
     expected_file = $sformatf("expected_cap%0d_scale%0d.hex", cap, scale);
+    drops_file = $sformatf("drops_cap%0d_scale%0d.hex", cap, scale);
 
     repeat (20) @(negedge clk);
     rst = 1'b0;
@@ -269,15 +291,15 @@ module tb_engine;
       fail("engine not idle after reset");
     end
 
-    run_phase(folder, expected_file, 1'b0);
+    run_phase(folder, expected_file, drops_file, 1'b0);
 
     if ($value$plusargs("then=%s", second)) begin
-      run_phase(second, expected_file, 1'b1);
+      run_phase(second, expected_file, drops_file, 1'b1);
     end
 
     // a reset in the middle of a run empties every context
     if ($test$plusargs("reset")) begin
-      read_case(folder, expected_file);
+      read_case(folder, expected_file, drops_file);
       broadcast(1'b1);
       checking = 1'b1;
       fork
@@ -294,12 +316,9 @@ module tb_engine;
       if (!idle || dr_valid || wv_full) begin
         fail("reset left the engine busy");
       end
-      run_phase(folder, expected_file, 1'b1);
+      run_phase(folder, expected_file, drops_file, 1'b1);
     end
 
-    if (drops != 0) begin
-      fail($sformatf("%0d heap entries dropped", drops));
-    end
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) begin
       $fatal(1, "engine unit bench failed");
