@@ -193,3 +193,4 @@ $(ROUTED_PICTURE): $(call stamps,$(FLOW_DIR)/final.def flow/picture_routed.tcl)
 
 clean-flow:
 	rm -rf $(FLOW_DIR) $(PLATFORM_DIR)
+include mk/checks.mk
