@@ -28,6 +28,8 @@ step() {
 function_lane() {
   step model_tests "$PYTHON" -m pytest -q model
   step model_cases "$PYTHON" model/gen_cases.py --check
+  step reset_check make check-reset
+  step reset_check_test make test-check-reset
   step signoff_function signoff run signoff/kohuhu_sd.toml --only lock,design,bench,mutants \
     --out build/signoff/ci_function -j 4
 }
@@ -39,6 +41,10 @@ layout_lane() {
   step floorplan_check_test make test-check-floorplan
   step gds_layers make check-gds
   step gds_layers_test make test-check-gds
+  step scan_shift make check-scan
+  step scan_shift_test make test-check-scan
+  step thresholds make check-vt
+  step thresholds_test make test-check-vt
 }
 
 function_lane &
