@@ -12,8 +12,8 @@ proc microns {value} { expr {double($value) / [[ord::get_db_block] getDbUnitsPer
 # register file clock pins off the tree
 # The tree builder would put all 48 register file clock pins on a macro
 # tree of their own and balance it against the registers only coarsely, so
-# they are taken off before the tree is built and hung on its register
-# leaves afterwards.
+# they are taken off before the tree is built and hung on the register
+# tree afterwards.
 set register_file_pins {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
