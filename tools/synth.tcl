@@ -57,7 +57,13 @@ foreach line [split [read $list] "\n"] {
   if {[string trim $line] ne ""} { lappend files [string trim $line] }
 }
 close $list
-read_rtl -top kohuhu_sd {*}$files
+# NUM_ENGINES in the environment overrides the RTL's value, for the size
+# study of the engine count; the flow never sets it.
+set parameters {}
+if {[info exists ::env(NUM_ENGINES)]} {
+  lappend parameters -parameter NUM_ENGINES=$::env(NUM_ENGINES)
+}
+read_rtl -top kohuhu_sd {*}$parameters {*}$files
 read_sdc -read_dir /opt/signoff constraints/kohuhu_sd.sdc
 
 # The clock gates stay even where their enable is constant.
