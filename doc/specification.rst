@@ -73,8 +73,11 @@ Units
    * - wrappers
      - ``sd_sram_128x64``, ``sd_sram_64x64``, ``sd_clock_gate``, ``sd_sync``
 
-``NUM_ENGINES`` is 4 (range 2 to 5). No module other than the wrappers names
-a library cell or a macro.
+``NUM_ENGINES`` is 4 (range 2 to 5). The first synthesis gave 103,477 cells
+at four engines, 26% over the estimate of 82,000 and under the machine's
+limit of about 110,000, so the count stays at four and the estimate is
+corrected (run record *Engine count from the first synthesis*). No module
+other than the wrappers names a library cell or a macro.
 
 Numbers and formats
 -------------------
