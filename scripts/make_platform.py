@@ -3,9 +3,7 @@
 
 M8, M9, V7 and V8 are taken out of the technology LEF, the extraction set-up,
 the track script and the KLayout technology, together with every via, rule,
-map entry and table that names them. So are the pad layer and its cut (Pad,
-V9), which nothing can reach without M9: OpenROAD's router refuses a cut
-layer that has no via. Everything else is copied as it stands.
+map entry and table that names them. Everything else is copied as it stands.
 """
 
 import argparse
@@ -15,11 +13,12 @@ import shutil
 import sys
 from pathlib import Path
 
-REMOVED = ("M8", "M9", "V7", "V8", "V9", "Pad")
+REMOVED = ("M8", "M9", "V7", "V8")
 
-# routing levels of the removed metals in the extraction rules (Pad is 10)
-REMOVED_LEVELS = {8, 9, 10}
-LEVEL_MAP = {}
+# routing levels of the removed metals in the extraction rules, and the
+# renumbering of the levels above them (Pad was level 10, now 8)
+REMOVED_LEVELS = {8, 9}
+LEVEL_MAP = {10: 8}
 
 TECH_LEF = "lef/asap7_tech_1x_201209.lef"
 REDUCED_LEF = "asap7_tech_7m.lef"
@@ -106,7 +105,7 @@ def reduce_setrc(text):
 
 def reduce_tracks(text):
     return "".join(line for line in text.splitlines(keepends=True)
-                   if not re.match(r"make_tracks\s+(" + "|".join(REMOVED) + r")\b", line))
+                   if not re.match(r"make_tracks\s+(M8|M9)\b", line))
 
 
 def gds_numbers(lyt_text):
@@ -197,18 +196,18 @@ def main():
         shutil.copyfile(kit / name, out / Path(name).name)
 
     # nothing of the removed layers may survive
-    words = r"\b(?:" + "|".join(REMOVED) + r")\b"
+    words = r"\b(?:M8|M9|V7|V8)\b"
     for name in (REDUCED_LEF, "setRC.tcl", "make_tracks.tcl", "asap7.lyt"):
         check_clean(out / name, words)
     gds = "|".join(sorted(numbers))
     check_clean(out / "asap7.lyp", rf"<source>(?:{gds})/\d+@")
-    if re.search(r"^Metal (?:8|9|10)\b", rcx, re.M) or "LayerCount 7" not in rcx:
-        sys.exit("error: extraction rules still hold levels above 7")
+    if re.search(r"^Metal (?:9|10)\b", rcx, re.M) or "LayerCount 8" not in rcx:
+        sys.exit("error: extraction rules still hold levels above 8")
 
     summary = [
         f"kit: {kit}",
         f"technology LEF: removed {', '.join(removed_lef)}",
-        f"extraction rules: removed {removed_rcx} tables of levels 8 to 10",
+        f"extraction rules: removed {removed_rcx} tables, Pad renumbered to level 8",
         f"KLayout: removed GDS layers {', '.join(sorted(numbers, key=int))} ({removed_lyp} display entries)",
     ]
     (out / "reduction.txt").write_text("\n".join(summary) + "\n")
