@@ -238,6 +238,15 @@ module kohuhu_sd_tb;
     return -1;
   endfunction
 
+  function automatic bit has_expected(input string case_name, input int cap, input int scale);
+    int fd;
+    fd = $fopen(case_path(case_name, expected_name(cap, scale)), "r");
+    if (fd == 0)
+      return 1'b0;
+    $fclose(fd);
+    return 1'b1;
+  endfunction
+
   task automatic need_scale(input string case_name, input int cap, input int skip, output int scale);
     scale = find_scale(case_name, cap, skip);
     if (scale < 0) begin
@@ -1065,9 +1074,17 @@ module kohuhu_sd_tb;
     load_expected(case_name, cap, scale, set, expected_set);
   endtask
 
+  // Another case at the same cap and scale in a second set.
+  task automatic also_case(input string case_name, input int set, input int cap, input int scale,
+                           input int expected_set);
+    load_factors(case_name, set);
+    load_vectors(case_name, set);
+    also_expected(case_name, set, cap, scale, expected_set);
+  endtask
+
   task automatic also_expected(input string case_name, input int set, input int cap, input int scale,
                                input int expected_set);
-    if (find_scale(case_name, cap, 0) != scale) begin
+    if (!has_expected(case_name, cap, scale)) begin
       fail($sformatf("case %s has no expected file at cap %0d and scale %0d", case_name, cap, scale));
       finish_run();
     end
@@ -1491,6 +1508,44 @@ module kohuhu_sd_tb;
     push_vector(0, 0, index, 240 - index);
     rewrite_within_bound(0, 3, "rewrite in use with a vector in the same cycle");
     drain(2000);
+
+    // every bundle from mixed to scale upward, then back downward
+    load_case("mixed", 0, 24, 0, scale);
+    also_case("scale", 1, 24, scale, 1);
+    for (int bundle = 0; bundle < 16; bundle++)
+      rewrite_step(1, bundle, bundle - 1, 64);
+
+    // A vector taken at the port may still sit in the input buffer, where a
+    // first row for its bundle would overtake it, so the round ends dry.
+    drain(4000);
+    for (int bundle = 15; bundle >= 0; bundle--)
+      rewrite_step(0, bundle, (bundle < 15) ? bundle + 1 : -1, 0);
+    drain(4000);
+    wait_bundles_valid(16'hFFFF);
+    push_vectors(0, 0, 0, 48, 0);
+    drain(4000);
+  endtask
+
+  // Rows 0 to 3 of a rewrite go first, and rows 4 to 7 are held back while a
+  // vector for the bundle waits with the new factors, so a vector let through
+  // early reads old rows. A vector for the bundle rewritten just before then
+  // checks that this rewrite left it valid.
+  task automatic rewrite_step(input int set, input int bundle, input int previous, input int tag_offset);
+    int index;
+    for (int row = 0; row < 4; row++)
+      push_row(set, bundle, row, 1'b0);
+    wait_factors_sent();
+    first_vector_of_bundle(set, bundle, 0, index);
+    push_vector(set, set, index, tag_offset);
+    wait_cycles(40);
+    for (int row = 4; row < 8; row++)
+      push_row(set, bundle, row, row == 7);
+    if (previous >= 0) begin
+      first_vector_of_bundle(set, previous, 0, index);
+      push_vector(set, set, index, tag_offset + 100);
+    end
+    wait_factors_sent();
+    wait_vectors_sent(2000);
   endtask
 
   // Framing errors with resynchronization, all while the engines are idle.
@@ -1557,9 +1612,10 @@ module kohuhu_sd_tb;
     drain(4000);
   endtask
 
-  // heap fill and quick leaves at cap 24
+  // heap fill, quick leaves and zero residuals at cap 24
   task automatic run_heap();
     int scale;
+    int sent;
     watchdog_cycles = 20000;
     load_case("heap_fill", 0, 24, 0, scale);
     configure(24, scale, 1'b1);
@@ -1573,6 +1629,63 @@ module kohuhu_sd_tb;
     load_all_bundles(1);
     push_vectors(1, 1, 0, vector_count[1], 0);
     drain(4000);
+
+    // Zero residuals with every sibling at MAX. The scale case's long
+    // searches go first and fill three engines, so that the last engine
+    // takes grid vectors too.
+    load_case("scale", 0, 24, 0, scale);
+    if (scale != 0) begin
+      fail($sformatf("case scale has no expected file at SCALE 0 (first is %0d)", scale));
+      return;
+    end
+    configure(24, 0, 1'b1);
+    load_all_bundles(0);
+    push_diagonal_bundle(15, 512);
+    sent = 0;
+    for (int i = 0; i < vector_count[0] && sent < 28; i++)
+      if (vector_bundle(0, i) != 15) begin
+        push_vector(0, 0, i, 0);
+        sent++;
+      end
+    for (int vector = 0; vector < 16; vector++)
+      push_on_grid(15, 512, vector, 64);
+    drain(4000);
+  endtask
+
+  // Bundle with R(l,l) = diagonal on every row and nothing else.
+  task automatic push_diagonal_bundle(input int bundle, input int diagonal);
+    logic [127:0] row_data;
+    for (int row = 0; row < 8; row++) begin
+      row_data = '0;
+      row_data[16*row +: 16] = 16'(diagonal);
+      push_raw_row(bundle, row_data, row == 7);
+    end
+    wait_factors_sent();
+    wait_bundles_valid(16'(1) << bundle);
+  endtask
+
+  // A vector on the constellation points of a diagonal bundle has a zero
+  // residual at every node, so the search goes straight down and extracts
+  // its leaf at pass 9 with the sent symbols, metric 0 and no cap flag. With
+  // a diagonal of 512 at SCALE 0, every sibling square is exactly 2^20 and
+  // its metric saturates at MAX. At most eight entries are open, all in the
+  // heap, so nothing is dropped.
+  task automatic push_on_grid(input int bundle, input int diagonal, input int vector, input int tag_offset);
+    vector_beat_t beat;
+    logic [3:0]   symbol [8];
+    for (int level = 0; level < 8; level++)
+      symbol[level] = 4'((5 * vector + 7 * level + 3) % 16);
+    beat.bundle = bundle[3:0];
+    beat.tag = 8'(vector + tag_offset);
+    for (int level = 0; level < 8; level++)
+      beat.y[16*level +: 16] = 16'(diagonal * (2 * int'(symbol[level]) - 15));
+    beat.check = 1'b1;
+    beat.drops = '0;
+    beat.expected = '0;
+    for (int stream = 0; stream < 4; stream++)
+      beat.expected[8 + 8*stream +: 8] = {symbol[stream + 4], symbol[stream]};
+    beat.expected[7:0] = beat.tag;
+    vector_queue.push_back(beat);
   endtask
 
   // Register map, clamping and masking, and snapshot reads.
