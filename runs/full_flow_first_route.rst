@@ -67,6 +67,6 @@ The register files spread wider than the registers (54 ps against 31 ps at
 the slow corner), since each hangs on one buffer fed from a chosen net of the
 tree. Signoff's clock check counts the registers alone.
 
-Signoff was not run on this layout. Its routing check could not have read
-it: the platform still held the pad layer, which *Pad layer taken out of the
-seven-metal platform* describes, and the flow was run again after that fix.
+Signoff was not run on this layout. Its routing check cannot read a layout
+on this platform, whose pad cut has no via (*Pad layer and signoff's routing
+check*).

@@ -1,5 +1,5 @@
-Pad layer taken out of the seven-metal platform
-===============================================
+Pad layer and signoff's routing check
+=====================================
 
 The first partial signoff run on a routed block (``--only`` placement,
 macros, grid, routing and antenna) stopped in the routing check before it
@@ -19,21 +19,28 @@ but left the pad layer (``Pad``) and its cut (``V9``). Their only via,
 via. The layout tool accepts that; OpenROAD's router, which signoff uses to
 check the rules, refuses it.
 
-Fix
----
+Fix, and its reversal
+---------------------
 
-``scripts/make_platform.py`` now removes ``Pad`` and ``V9`` too, with their
+``scripts/make_platform.py`` first removed ``Pad`` and ``V9`` too, with their
 track line, their KLayout map entry (GDS layer 95) and the extraction tables
 of level 10. Nothing in the block can reach them without M9. The whole flow
-was run again on the new platform, from synthesis (``runs.csv``, rows of
-19:05 and 19:07).
+was run again on that platform, from synthesis (``runs.csv``, rows of 19:05
+and 19:07), and the partial signoff below judged that layout.
+
+The change was then taken back (commit ``10762b4``): the specification
+removes M8, M9, V7 and V8 and nothing else, so the platform keeps ``Pad`` and
+``V9``, and the routing check's refusal of the via-less cut is to be listed
+as a fault of the tool. The flow runs on either platform; on the one kept,
+signoff's routing check stops at DRT-0233 as before.
 
 Results
 -------
 
-The first run judged the layout of 18:45 on the old platform; a second
-partial run (placement, macros, grid, routing, slack, clocks, electrical and
-constrained, on 4 cores) judged the new one:
+The first run judged the layout of 18:45 on the platform with ``Pad`` and
+``V9``; a second partial run (placement, macros, grid, routing, slack,
+clocks, electrical and constrained, on 4 cores) judged the layout of 19:07
+on the platform without them:
 
 ===========  ====================  ======================================
 Check        Before                After
