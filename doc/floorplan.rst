@@ -12,7 +12,8 @@ Outline
 -------
 
 The outline is sized from the synthesized netlist at 62% utilization, macros
-included, as a 1.5:1 rectangle. With the trial netlist of four engines:
+included, as a 1.5:1 rectangle. With the frozen RTL (four engines, 103,477
+cells):
 
 .. list-table::
    :header-rows: 1
@@ -20,20 +21,20 @@ included, as a 1.5:1 rectangle. With the trial netlist of four engines:
    * - Item
      - Area or size
    * - Standard cells after synthesis
-     - 17,974 um2
-   * - Growth of 33,052 flops into their scan twins
-     - 2,410 um2
+     - 17,687 um2
+   * - Growth of 33,128 flops into their scan twins
+     - 2,415 um2
    * - 24 register files
      - 6,367 um2
    * - Core at 62%
-     - 43,145 um2
-   * - Core, 629 rows of 4,718 sites
-     - 254.8 x 169.8 um
+     - 42,693 um2
+   * - Core, 625 rows of 4,688 sites
+     - 253.2 x 168.8 um
    * - Die, with a margin of six rows
-     - 258.0 x 173.1 um
+     - 256.4 x 172.0 um
 
 The plan's estimate was 217 by 145 um for 13,000 um2 of cells; the netlist
-has 108,000 cells against the 82,000 first estimated, and the outline follows
+has 103,000 cells against the 82,000 first estimated, and the outline follows
 the netlist. It is fixed at RTL freeze.
 
 Macros
@@ -59,14 +60,14 @@ decisions to the egress (2 x 63). Macros block M1 to M4, so the band between
 the north and south macro rows is kept free of macros. One 5.4 um pitch of M6
 straps holds 112 M4 tracks and 84 M6 tracks less about 12 under the strap
 pair, 185 in all. Letting the buses take half of them, 410 / 92 rounds up to
-five pitches, 27 um (y from 72.9 to 99.9 um).
+five pitches, 27 um (y from 72.36 to 99.36 um).
 
 Keep-out
 --------
 
 The north-east corner holds a square keep-out for the chip's process monitor,
 a tenth of the die width on a side rounded out to whole sites and rows
-(25.8 x 25.9 um). A placement blockage keeps cells out, routing obstructions
+(25.65 x 25.65 um). A placement blockage keeps cells out, routing obstructions
 keep wires off M1 to M4, and the rows under it (and the row just below, whose
 rail would lie on its edge) are cut before taps and the grid, so no rail, tap
 or fill enters it.
@@ -123,5 +124,5 @@ Scan
 
 Every flop except the synchronizers is swapped for its scan twin after the
 floorplan, and the chains are stitched by location after global placement, in
-vertical strips, each chain within one clock domain. The trial layout has 32
-chains of at most 1,064 flops, 31 on ``core_clk`` and one on ``fab_clk``.
+vertical strips, each chain within one clock domain. The layout has 32
+chains of 80 to 1,067 flops, 31 on ``core_clk`` and one on ``fab_clk``.
