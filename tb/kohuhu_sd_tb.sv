@@ -1245,9 +1245,25 @@ module kohuhu_sd_tb;
       push_row(0, 2, row, 1'b0);
     wait_factors_sent();
     wait_cycles(8);
-    @(posedge core_clk);
-    #(0.1 + 0.001 * random_below(600));
-    core_rst_n = 1'b0;
+
+    // The reset falls just after the edge that takes a DECISIONS read, so
+    // the read is waiting for its snapshot. It ends with ERROR once
+    // CORE_RESET is set, or with the count if the snapshot won the race.
+    @(posedge fab_clk);
+    fork
+      begin
+        @(posedge fab_clk);
+        #(0.1 + 0.001 * random_below(600));
+        core_rst_n = 1'b0;
+      end
+      begin
+        reg_access(1'b0, ADDR_DECISIONS, 32'h0, 1'b1, data, error, waits);
+        if (!error && data !== seen_decisions)
+          fail($sformatf("DECISIONS read across a core reset returned %0d with OKAY, the count was %0d",
+                         data, seen_decisions));
+        $display("DECISIONS read across a core reset: %s after %0d waits", error ? "ERROR" : "OKAY", waits);
+      end
+    join
     wait (closing_done);
     for (int row = 4; row < 8; row++)
       push_row(0, 2, row, row == 7);
