@@ -68,6 +68,6 @@ avoids. The flow's check uses the layout tool's checker, which found none.
 What was not checked
 --------------------
 
-The clock and constraint checks were still running when this record was
-written; ``build/signoff/backend_layout`` holds their results. Decks (drc,
+The clock and constraint checks had not finished when the run reached its
+one-hour limit and was stopped, so they gave no verdict. Decks (drc,
 lvs), power, IR drop and the logic checks were not run on this layout.
