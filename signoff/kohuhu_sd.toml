@@ -61,3 +61,11 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# AHB-Lite fields that the interface leaves undecoded: every transfer is a
+# 32-bit word access, bursts and protection are not used, and SEQ and NONSEQ
+# transfers are served alike.
+[[allow]]
+what = "unread_input"
+names = ["haddr[0]", "haddr[1]", "hburst", "hprot", "hsize", "htrans[0]"]
+reason = "AHB-Lite fields that the interface leaves undecoded (word access only, no burst or protection use, SEQ served as NONSEQ)"
