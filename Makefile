@@ -11,7 +11,7 @@ export FLOW_HOME THREADS PLATFORM_DIR FLOW_DIR
 
 include tools/tools.mk
 
-.PHONY: all ci platform synth floorplan place cts route eco final gds check-gds test-check-gds handoff equiv ci-flow check-floorplan test-check-floorplan early picture picture-routed clean-flow FORCE
+.PHONY: all ci signoff platform synth floorplan place cts route eco final gds check-gds test-check-gds handoff equiv ci-flow check-floorplan test-check-floorplan early picture picture-routed clean-flow FORCE
 all: place
 
 # content stamps
@@ -155,6 +155,12 @@ equiv: $(FLOW_DIR)/final.odb
 # route, then the checks of that database
 ci-flow: $(FLOW_DIR)/10_eco.odb
 	python3 scripts/check_flow.py --flow $(FLOW_DIR) --stage eco --pending signoff/pending
+
+# the whole sign-off, outside CI: every stage to GDS, the hand-off views, the
+# sign-off command and the project's own checks
+signoff: $(FLOW_DIR)/final.gds handoff
+	signoff run signoff/kohuhu_sd.toml
+	$(MAKE) check-floorplan check-gds check-scan check-reset check-vt equiv
 
 # what every landing runs: the README's test command
 ci:
