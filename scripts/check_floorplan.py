@@ -268,8 +268,10 @@ def main():
         for role, c in members:
             w, h = sizes[c["master"]]
             boxes[role] = (c["x"], c["y"], c["x"] + w, c["y"] + h)
-        edge_ok = all(abs(b[3] - core[3]) < 1e-3 for b in boxes.values()) if north_south == "north" else \
-            all(abs(b[1] - core[1]) < 1e-3 for b in boxes.values())
+        # The flow moves each macro by less than one M4 pitch (48 nm) so that
+        # its pins sit on tracks, so the row lies within that of the edge.
+        edge_ok = all(abs(b[3] - core[3]) < 0.048 for b in boxes.values()) if north_south == "north" else \
+            all(abs(b[1] - core[1]) < 0.048 for b in boxes.values())
         side_ok = all((b[2] <= centre + 1e-3) if east_west == "west" else (b[0] >= centre - 1e-3) for b in boxes.values())
         checks.check(f"engine {engine} row on the {north_south} edge of the {north_south}-{east_west} quadrant", edge_ok and side_ok)
         pairs_ok = True
