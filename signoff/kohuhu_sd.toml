@@ -69,3 +69,33 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 what = "unread_input"
 names = ["haddr[0]", "haddr[1]", "hburst", "hprot", "hsize", "htrans[0]"]
 reason = "AHB-Lite fields that the interface leaves undecoded (word access only, no burst or protection use, SEQ served as NONSEQ)"
+
+# clock-domain crossings, all inside sd_regs and the reset blocks
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset.ports_open", "u_regs.u_core.config_ack", "u_regs.u_core.snapshot_ack", "u_regs.u_fab.config_request", "u_regs.u_fab.snapshot_request"]
+reason = "request and acknowledge of the four-phase register and snapshot handshakes, and the core port gate that the fabric side shows as CORE_RESET, each through a two-flop sd_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["fab_rst_n"]
+modes = ["func"]
+reason = "the fabric reset pin clears only its own synchronizer chain and the synchronizers that the fabric side owns"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+modes = ["func"]
+reason = "the core reset pin clears only its own synchronizer chain and the synchronizers that the core side owns"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_core.snapshot"]
+to = ["u_regs.u_fab.read_data"]
+reason = "the snapshot word is held from its capture until the request falls, and the fabric side takes it on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_fab.config_word"]
+to = ["u_regs.u_core.cap", "u_regs.u_core.enable", "u_regs.u_core.scale"]
+reason = "CTRL, CAP and SCALE are held as one word from the request to the acknowledge, and the core takes them together on the synchronized request"
