@@ -12,3 +12,4 @@ time_utc,commit,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc_markers
 2026-12-20 19:05,edd89c8,droute,9.46,0.00,-0.08,0,0,30030,70,"platform without Pad and V9 (run before its commit, 76357a7); make ci-flow 9 min 53 s"
 2026-12-20 19:05,edd89c8,eco,9.37,0.00,2.28,0,0,30210,71,ECO: hold -0.08 to +2.28 ps and two slew misses mended
 2026-12-20 19:07,edd89c8,final,9.37,0.00,2.28,0,0,30210,71,final netlist proved equal to the RTL; GDS has nothing above M7
+2026-12-20 19:52,7b4d304,final,12.27,0.00,3.01,0,0,30213,71,"platform with Pad and V9 kept (as 10762b4 restores); same netlist and results as a43ec9c; input of the whole sign-off run full1"
