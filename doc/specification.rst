@@ -593,3 +593,12 @@ Floorplan and power
 
 The floorplan, the centre band, the power grid and their derivations are in
 *Kohuhu-SD floorplan and power*.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``9306069``. The outline of the frozen design,
+1.5:1 at 62% utilization of its synthesized cells, their scan growth and the
+24 macros, is 253.2 um by 168.8 um of core and 256.4 um by 172.0 um of die.
+A later change to the RTL needs a reason from a report, a review or a
+failing test, named in its commit.
