@@ -254,7 +254,9 @@ Registers
 ---------
 
 The AHB-Lite slave decodes ``haddr[7:2]`` and treats every transfer as a
-32-bit access. ``hsize``, ``hburst`` and ``hprot`` are not decoded. Reads and
+32-bit access. A transfer is taken when ``hsel``, ``hready`` and
+``htrans[1]`` are high, so SEQ and NONSEQ are served alike and IDLE and BUSY
+are ignored. ``hsize``, ``hburst`` and ``hprot`` are not decoded. Reads and
 writes of the fabric-side registers complete with no wait state. A read of a
 core-domain register waits while a snapshot of the core state is taken (a few
 fabric cycles). An unmapped address reads 0 and ignores writes, and a write
