@@ -83,3 +83,15 @@ max = 6.0
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 216
+
+# outline fixed at RTL freeze: 1.5:1 at 62% utilization, 256.4 um x 172.0 um of die
+[[goal]]
+figure = "die_area_um2"
+min = 44050
+max = 44150
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.485
+max = 1.515
