@@ -68,7 +68,7 @@ $(eval $(call layout_stage,4_scan.odb,scan_swap,$(FLOW_DIR)/3_grid.odb))
 $(eval $(call layout_stage,5_global.odb,global_place,$(FLOW_DIR)/4_scan.odb $(SDC)))
 $(eval $(call layout_stage,5_stitched.odb,scan_stitch,$(FLOW_DIR)/5_global.odb))
 $(eval $(call layout_stage,6_placed.odb,detail_place,$(FLOW_DIR)/5_stitched.odb $(SDC)))
-$(eval $(call layout_stage,7_cts.odb,cts,$(FLOW_DIR)/6_placed.odb $(SDC) flow/timing_setup.tcl tools/laypnr_hooks.tcl))
+$(eval $(call layout_stage,7_cts.odb,cts,$(FLOW_DIR)/6_placed.odb $(SDC) flow/timing_setup.tcl $(LAYOUT_HOOKS)))
 $(eval $(call layout_stage,8_groute.odb,global_route,$(FLOW_DIR)/7_cts.odb $(SDC) flow/timing_setup.tcl flow/route_layers.tcl))
 $(eval $(call layout_stage,9_route.odb,detail_route,$(FLOW_DIR)/8_groute.odb $(REPORTS)/groute_check.txt $(SDC) \
   flow/timing_setup.tcl flow/route_checks.tcl))
@@ -133,20 +133,6 @@ check-gds: $(FLOW_DIR)/final.gds
 test-check-gds: $(FLOW_DIR)/final.gds
 	python3 scripts/test_check_gds_layers.py $(FLOW_DIR)/final.gds
 
-# views for the chip team
-HANDOFF := $(FLOW_DIR)/handoff
-handoff: $(HANDOFF)/kohuhu_sd.lef $(HANDOFF)/kohuhu_sd_slow.lib $(HANDOFF)/kohuhu_sd_fast.lib $(FLOW_DIR)/final.gds
-	@mkdir -p $(HANDOFF)
-	cp $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.v $(FLOW_DIR)/final_slow.spef $(FLOW_DIR)/final_fast.spef $(HANDOFF)/
-	cd $(HANDOFF) && sha256sum kohuhu_sd.lef kohuhu_sd.sdc kohuhu_sd_*.lib final.* > manifest.sha256
-$(HANDOFF)/kohuhu_sd.lef: $(call stamps,flow/abstract.tcl $(LAYOUT_COMMON) $(FLOW_DIR)/final.odb $(SDC))
-	@mkdir -p $(HANDOFF)
-	$(call run_stage,abstract,$(LAYOUT) flow/abstract.tcl)
-$(HANDOFF)/kohuhu_sd_%.lib: $(call stamps,flow/timing_view.tcl $(LAYOUT_COMMON) $(FLOW_DIR)/final.odb $(SDC))
-	@mkdir -p $(HANDOFF)
-	grep -v set_driving_cell $(SDC) > $(HANDOFF)/view_$*.sdc
-	$(call run_stage,timing_view_$*,VIEW_CORNER=$* $(LAYOUT) flow/timing_view.tcl)
-
 # equivalence of the final netlist with the RTL
 equiv: $(FLOW_DIR)/final.odb
 	$(EQUIVALENCE) $(FLOW_DIR)/final.v $(FLOW_DIR)/equiv
@@ -199,4 +185,7 @@ $(ROUTED_PICTURE): $(call stamps,$(FLOW_DIR)/final.def flow/picture_routed.tcl)
 
 clean-flow:
 	rm -rf $(FLOW_DIR) $(PLATFORM_DIR)
+
 include mk/checks.mk
+
+include mk/handoff.mk

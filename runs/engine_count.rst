@@ -11,7 +11,7 @@ engine count overriding the RTL's value:
 
 .. code-block:: text
 
-   NUM_ENGINES=N gatesyn tools/synth.tcl build/flow/rtl_files.txt build/engines/nN build/platform
+   NUM_ENGINES=N make FLOW_DIR=build/engines/nN build/engines/nN/synth.v
    python3 scripts/synth_summary.py build/engines/nN/synth.v --max-slvt 35
 
 =======  ========  =========  ======  ===========  ==========  ======

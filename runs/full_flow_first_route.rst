@@ -22,7 +22,7 @@ ECO                 44        setup +12.3 ps, hold +3.0 ps, no slew misses
 final outputs       26        database, DEF, netlist, SPEF of both corners
 GDS                 20        nothing on V7, M8, V8 or M9
 hand-off views      40        LEF abstract, Liberty at slow and fast, flat SDC
-equivalence         about 60  final netlist equal to the RTL (eqcheck, exit 0)
+equivalence         about 60  final netlist equal to the RTL (equivalence checker, exit 0)
 ==================  ========  ==================================================
 
 ``make ci-flow``, from synthesis through the ECO's route and its checks, took

@@ -28,7 +28,7 @@ def liberty_areas(paths):
 
 
 def instances(netlist):
-    """Masters of the top module's instances, as gatesyn writes them."""
+    """Masters of the top module's instances in the flat synthesized netlist."""
     masters = Counter()
     text = open(netlist).read()
     text = re.sub(r"//[^\n]*", "", text)
