@@ -1,93 +1,298 @@
 Kohuhu-SD integration notes
 ===========================
 
-Kohuhu-SD is delivered as a hard macro for the modem SoC, which carries two
-copies, one per carrier group. This page gives what the chip needs to place,
-feed, clock and time the block. Ports and registers are in *Kohuhu-SD
-interface*; the floorplan and grid are in *Kohuhu-SD floorplan and power*.
+Kohuhu-SD is a hard macro for the modem SoC, which carries two copies, one per
+carrier group. The block is one flat partition of 256.392 by 171.990 um in
+ASAP7 on a seven-metal stack, with 24 register files inside, and runs on two
+asynchronous clocks (``core_clk`` at 1.15 GHz and ``fab_clk`` at 400 MHz).
+This page gives what the chip needs to place, feed, clock, time and test it.
+Ports and registers are described in *Kohuhu-SD interface*, and the floorplan
+and grid in *Kohuhu-SD floorplan and power*.
 
-Deliverables
-------------
+Views
+-----
 
-``make handoff`` builds every view from a clean checkout into
-``build/handoff/``.
+``make handoff`` builds every view into ``build/flow/handoff/``. All of them
+come from the routed database that the sign-off run judges (``final.odb`` of
+the flow, with its DEF, GDS, netlist and parasitics). From a clean checkout
+the command runs the whole flow first. Given a routed database, the views take
+a few minutes.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
+   * - File
      - Content
-   * - GDS
-     - The routed block on M1 to M7, streamed with the seven-metal layer map.
-       The register files are abstract (``fakeregfile_128x64`` and
-       ``fakeregfile_64x64`` have no layout in the kit) and appear as empty
-       cells of their names, to be replaced by the memory views at the chip
-       merge.
-   * - LEF
-     - Abstract of the block: outline, pins on M4 and M5, obstructions on M1
-       to M7, supply pins.
-   * - Liberty
-     - Timing views at the slow and fast corners, each written in a session
-       with that corner alone, from constraints without the port driving
-       cell.
-   * - Netlist
-     - The final netlist, scan chains stitched.
-   * - SPEF
-     - Extracted parasitics for each corner.
-   * - SDC
-     - ``constraints/kohuhu_sd.sdc``, which takes the mode from
-       ``SIGNOFF_MODE`` (``func`` or ``shift``).
-   * - Stack set-up
-     - ``build/platform/``: the technology LEF, extraction rules, track
-       script and KLayout technology without M8, M9, V7 and V8, made by
-       ``scripts/make_platform.py`` from the installed kit.
+   * - ``kohuhu_sd.gds``
+     - The layout on M1 to M7. It is copied only after the layer check
+       (``make check-gds``) has found no shape on M8, M9, V7 or V8. The
+       register files are empty cells of their names (``fakeregfile_128x64``
+       and ``fakeregfile_64x64``), because the kit has no layout for them, and
+       their layouts must be merged in at the chip.
+   * - ``kohuhu_sd.odb``, ``kohuhu_sd.def``
+     - The routed database and its DEF.
+   * - ``kohuhu_sd.lef``
+     - The abstract, described under *Abstract* below.
+   * - ``kohuhu_sd_pins.txt``
+     - The signal pins by edge and layer, read back from the abstract.
+   * - ``kohuhu_sd_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - Timing models at SS, TT and FF in the functional mode.
+   * - ``kohuhu_sd.v``
+     - The final netlist with the scan chains stitched.
+   * - ``kohuhu_sd_scan_chains.txt``
+     - The scan chains, traced in that netlist.
+   * - ``kohuhu_sd_slow.spef``, ``_typ.spef``, ``_fast.spef``
+     - Parasitics for each corner.
+   * - ``kohuhu_sd_func.sdc``, ``kohuhu_sd_shift.sdc``
+     - The constraints of each mode, written flat. Neither sources another
+       file.
+   * - ``stack/``
+     - The set-up of the seven-metal stack, described below.
+   * - ``README.txt``, ``manifest.sha256``
+     - The list of views with their sizes, and the SHA-256 of every file.
+
+Each timing model is written in a session that loads its corner alone, from
+the functional constraints without their ``set_driving_cell`` lines. With
+several corners loaded, the fast model would take the slow clock-to-output
+and hide hold misses at the chip, and a port driver left in the constraints
+would be counted into every arc of the model. The models leave out the
+exceptions between the two clocks, which bind only paths inside the block.
+
+The kit's extraction rules hold a single model, so there is no separate
+typical extraction. The three SPEF files hold the same extraction of the
+routed wires, and the TT model is timed on it with the TT libraries.
+
+Seven-metal stack
+-----------------
+
+The block uses M1 to M7 only. The stack is the kit's ASAP7 stack without M8,
+M9, V7 and V8, with the pad layer and V9 kept. ``make platform`` generates it
+from the installed kit with ``scripts/make_platform.py``, which removes those
+layers from the technology LEF, the extraction rules, the track script and the
+KLayout technology, together with every via, rule and map entry that names
+them. The hand-off folder ``stack/`` holds the technology LEF, the GDS layer
+map, the extraction rules with their estimate settings, and the KLayout
+technology and layer properties, with the command that made them
+(``stack/command.txt``). The layer map lists the GDS layers that the block's
+GDS was streamed with. KLayout takes the LEF path of its technology from
+the folder of the DEF that it reads, so the copy names the LEF as
+``stack/asap7_tech_7m.lef``, and ``kohuhu_sd.def`` streams with its vias from
+the hand-off folder.
+
+Abstract
+--------
+
+The abstract has the block's outline, every signal pin on its edge, and the
+VDD and VSS straps on M7 as supply pins. M1 to M4 are obstructed over the
+whole die, because cells and their wiring fill them everywhere. The keep-out
+is written there as an obstruction rectangle of its own. M5 to M7 are
+obstructed only where the block's grid and wiring lie, as the layout's shapes
+grown and merged, so the chip can route over the block between them. The
+implant layers that the layout tool also writes into the abstract are left
+out.
+
+Pins and timing budgets
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge, layer
+     - Clock
+     - Input delay (max, min)
+     - Output delay (max, min)
+   * - ``fct_*``
+     - west, upper half, M4
+     - ``core_clk``
+     - 350 ps, 0
+     - 390 ps, 0 (``fct_tready``)
+   * - ``vec_*``
+     - west, lower half, M4
+     - ``core_clk``
+     - 350 ps, 0
+     - 390 ps, 0 (``vec_tready``)
+   * - ``dec_*``
+     - east, below the keep-out, M4
+     - ``core_clk``
+     - 350 ps, 0 (``dec_tready``)
+     - 390 ps, 0
+   * - ``h*`` (AHB-Lite)
+     - south centre, M5
+     - ``fab_clk``
+     - 1.25 ns, 0
+     - 1.25 ns, 0
+   * - ``core_clk``, ``fab_clk``, ``core_rst_n``, ``fab_rst_n``
+     - south centre, M5
+     -
+     -
+     -
+   * - ``scan_in``, ``scan_out``
+     - north, M5
+     - both
+     - 261 ps, 0 (3 ns in shift mode)
+     - 261 ps, 0 (3 ns in shift mode)
+   * - ``scan_en``, ``test_mode``
+     - north, M5
+     -
+     - held at 0 or 1 by the mode
+     -
+
+Every input is driven by a ``BUFx2`` in the constraints and every output sees
+10 fF. The budgets are counted from the mean arrival of the clock at the
+block's registers, not from the clock pin. The flat SDC files express this
+with ``-reference_pin`` at the register whose clock arrives nearest the mean.
+The timing models carry the block's own clock insertion, so the chip times its
+side against them and its own arrival at the clock pins. In the flow run
+recorded as ``7b4d304, final`` in the run table, ``core_clk`` reached its
+registers after 296 ps on average at SS and 178 ps at FF, and ``fab_clk``
+after 74 ps and 43 ps. Every output comes straight from a flop, and no input
+reaches an output without one.
+
+The resets have no clock. Each is bounded to one period of its own domain
+from the pin to its synchronizer, and has no hold check. The scan ports are
+timed against both clocks, with 30% of the ``core_clk`` period left outside
+the block, because a chain starts and ends in either domain.
 
 Clocks and resets
 -----------------
 
-``core_clk`` runs at 1.15 GHz (870 ps) and ``fab_clk`` at 400 MHz
-(2.5 ns); the two are asynchronous, and every crossing between them is inside
-the block. Both clock pins are at the south centre on M5. Both resets are
-active low and may be asserted at any time; the block synchronizes them
-itself. ``core_clk`` must run while ``core_rst_n`` is low and for 20 cycles
-after it rises, and likewise ``fab_clk`` for ``fab_rst_n``, because the
-internal resets are synchronous.
+``core_clk`` has a period of 870 ps and ``fab_clk`` of 2.5 ns, and they are
+asynchronous to each other. Every crossing between them lies inside the block.
+Both resets are active low and may be asserted at any time, in any order. Each
+is caught by a synchronizer with an asynchronous clear, so a pulse shorter
+than a clock period is seen. The internal resets are synchronous, so each
+clock must run while its reset is low and for 20 cycles after it rises. A
+core reset closes ``fct_tready``, ``vec_tready`` and ``dec_tvalid`` from the
+third core edge after ``core_rst_n`` falls.
 
-Port timing
------------
+A start from power-up goes in this order:
 
-The specification gives each stream 350 ps of input delay and 390 ps of
-output delay against ``core_clk``, and the AHB port 1.25 ns each way against
-``fab_clk``, with a ``BUFx2`` driver and 10 fF of load. The block's budgets
-count from the mean clock arrival at its registers, so the chip's clock tree
-must deliver ``core_clk`` and ``fab_clk`` to the block's clock pins with the
-latency that the Liberty views give. Every output comes straight from a flop
-and no input reaches an output without one.
+#. Run both clocks and hold both resets low.
+#. Release ``core_rst_n`` and ``fab_rst_n``, in either order. Each domain
+   leaves reset on the 20th edge of its clock after its reset rises.
+#. Write ``CAP`` and ``SCALE`` over AHB-Lite if the reset values (24 and 0)
+   do not suit, then set ``CTRL.ENABLE``.
+#. Wait until ``STATUS.UPDATE_PENDING`` reads 0. The three registers have
+   then reached the core domain together, and the stream inputs open.
 
-Power
------
+After a later reset of either domain, the fabric side sends the three
+registers again, and the inputs stay closed until they have arrived.
 
-The chip's grid must feed the block on M7 at the points in
-``signoff/kohuhu_sd.power.toml``: a regular 40 um array for each rail, VDD
-and VSS half a pitch apart in both directions, each on an M7 strap of its
-own net. The block's static drop is analysed with exactly those points, and
-the specification allows 3% for each rail with 3 mW for each 128x64 and 2 mW
-for each 64x64 register file. In a hierarchy the drops of the levels add, so
-the chip must keep its own drop to these points within what is left of its
-budget.
+Supply
+------
+
+The chip's grid must feed the block on M7 at two regular arrays with a pitch
+of 40 um, one for each rail. VDD and VSS are offset by half a pitch in both
+directions, and each point lies on an M7 strap of its own net.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - First point (x, y)
+     - Points
+   * - VDD
+     - 3.892, 11.620 um
+     - 7 columns by 4 rows, 28
+   * - VSS
+     - 23.892, 31.620 um
+     - 6 columns by 4 rows, 24
+
+The points are listed in ``signoff/kohuhu_sd.power.toml``, which the
+layout's grid script writes, and the IR-drop analysis feeds the block at
+exactly these points. The specification allows 3% static drop on each rail,
+with 3 mW for each 128x64 and 2 mW for each 64x64 register file. [IR figures
+from the closing run.] Drops of the levels add in a hierarchy, so the chip
+must keep its own drop to these points within what the block leaves of the
+3%.
 
 Keep-out
 --------
 
-The north-east corner holds a square keep-out, a tenth of the block width on
-a side, for the chip's process monitor. The block puts no cell there and no
-wire on M1 to M4; M5 to M7 straps of the block's grid do cross it.
+The north-east corner holds a square keep-out of 25.65 by 25.65 um
+(x from 230.742 to 256.392 um, y from 146.340 to 171.990 um) for the chip's
+process monitor. The block puts no cell there and no wire on M1 to M4, and
+the abstract obstructs M1 to M4 over it with a rectangle of its own. The
+block's M5 to M7 grid and the M7 supply straps cross it.
 
-Test
+Scan
 ----
 
-Scan is full, in 32 chains on ``scan_in`` and ``scan_out`` (north edge, M5),
-each within one clock domain and at most about 1,200 flops long. In shift
-mode ``scan_en`` and ``test_mode`` are 1 and both clocks run at 100 MHz.
-``test_mode`` opens every clock gate. The reset and crossing synchronizers are
-not scanned.
+Every flop of the block except the reset and crossing synchronizers is on
+one of 32 scan chains, each within one clock domain. Chain ``i`` runs from
+``scan_in[i]`` to ``scan_out[i]``. In shift mode ``scan_en`` and
+``test_mode`` are 1, both clocks run at 10 ns, and ``test_mode`` opens every
+clock gate. Each chain shifts on the rising edge of its own clock. The
+flops shift through their inverting outputs, so a chain of odd length
+returns its pattern inverted. The chain report of flow run ``7b4d304,
+final`` gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Shift clock
+     - Length (flops)
+     - Pattern at ``scan_out``
+   * - 0 to 14, 16, 18 to 30
+     - ``core_clk``
+     - 1,066
+     - as shifted in
+   * - 15, 31
+     - ``core_clk``
+     - 1,067
+     - inverted
+   * - 17
+     - ``fab_clk``
+     - 80
+     - as shifted in
+
+That is 33,128 flops in all. ``kohuhu_sd_scan_chains.txt`` gives the same
+table for each build, traced in the handed-off netlist.
+
+Register files
+--------------
+
+The register files have a typical timing view only, which the SS, TT and FF
+models all use. Every figure on a path through them is therefore an
+estimate. The constraints derate their cell delays by 10%, against 5% for the
+standard cells, and the flow holds their inputs to 50 ps of hold margin at
+both corners, which the hand-off constraints do not carry.
+
+Open items
+----------
+
+The block is not signed off. The whole sign-off run ``full1`` (run record
+*Whole sign-off run full1*) ended with six checks failed, and these items
+stand open:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - State
+   * - Static IR drop
+     - Missed on both rails in ``full1`` (VDD 15.7%, VSS 18.8%, against 3%),
+       with the grid fed only at the points above. The grid and the power
+       are being reworked.
+   * - RTL comparison of sign-off
+     - Registers are paired by name, and synthesis names the bits of
+       unpacked arrays differently from the check's front end, so 2,281
+       registers find no partner. The equivalence checker proves the final
+       netlist equal to the RTL.
+   * - Sign-off's router check
+     - Stops on a fault of the tool at the cut layer V9, which the stack
+       keeps. The flow's own router reports no violation.
+   * - Spill store depth
+     - 4 entries a context against the 12 that zero drops would need. 0.7%
+       of searches at cap 24 drop an entry, and ``DROPS`` counts them (run
+       record *Spill store depth from the reference model*).
+   * - Checks not covered
+     - The top-level bench never extracts from the spill store, and sign-off
+       does not check the 50 ps hold margin at the register-file inputs.
+   * - Run record
+     - ``full1`` was run without recording, so the next whole run records
+       the first row.
+
+[Final list of open items from the closing run.]

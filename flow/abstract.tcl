@@ -1,17 +1,9 @@
-# LEF abstract and constraints of the routed block
-source flow/libraries.tcl
+# LEF abstract of the routed block
+# The router's shapes are grown and merged on every layer here. The
+# hand-off's script then closes M1 to M4 over the die and keeps the shapes
+# on M5 to M7, where the chip can route between the straps.
 set flow_dir $::env(FLOW_DIR)
+set_thread_count $::env(THREADS)
 read_db $flow_dir/final.odb
-
-# Every routing layer in use is blocked over the whole die, with the pins
-# cut out, so the top sees no gaps that the block's own wires would break.
-write_abstract_lef -bloat_occupied_layers $flow_dir/handoff/kohuhu_sd.lef
-
-# constraints
-# The functional mode is written out flat, with the port budgets resolved
-# against this layout's clock arrival, so that it needs no helper script.
-set ::SIGNOFF_MODE func
-set ::clock_tree_built 1
-read_sdc constraints/kohuhu_sd.sdc
-set_propagated_clock [all_clocks]
-write_sdc $flow_dir/handoff/kohuhu_sd.sdc
+file mkdir $flow_dir/handoff_work
+write_abstract_lef $flow_dir/handoff_work/kohuhu_sd_shapes.lef
