@@ -189,23 +189,339 @@ foreach round {1 2} {
   balance_register_files $register_file_buffers
   estimate_parasitics -placement
 }
+
+# scan chains along the tree
+# The chains were stitched by location before the tree, so a link often
+# joins two leaves far apart in the tree, and its hold check then sees the
+# skew and derated delay of both branches. They are stitched again here in
+# the order of the tree's leaves: consecutive flops share a leaf net where
+# they can, the leaves are taken depth first, and the branches below each
+# tree cell in order of falling arrival at the fast corner, so that a link
+# between leaves mostly runs from a later clock to an earlier one. Each
+# domain keeps its ports and its number of chains.
+proc net_driver {net} {
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} { return $term }
+  }
+  return ""
+}
+proc clock_input {inst} {
+  foreach pin {CLK A} {
+    set term [$inst findITerm $pin]
+    if {$term ne "NULL" && [$term getNet] ne "NULL"} { return [$term getNet] }
+  }
+  return ""
+}
+proc clock_port {net} {
+  for {set depth 0} {$depth < 40} {incr depth} {
+    foreach term [$net getBTerms] { return [$term getName] }
+    set term [net_driver $net]
+    if {$term eq ""} { return "" }
+    set net [clock_input [$term getInst]]
+    if {$net eq ""} { return "" }
+  }
+  return ""
+}
+proc is_scan_flop {inst} { regexp {^SDF[HL]} [[$inst getMaster] getName] }
+proc fast_arrival {net} {
+  set term [net_driver $net]
+  if {$term eq ""} { return 0.0 }
+  set pin [get_pins "[[$term getInst] getName]/[[$term getMTerm] getName]"]
+  with_output_to_variable text { report_arrival -scene fast -digits 3 $pin }
+  if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "cts: no rising arrival at the fast corner at [get_full_name $pin]"
+  }
+  expr {($early + $late) / 2}
+}
+proc location {inst} {
+  lassign [$inst getLocation] x y
+  list [microns $x] [microns $y]
+}
+proc distance {a b} {
+  expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+# present chains: the net at each head, the pin that takes each tail, and
+# the link lengths
+set scan_ports [llength [lsearch -all -regexp [lmap term [$block getBTerms] { $term getName }] {^scan_in\[}]]
+set old_length 0.0
+foreach inst [$block getInsts] {
+  if {![is_scan_flop $inst]} continue
+  set net [[$inst findITerm SI] getNet]
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    set term [net_driver $net]
+    if {$term eq ""} break
+    if {[is_scan_flop [$term getInst]]} {
+      set old_length [expr {$old_length + [distance [location $inst] [location [$term getInst]]]}]
+      break
+    }
+    set net [[[$term getInst] findITerm A] getNet]
+  }
+}
+array set chain_domain {}
+array set head_net {}
+array set tail_pin {}
+for {set index 0} {$index < $scan_ports} {incr index} {
+  set net [[$block findBTerm scan_in\[$index\]] getNet]
+  set head ""
+  for {set depth 0} {$depth < 16 && $head eq ""} {incr depth} {
+    set next ""
+    foreach term [$net getITerms] {
+      if {![$term isInputSignal]} continue
+      if {[is_scan_flop [$term getInst]] && [[$term getMTerm] getName] eq "SI"} {
+        set head [$term getInst]
+      } elseif {[regexp {^BUF} [[[$term getInst] getMaster] getName]]} {
+        set next [[[$term getInst] findITerm Y] getNet]
+      }
+    }
+    if {$head eq ""} {
+      if {$next eq ""} { error "cts: scan_in\[$index\] reaches no scan flop" }
+      set net $next
+    }
+  }
+  if {$head eq ""} { error "cts: scan_in\[$index\] reaches no scan flop" }
+  regexp {^SDF([HL])} [[$head getMaster] getName] -> edge
+  set chain_domain($index) "[clock_port [[$head findITerm CLK] getNet]] $edge"
+  set head_net($index) [$net getName]
+
+  set net [[$block findBTerm scan_out\[$index\]] getNet]
+  set tail ""
+  for {set depth 0} {$depth < 16 && $tail eq ""} {incr depth} {
+    set term [net_driver $net]
+    if {$term eq "" || ![regexp {^BUF} [[[$term getInst] getMaster] getName]]} {
+      error "cts: scan_out\[$index\] is not driven through buffers from a scan flop"
+    }
+    set input [[$term getInst] findITerm A]
+    set source [net_driver [$input getNet]]
+    if {$source ne "" && [is_scan_flop [$source getInst]]} {
+      set tail $input
+    } else {
+      set net [$input getNet]
+    }
+  }
+  if {$tail eq ""} { error "cts: scan_out\[$index\] reaches no scan flop" }
+  set tail_pin($index) $tail
+}
+
+# leaves and their branches
+set leaves {}
+set stale {}
+foreach inst [$block getInsts] {
+  if {![is_scan_flop $inst]} continue
+  regexp {^SDF([HL])} [[$inst getMaster] getName] -> edge
+  set leaf [[$inst findITerm CLK] getNet]
+  set domain "[clock_port $leaf] $edge"
+  dict lappend leaves [$leaf getName] [list $domain $inst]
+  set si [$inst findITerm SI]
+  if {[$si getNet] ne "NULL"} {
+    lappend stale [[$si getNet] getName]
+    $si disconnect
+  }
+}
+array set children {}
+array set leaf_arrival {}
+array set roots {}
+foreach name [dict keys $leaves] {
+  set net [$block findNet $name]
+  set leaf_arrival($name) [fast_arrival $net]
+  for {set depth 0} {$depth < 40} {incr depth} {
+    set term [net_driver $net]
+    if {$term eq ""} {
+      set roots([$net getName]) 1
+      break
+    }
+    set parent [clock_input [$term getInst]]
+    if {$parent eq ""} { error "cts: clock net [$net getName] has no input behind it" }
+    set known [info exists children([$parent getName])]
+    if {$known && [lsearch -exact $children([$parent getName]) [$net getName]] >= 0} break
+    lappend children([$parent getName]) [$net getName]
+    set net $parent
+  }
+}
+
+# mean arrival below each net, weighted by flops
+proc weight {name} {
+  global leaves leaf_arrival children subtree
+  if {[info exists subtree($name)]} { return $subtree($name) }
+  set sum 0.0
+  set count 0
+  if {[dict exists $leaves $name]} {
+    set count [llength [dict get $leaves $name]]
+    set sum [expr {$count * $leaf_arrival($name)}]
+  }
+  if {[info exists children($name)]} {
+    foreach child $children($name) {
+      lassign [weight $child] child_sum child_count
+      set sum [expr {$sum + $child_sum}]
+      incr count $child_count
+    }
+  }
+  set subtree($name) [list $sum $count]
+}
+proc leaf_order {name} {
+  global leaves children
+  set order {}
+  if {[dict exists $leaves $name]} { lappend order $name }
+  if {[info exists children($name)]} {
+    set ranked {}
+    foreach child $children($name) {
+      lassign [weight $child] sum count
+      lappend ranked [list $child [expr {$count > 0 ? $sum / $count : 0.0}]]
+    }
+    foreach child [lsort -real -decreasing -index 1 $ranked] {
+      lappend order {*}[leaf_order [lindex $child 0]]
+    }
+  }
+  return $order
+}
+
+# flops of each domain in tree order
+# Within a leaf the flops follow the nearest neighbour from the last one,
+# which keeps the links short.
+set sequences {}
+set position {0 0}
+foreach root [lsort [array names roots]] {
+  foreach leaf [leaf_order $root] {
+    set members {}
+    foreach member [dict get $leaves $leaf] {
+      lassign $member domain inst
+      dict lappend members $domain $inst
+    }
+    dict for {domain insts} $members {
+      set pool [lmap inst $insts { list $inst [location $inst] }]
+      while {[llength $pool] > 0} {
+        set best 0
+        set best_distance ""
+        for {set at 0} {$at < [llength $pool]} {incr at} {
+          set gap [distance $position [lindex $pool $at 1]]
+          if {$best_distance eq "" || $gap < $best_distance} {
+            set best $at
+            set best_distance $gap
+          }
+        }
+        lassign [lindex $pool $best] inst position
+        dict lappend sequences $domain [list $inst $leaf $position]
+        set pool [lreplace $pool $best $best]
+      }
+    }
+  }
+}
+
+# chains and ports
+# Each domain's flops are cut into as many chains of equal count as it had,
+# and the chains take the domain's ports in order of their heads from west
+# to east, as the ports lie along the north edge.
+set new_length 0.0
+set shared_leaf 0
+set later_capture 0
+set report [open $reports/scan_chains.txt w]
+array set chain_text {}
+dict for {domain sequence} $sequences {
+  set indices {}
+  foreach index [lsort -integer [array names chain_domain]] {
+    if {$chain_domain($index) eq $domain} { lappend indices $index }
+  }
+  set share [llength $indices]
+  if {$share == 0} { error "cts: no scan port for domain $domain" }
+  set count [llength $sequence]
+  set chains {}
+  for {set part 0} {$part < $share} {incr part} {
+    lappend chains [lrange $sequence [expr {$part * $count / $share}] [expr {($part + 1) * $count / $share - 1}]]
+  }
+  set by_port [lsort -real -index 1 [lmap index $indices {
+    set box [[$block findBTerm scan_in\[$index\]] getBBox]
+    list $index [microns [$box xMin]]
+  }]]
+  set by_head [lsort -real -index 1 [lmap chain $chains { list $chain [lindex $chain 0 2 0] }]]
+  foreach port $by_port head $by_head {
+    set index [lindex $port 0]
+    set chain [lindex $head 0]
+    set previous [$block findNet $head_net($index)]
+    set last ""
+    set leaf_count 0
+    set chain_length 0.0
+    foreach link $chain {
+      lassign $link inst leaf place
+      [$inst findITerm SI] connect $previous
+      if {$last ne ""} {
+        lassign $last last_leaf last_place
+        set gap [distance $place $last_place]
+        set chain_length [expr {$chain_length + $gap}]
+        if {$leaf eq $last_leaf} {
+          incr shared_leaf
+        } else {
+          incr leaf_count
+          if {$leaf_arrival($leaf) > $leaf_arrival($last_leaf)} { incr later_capture }
+        }
+      } else {
+        incr leaf_count
+      }
+      set shift [[$inst findITerm QN] getNet]
+      if {$shift eq "NULL"} {
+        set shift [odb::dbNet_create $block "[$inst getName]_shift"]
+        [$inst findITerm QN] connect $shift
+      }
+      set previous $shift
+      set last [list $leaf $place]
+    }
+    $tail_pin($index) disconnect
+    $tail_pin($index) connect $previous
+    set new_length [expr {$new_length + $chain_length}]
+    set chain_text($index) [format "chain %2d  %-12s %5d flops  %4d leaf nets, %.0f um of links" \
+      $index $domain [llength $chain] $leaf_count $chain_length]
+  }
+}
+foreach index [lsort -integer [array names chain_text]] { puts $report $chain_text($index) }
+close $report
+if {[array size chain_text] != $scan_ports} {
+  error "cts: [array size chain_text] chains restitched for $scan_ports scan ports"
+}
+
+# buffers left without loads
+proc remove_unloaded {name} {
+  set net [[ord::get_db_block] findNet $name]
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]] > 0} return
+    foreach term [$net getITerms] {
+      if {[$term isInputSignal]} return
+    }
+    set term [net_driver $net]
+    if {$term eq ""} {
+      odb::dbNet_destroy $net
+      return
+    }
+    set inst [$term getInst]
+    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} return
+    set input [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $input
+  }
+}
+foreach name [lsort -unique $stale] { remove_unloaded $name }
+puts [format "cts: scan chains restitched along the tree, %d of %d links within a leaf, %d between leaves with a later capture clock" \
+  $shared_leaf [expr {[llength [concat {*}[dict values $sequences]]] - $scan_ports}] $later_capture]
+puts [format "cts: scan links %.0f um before, %.0f um after" $old_length $new_length]
+estimate_parasitics -placement
 report_worst_slack -max > $reports/cts_slack_before.txt
 report_tns -max >> $reports/cts_slack_before.txt
 report_worst_slack -min >> $reports/cts_slack_before.txt
 report_tns -min >> $reports/cts_slack_before.txt
 
 # repair
-# Setup is repaired at the slow corner and hold at the fast one. The hold
-# margin leaves room for the routed wires, which add early delay unevenly.
-# Setup repair resizes and moves the tree's buffers, so the register files
-# are balanced again before hold is repaired on the final clocks.
+# Setup is repaired at the slow corner and hold at the fast one. Setup
+# repair resizes and moves the tree's buffers, so the register files are
+# balanced again before hold is repaired on the final clocks. Hold is only
+# repaired where it misses: the repair would otherwise pad every end that
+# meets narrowly on placement estimates, and the margin for routed wires is
+# kept at global route, which times the routes themselves.
 repair_design
 repair_timing -setup
 detailed_placement
 estimate_parasitics -placement
 balance_register_files $register_file_buffers
 estimate_parasitics -placement
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 0 -hold_missed_only
 detailed_placement
 check_placement -verbose
 

@@ -1,4 +1,4 @@
-# Repair and detailed placement at the slow corner, hold at the fast one
+# Repair and detailed placement at the slow corner
 source flow/libraries.tcl
 set flow_dir $::env(FLOW_DIR)
 set reports $flow_dir/reports
@@ -12,12 +12,10 @@ repair_design
 detailed_placement
 
 # timing
-# Setup is repaired against the slow corner and hold against the fast one,
-# where the register files' inputs need their buffers. A small hold margin
-# is kept for the clock tree that comes after this step.
+# Setup only. Hold is left to the tree stage, since under ideal clocks the
+# repair pads links that the tree's skew and common path later decide.
 estimate_parasitics -placement
 repair_timing -setup
-repair_timing -hold -hold_margin 10
 detailed_placement
 improve_placement
 check_placement -verbose

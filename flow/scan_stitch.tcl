@@ -47,6 +47,9 @@ foreach inst [$block getInsts] {
 }
 
 # chains
+# This order serves placement and the repairs before the clock tree. The
+# tree stage stitches the chains again along its leaves, with the same
+# ports and the same number of chains in each domain.
 # The 32 chains are shared out over the domains by size, none over 1,200
 # flops. A domain's flops are cut into strips of equal count from west to
 # east, and each strip is walked as a U: down its western half from the
