@@ -10,10 +10,11 @@ set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
 
 # register file hold margin
-# The register files' hold checks come from one typical view, and their
-# inputs are given 50 ps of hold at both corners in place of the 8 ps of
-# the constraints. It is set as hold uncertainty on their clock pins, which
-# touches no other endpoint.
+# The register files' view already asks 50 ps of hold at every slew, and
+# sign-off reads the same typical view at both corners. Their clock pins get
+# 18 ps of hold uncertainty in place of the constraints' 8 ps, the 10 ps more
+# for the view's want of a slow and a fast corner. No other endpoint is
+# touched.
 set register_file_clocks [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ fakeregfile_*"] \
   -filter "name == rclk || name == wclk"]
-set_clock_uncertainty -hold 50 $register_file_clocks
+set_clock_uncertainty -hold 18 $register_file_clocks
