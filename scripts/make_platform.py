@@ -3,7 +3,9 @@
 
 M8, M9, V7 and V8 are taken out of the technology LEF, the extraction set-up,
 the track script and the KLayout technology, together with every via, rule,
-map entry and table that names them. Everything else is copied as it stands.
+map entry and table that names them. The pad via and its rule, whose lower
+metal was M9, land on M7 instead, which now lies below V9. Everything else is
+copied as it stands.
 """
 
 import argparse
@@ -18,6 +20,10 @@ REMOVED = ("M8", "M9", "V7", "V8")
 # routing levels of the removed metals in the extraction rules, and the
 # renumbering of the levels above them (Pad was level 10, now 8)
 REMOVED_LEVELS = {8, 9}
+
+# pad via and its generated rule, names kept: M9 is replaced by M7, the metal
+# under V9 now
+REPLANTED = {"VIA9Pad", "Pad_M9"}
 LEVEL_MAP = {10: 8}
 
 TECH_LEF = "lef/asap7_tech_1x_201209.lef"
@@ -47,6 +53,7 @@ def names_removed_layer(lines):
 def reduce_lef(text):
     out = []
     removed = []
+    replanted = []
     lines = text.splitlines(keepends=True)
     i = 0
     while i < len(lines):
@@ -60,7 +67,11 @@ def reduce_lef(text):
             block = lines[i:end + 1]
             drop = (head.group(1) == "LAYER" and name in REMOVED) or (
                 head.group(1) != "LAYER" and names_removed_layer(block))
-            if drop:
+            if drop and name in REPLANTED:
+                block = [re.sub(r"\bM9\b", "M7", line) for line in block]
+                replanted.append(f"{head.group(1)} {name}")
+                out.extend(block)
+            elif drop:
                 removed.append(f"{head.group(1)} {name}")
             else:
                 out.extend(block)
@@ -68,7 +79,7 @@ def reduce_lef(text):
             continue
         out.append(line)
         i += 1
-    return "".join(out), removed
+    return "".join(out), removed, replanted
 
 
 def reduce_rcx(text):
@@ -158,6 +169,36 @@ def reduce_lyp(text, numbers):
     return "".join(kept), removed
 
 
+def without_power(text):
+    """A register file's Liberty without its internal power and leakage.
+
+    The kit's register file views are placeholders that charge 1.345 pJ for
+    every edge of each clock pin, about 6.2 mW a macro at the core clock.
+    The specification fixes their power for the IR drop at 3 mW (128x64) and
+    2 mW (64x64), which sign-off adds to each instance, so the view that the
+    power analysis reads carries none of its own. Timing is left as it is.
+    """
+    out = []
+    depth = 0
+    skipping = 0
+    removed = 0
+    for line in text.splitlines(keepends=True):
+        if skipping:
+            skipping += line.count("{") - line.count("}")
+            continue
+        if re.match(r"\s*internal_power\s*\(\s*\)\s*\{", line):
+            skipping = line.count("{") - line.count("}")
+            removed += 1
+            continue
+        if re.match(r"\s*cell_leakage_power\s*:", line):
+            removed += 1
+            continue
+        out.append(line)
+    if removed == 0 or skipping:
+        sys.exit("error: no power groups found in a register file view")
+    return "".join(out), removed
+
+
 def check_clean(path, pattern):
     text = path.read_text()
     found = re.findall(pattern, text)
@@ -177,7 +218,9 @@ def main():
         sys.exit(f"error: no ASAP7 platform at {kit}")
     out.mkdir(parents=True, exist_ok=True)
 
-    lef, removed_lef = reduce_lef((kit / TECH_LEF).read_text())
+    lef, removed_lef, replanted_lef = reduce_lef((kit / TECH_LEF).read_text())
+    if sorted(replanted_lef) != ["VIA VIA9Pad", "VIARULE Pad_M9"]:
+        sys.exit(f"error: pad via and rule not found as expected: {replanted_lef}")
     (out / REDUCED_LEF).write_text(lef)
 
     rcx, removed_rcx = reduce_rcx((kit / "rcx_patterns.rules").read_text())
@@ -195,6 +238,13 @@ def main():
     for name in COPIED:
         shutil.copyfile(kit / name, out / Path(name).name)
 
+    # register file views for the power analysis
+    removed_power = 0
+    for macro in ("fakeregfile_128x64", "fakeregfile_64x64"):
+        text, removed = without_power((kit / "lib/NLDM" / f"{macro}.lib").read_text())
+        (out / f"{macro}_assumed_power.lib").write_text(text)
+        removed_power += removed
+
     # nothing of the removed layers may survive
     words = r"\b(?:M8|M9|V7|V8)\b"
     for name in (REDUCED_LEF, "setRC.tcl", "make_tracks.tcl", "asap7.lyt"):
@@ -207,7 +257,9 @@ def main():
     summary = [
         f"kit: {kit}",
         f"technology LEF: removed {', '.join(removed_lef)}",
+        f"technology LEF: on M7 in place of M9: {', '.join(replanted_lef)}",
         f"extraction rules: removed {removed_rcx} tables, Pad renumbered to level 8",
+        f"register file views for power: {removed_power} power groups removed",
         f"KLayout: removed GDS layers {', '.join(sorted(numbers, key=int))} ({removed_lyp} display entries)",
     ]
     (out / "reduction.txt").write_text("\n".join(summary) + "\n")
