@@ -1,4 +1,4 @@
-# Floorplan: outline from the synthesized area, rows, tracks and the keep-out
+# Floorplan: the frozen outline, rows, tracks and the keep-out
 source flow/libraries.tcl
 set flow_dir $::env(FLOW_DIR)
 
@@ -13,10 +13,9 @@ set site [$site getSite]
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
 
-# outline
-# The core holds the synthesized cells, the growth of every flop into its
-# scan twin, and all 24 register files at 62% utilization, as a 1.5:1
-# rectangle. The scan growth is counted from the twins' own sizes.
+# area of the netlist
+# Cells, the growth of every flop into its scan twin (counted from the
+# twins' own sizes) and the register files, reported against the outline.
 proc master_area {master} {
   expr {double([$master getWidth]) * [$master getHeight] / pow([[ord::get_db_block] getDbUnitsPerMicron], 2)}
 }
@@ -43,13 +42,17 @@ foreach inst [$block getInsts] {
     set scan_area [expr {$scan_area + [master_area [[ord::get_db] findMaster $twin]] - [master_area $master]}]
   }
 }
-set utilization 0.62
-set aspect 1.5
-set core_target [expr {($cell_area + $scan_area + $macro_area) / $utilization}]
-set rows [expr {int(ceil(sqrt($core_target / $aspect) / $row_height))}]
+
+# outline
+# Frozen with the RTL: 625 rows of 4,688 sites, which the first full
+# netlist filled to 62% as a 1.5:1 core. A later netlist reports its own
+# utilization here and cannot move the outline.
+set rows 625
+set sites 4688
 set core_height [expr {$rows * $row_height}]
-set sites [expr {int(ceil($aspect * $core_height / $site_width))}]
 set core_width [expr {$sites * $site_width}]
+set utilization [expr {($cell_area + $scan_area + $macro_area) / ($core_width * $core_height)}]
+set aspect [expr {$core_width / $core_height}]
 
 # The margin is six rows, which keeps the M2 rail tracks in step with the
 # rows and gives the pins room outside the grid.
@@ -124,8 +127,8 @@ puts $plan [format {{
   "core": [%.3f, %.3f, %.3f, %.3f],
   "keepout": [%.3f, %.3f, %.3f, %.3f],
   "band": [%.3f, %.3f, %.3f, %.3f],
-  "utilization": %.2f,
-  "aspect": %.2f,
+  "utilization": %.4f,
+  "aspect": %.4f,
   "cell_area": %.1f,
   "scan_area": %.1f,
   "macro_area": %.1f
@@ -140,8 +143,8 @@ set text [open $flow_dir/reports/floorplan.txt w]
 puts $text [format "Standard cells after synthesis       %9.1f um2" $cell_area]
 puts $text [format "Scan twins' growth (%5d flops)      %9.1f um2" $flops $scan_area]
 puts $text [format "Register files (24)                  %9.1f um2" $macro_area]
-puts $text [format "Core at %.0f%% utilization            %9.1f um2" [expr {100 * $utilization}] $core_target]
-puts $text [format "Core, %d rows of %d sites, %.1f:1   %.3f x %.3f um" $rows $sites $aspect $core_width $core_height]
+puts $text [format "Core, %d rows of %d sites, %.2f:1  %.3f x %.3f um" $rows $sites $aspect $core_width $core_height]
+puts $text [format "Utilization of the core               %8.1f %%" [expr {100 * $utilization}]]
 puts $text [format "Die, %.2f um margin                  %.3f x %.3f um" $margin $die_width $die_height]
 puts $text [format "Keep-out at the north-east corner    %.3f x %.3f um" \
   [expr {[lindex $keepout 2] - [lindex $keepout 0]}] [expr {[lindex $keepout 3] - [lindex $keepout 1]}]]

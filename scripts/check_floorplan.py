@@ -10,8 +10,13 @@ import sys
 from collections import defaultdict
 
 # targets of the floorplan
-UTILIZATION = 0.62
-ASPECT = 1.5
+# The outline is frozen: a core of 625 rows of 4,688 sites (253.152 x
+# 168.750 um) and a die six rows larger all round. The netlist's starting
+# utilization is reported and may not pass 70%, which leaves the tree and
+# the repairs their room under the placed limit.
+CORE_UM = (253.152, 168.750)
+DIE_UM = (256.392, 171.990)
+MAX_START_UTILIZATION = 0.70
 MAX_PLACED_UTILIZATION = 0.80
 TOP_LAYER = "M7"
 KEEPOUT_LAYERS = ("M1", "M2", "M3", "M4")
@@ -174,10 +179,13 @@ def main():
         sys.exit(f"error: no LEF size for {', '.join(missing[:5])}")
 
     # outline
-    core_aspect = (core[2] - core[0]) / (core[3] - core[1])
-    checks.check("core aspect", abs(core_aspect - ASPECT) < 0.01, f"{core_aspect:.3f} against {ASPECT}")
+    core_size = (round(core[2] - core[0], 3), round(core[3] - core[1], 3))
+    checks.check("frozen core", core_size == CORE_UM, f"{core_size[0]:.3f} x {core_size[1]:.3f} um against "
+                 f"{CORE_UM[0]:.3f} x {CORE_UM[1]:.3f} um")
+    checks.check("frozen die", (round(width, 3), round(height, 3)) == DIE_UM, f"{width:.3f} x {height:.3f} um")
     start = (plan["cell_area"] + plan["scan_area"] + plan["macro_area"]) / core_area
-    checks.check("starting utilization", abs(start - UTILIZATION) < 0.01, f"{100 * start:.1f} % against {100 * UTILIZATION:.0f} %")
+    checks.check("starting utilization", start <= MAX_START_UTILIZATION,
+                 f"{100 * start:.1f} % of the frozen core, at most {100 * MAX_START_UTILIZATION:.0f} %")
     checks.check("die from the settings", [round(v, 3) for v in plan["die"]] == [round(v, 3) for v in die],
                  f"{width:.3f} x {height:.3f} um")
 

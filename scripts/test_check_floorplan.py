@@ -47,7 +47,14 @@ def wire_on_m8(text, plan):
     return re.sub(r"NEW M7 (\d+) \+ SHAPE STRIPE", r"NEW M8 \1 + SHAPE STRIPE", text, count=1)
 
 
+def die_grown(text, plan):
+    """Widens the die by one site, as a netlist that moved the outline would."""
+    return re.sub(r"DIEAREA \( 0 0 \) \( (\d+) (\d+) \)", lambda m: f"DIEAREA ( 0 0 ) ( {int(m.group(1)) + 54} {m.group(2)} )",
+                  text, count=1)
+
+
 CASES = [
+    ("die one site wider", die_grown, "frozen die"),
     ("cell in the keep-out", into_keepout, "no instance in the keep-out"),
     ("fct pin on M6", pin_to_m6, "pins fct_*"),
     ("register file on its side", macro_turned, "register files upright"),
