@@ -37,7 +37,8 @@ endef
 
 # reduced stack
 PLATFORM_FILES := $(PLATFORM_DIR)/asap7_tech_7m.lef $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/rcx_patterns.rules \
-  $(PLATFORM_DIR)/make_tracks.tcl $(PLATFORM_DIR)/asap7.lyt $(PLATFORM_DIR)/asap7.lyp
+  $(PLATFORM_DIR)/make_tracks.tcl $(PLATFORM_DIR)/asap7.lyt $(PLATFORM_DIR)/asap7.lyp \
+  $(PLATFORM_DIR)/fakeregfile_128x64_assumed_power.lib $(PLATFORM_DIR)/fakeregfile_64x64_assumed_power.lib
 platform: $(PLATFORM_DIR)/reduction.txt
 $(PLATFORM_DIR)/reduction.txt: $(call stamps,scripts/make_platform.py)
 	python3 scripts/make_platform.py --out $(PLATFORM_DIR)

@@ -47,6 +47,9 @@ layout_lane() {
   step thresholds_test make test-check-vt
 }
 
+# the generated platform, which both lanes read
+step platform make platform
+
 function_lane &
 layout_lane &
 wait
