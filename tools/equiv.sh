@@ -49,10 +49,11 @@ done
 
 # The scan outputs are tied low in the RTL and driven by the chains in the
 # layout, so both sides lose them: the reference by --remove-port, the
-# netlist in a copy of its own.
+# netlist in a copy of its own. The reference names array bits as synthesis
+# does (--names slang), or its registers find no partners in the netlist.
 lib_args=()
 for lib in "${libs[@]}"; do lib_args+=(--lib "$lib"); done
-gatesyn ref --top kohuhu_sd "${lib_args[@]}" --remove-port scan_out --findings "$work/in/findings.txt" \
+gatesyn ref --top kohuhu_sd --names slang "${lib_args[@]}" --remove-port scan_out --findings "$work/in/findings.txt" \
   -o "$work/in/ref.v" "${sources[@]}" > "$work/ref.log" 2>&1 || { tail -20 "$work/ref.log"; exit 1; }
 python3 scripts/remove_ports.py --ports scan_out --top kohuhu_sd "$netlist" "$work/in/net.v"
 

@@ -40,8 +40,20 @@ set_dont_use {
 
 # registers as written
 # Equivalence and signoff's logic checks pair registers by name, so none may
-# be dropped, joined or inverted.
-set_register_policy keep
+# be dropped, joined or inverted. The dispatcher's in_use and settle_bundle
+# are reached only at constant indexes, and their rows would be joined into
+# one word. The list keeps the rows apart, as signoff's RTL reader does.
+set like $out_dir/registers_like.txt
+set handle [open $like w]
+foreach {array rows width} {u_dispatch.in_use 16 6 u_dispatch.settle_bundle 2 4} {
+  for {set row 0} {$row < $rows} {incr row} {
+    for {set bit 0} {$bit < $width} {incr bit} {
+      puts $handle "$array\[$row\]\[$bit\]"
+    }
+  }
+}
+close $handle
+set_register_policy -like $like keep
 set_keep_registers
 set_design_rules -same_polarity
 
@@ -63,7 +75,10 @@ set parameters {}
 if {[info exists ::env(NUM_ENGINES)]} {
   lappend parameters -parameter NUM_ENGINES=$::env(NUM_ENGINES)
 }
-read_rtl -top kohuhu_sd {*}$parameters {*}$files
+# Bits of unpacked arrays and structs take the names of signoff's RTL reader,
+# which counts over the whole array (stage_valid[6] is element 1), and values
+# that the language leaves open take those of its Yosys.
+read_rtl -top kohuhu_sd -arrays bits -undefined yosys68 {*}$parameters {*}$files
 read_sdc -read_dir /opt/signoff constraints/kohuhu_sd.sdc
 
 # The clock gates stay even where their enable is constant.
