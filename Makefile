@@ -2,6 +2,7 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 THREADS ?= 6
+SIGNOFF_CORES ?= 4
 PLATFORM_DIR := build/platform
 FLOW_DIR := build/flow
 REPORTS := $(FLOW_DIR)/reports
@@ -11,7 +12,7 @@ export FLOW_HOME THREADS PLATFORM_DIR FLOW_DIR
 
 include tools/tools.mk
 
-.PHONY: all ci signoff platform synth floorplan place cts route eco final gds check-gds test-check-gds handoff equiv ci-flow check-floorplan test-check-floorplan early picture picture-routed clean-flow FORCE
+.PHONY: all ci signoff check-power-sources platform synth floorplan place cts route eco final gds check-gds test-check-gds handoff equiv ci-flow check-floorplan test-check-floorplan early picture picture-routed clean-flow FORCE
 all: place
 
 # content stamps
@@ -143,10 +144,16 @@ equiv: $(FLOW_DIR)/final.odb
 ci-flow: $(FLOW_DIR)/10_eco.odb
 	python3 scripts/check_flow.py --flow $(FLOW_DIR) --stage eco --pending signoff/pending
 
+# feed points
+# Sign-off reads the committed copy of the feed points that the grid stage
+# writes, so the two must agree.
+check-power-sources: $(FLOW_DIR)/power_sources.toml
+	@cmp -s $< signoff/kohuhu_sd.power.toml || { echo "signoff/kohuhu_sd.power.toml differs from $<: copy it"; exit 1; }
+
 # the whole sign-off, outside CI: every stage to GDS, the hand-off views, the
 # sign-off command and the project's own checks
-signoff: $(FLOW_DIR)/final.gds handoff
-	signoff run signoff/kohuhu_sd.toml
+signoff: $(FLOW_DIR)/final.gds handoff check-power-sources
+	signoff run signoff/kohuhu_sd.toml -j $(SIGNOFF_CORES) --record
 	$(MAKE) check-floorplan check-gds check-scan check-reset check-vt equiv
 
 # what every landing runs: the README's test command

@@ -37,6 +37,7 @@ function_lane() {
 # lane 2: the flow at full size through detailed routing, and its own checks
 layout_lane() {
   step flow make ci-flow
+  step power_sources make check-power-sources
   step floorplan_check make check-floorplan
   step floorplan_check_test make test-check-floorplan
   step gds_layers make check-gds
