@@ -270,7 +270,7 @@ for {set index 0} {$index < $scan_ports} {incr index} {
       if {![$term isInputSignal]} continue
       if {[is_scan_flop [$term getInst]] && [[$term getMTerm] getName] eq "SI"} {
         set head [$term getInst]
-      } elseif {[regexp {^BUF} [[[$term getInst] getMaster] getName]]} {
+      } elseif {[regexp {^(BUF|INV)} [[[$term getInst] getMaster] getName]]} {
         set next [[[$term getInst] findITerm Y] getNet]
       }
     }
@@ -284,12 +284,15 @@ for {set index 0} {$index < $scan_ports} {incr index} {
   set chain_domain($index) "[clock_port [[$head findITerm CLK] getNet]] $edge"
   set head_net($index) [$net getName]
 
+  # Setup repair may have put inverter pairs between a port's buffer and the
+  # end flops. The new end flops take the old ones' places at the ends of
+  # those strings, so the parity stays.
   set net [[$block findBTerm scan_out\[$index\]] getNet]
   set tail ""
   for {set depth 0} {$depth < 16 && $tail eq ""} {incr depth} {
     set term [net_driver $net]
-    if {$term eq "" || ![regexp {^BUF} [[[$term getInst] getMaster] getName]]} {
-      error "cts: scan_out\[$index\] is not driven through buffers from a scan flop"
+    if {$term eq "" || ![regexp {^(BUF|INV)} [[[$term getInst] getMaster] getName]]} {
+      error "cts: scan_out\[$index\] is not driven through buffers or inverters from a scan flop"
     }
     set input [[$term getInst] findITerm A]
     set source [net_driver [$input getNet]]
