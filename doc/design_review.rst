@@ -193,3 +193,76 @@ Second review
        the enable arrives with the values that go with it.
      - bench ``+test=core_reset`` (decisions after the reset use the restored
        ``CAP`` and ``SCALE``)
+
+Feed landings and register file power
+-------------------------------------
+
+Static IR drop missed the specification's 3% by a factor of five in the first
+whole sign-off run. The cause and the sizing are in ``runs/ir_drop.rst``: the
+register files were charged their placeholder view's clock power on top of
+the specification's figure, and with each feed point a single contact on one
+M7 strap no grid that leaves M6 and M7 routable reaches 3% (3.2% and 3.4% at
+best, with a third of M6 and two fifths of M7 taken for power). The plan was
+changed in two points. The 40 um array, its origin and the half-pitch offset
+stay. Each feed point is landed as a 16 um square on every M7 strap of its
+rail inside it, and the register files' typical view is read without its own
+power, so that each draws the specification's 3 or 2 mW. With M6 straps
+0.576 um wide, M7 straps 1.088 um wide and M5 every 1.08 um over the
+register files, the study gave 1.93% on VDD and 1.68% on VSS.
+
+The change was read once more, by a reader who had only the requirements and
+the change. Its findings and what was done:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - Id
+     - Finding
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - F1
+     - The IR limit is shared between the levels of a hierarchy, and the
+       landing is taken as an ideal source, so the chip's part (bump, Pad
+       layer, V9) has no budget.
+     - serious
+     - The block takes at most 2% at the landings (the sign-off figure at the
+       typical corner, 0.7 V), and the integration notes give the chip the
+       rest of 3% from its bumps to the landings.
+     - sign-off ``ir``; integration notes, *Supply*
+   * - F2
+     - No bump fits a 16 um landing with the other rail 4 um away; the chip's
+       own M7 cannot reach into the block, whose straps fill M7.
+     - moderate
+     - The landings are a Pad-layer pattern over the block, fed from bumps
+       elsewhere on the chip, and join the straps through V9 (the pad via,
+       which the stack keeps on M7). The chip-M7 option is dropped. DRC and
+       LVS of a drawn landing were not run, since the block draws no Pad
+       shapes; this stays listed as open.
+     - integration notes, *Supply*; open items
+   * - F3
+     - Each landing is taken at one voltage; a resistive Pad layer or a
+       missing landing was not tried.
+     - moderate
+     - Not run. The figure is listed as resting on ideal landings.
+     - open items
+   * - F4
+     - The copy of the register files' view is a changed kit file from a
+       typical-only view.
+     - minor
+     - It is made at build time by ``scripts/make_platform.py``, never
+       committed, read only for power and IR, and the figures through it are
+       marked as estimates.
+     - ``signoff/kohuhu_sd.toml`` ``[[macro]]``
+   * - F5
+     - The 176 tracks a pitch of the centre band have no derivation.
+     - minor
+     - Derived layer by layer in the floorplan notes, *Centre band*.
+     - floorplan notes
+   * - F6
+     - The chip team needs the array origin, the strap positions, the landing
+       size and gaps, the current a landing and the allowed orientations.
+     - serious
+     - All are in the integration notes, *Supply*.
+     - integration notes
