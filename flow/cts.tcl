@@ -284,9 +284,11 @@ for {set index 0} {$index < $scan_ports} {incr index} {
   set chain_domain($index) "[clock_port [[$head findITerm CLK] getNet]] $edge"
   set head_net($index) [$net getName]
 
-  # Setup repair may have put inverter pairs between a port's buffer and the
-  # end flops. The new end flops take the old ones' places at the ends of
-  # those strings, so the parity stays.
+  # Setup repair may have put inverters between the last flop and the port's
+  # buffer, and may have hung the port on an inverter of the logic. The new
+  # last flop drives the string from the cell nearest the old flop that still
+  # serves the port alone, so no logic moves with it. The chain's parity can
+  # change, and the scan checks trace it from the netlist.
   set net [[$block findBTerm scan_out\[$index\]] getNet]
   set tail ""
   for {set depth 0} {$depth < 16 && $tail eq ""} {incr depth} {
@@ -296,7 +298,8 @@ for {set index 0} {$index < $scan_ports} {incr index} {
     }
     set input [[$term getInst] findITerm A]
     set source [net_driver [$input getNet]]
-    if {$source ne "" && [is_scan_flop [$source getInst]]} {
+    set shared [expr {[llength [[$input getNet] getITerms]] + [llength [[$input getNet] getBTerms]] > 2}]
+    if {$source ne "" && ([is_scan_flop [$source getInst]] || $shared)} {
       set tail $input
     } else {
       set net [$input getNet]
