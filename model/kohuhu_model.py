@@ -117,6 +117,9 @@ class StructuralHeap:
         self.max_spill = 0
         self.max_size = 0
         self.max_heap_level = 0
+        self.spilled = 0
+        self.extracted = 0
+        self.topped_up = 0
 
     def size(self):
         return sum(1 for slot in self.slots[1:] if slot is not None)
@@ -147,10 +150,12 @@ class StructuralHeap:
                 hole = True
             else:
                 self.spill.pop(0)
+                self.extracted += 1
 
         carry = sorted(new_entries, key=_key)
         if len(carry) == 1 and self.spill:
             bisect.insort(carry, self.spill.pop(0), key=_key)
+            self.topped_up += 1
 
         slot = 1
         while slot <= HEAP_SLOTS:
@@ -180,6 +185,7 @@ class StructuralHeap:
 
         for entry in carry:
             bisect.insort(self.spill, entry, key=_key)
+        self.spilled += len(carry)
         while len(self.spill) > self.spill_depth:
             self.spill.pop()
             self.drops += 1
@@ -212,6 +218,9 @@ class PlainQueue:
         self.max_size = 0
         self.max_heap_level = 0
         self.spill = []
+        self.spilled = 0
+        self.extracted = 0
+        self.topped_up = 0
 
     def size(self):
         return len(self.items)
@@ -245,6 +254,9 @@ class Decision:
     max_heap_level: int
     drops: int
     saturated: bool
+    spilled: int = 0
+    extracted: int = 0
+    topped_up: int = 0
 
     def expected_word(self, tag):
         return (self.cap_flag << 60) | (self.metric << 40) | (self.symbols << 8) | tag
@@ -322,7 +334,8 @@ class Search:
         queue = self.queue
         return Decision(indices, pack_symbols(indices), metric, cap_flag, passes, ending,
                         queue.max_size, self.max_entries, queue.max_spill,
-                        queue.max_heap_level, queue.drops, self.saturated)
+                        queue.max_heap_level, queue.drops, self.saturated,
+                        queue.spilled, queue.extracted, queue.topped_up)
 
     def run(self):
         queue = self.queue

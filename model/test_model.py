@@ -184,6 +184,22 @@ def test_extraction_from_the_spill_keeps_the_root():
     assert heap.spill == []
 
 
+def test_spill_counters():
+    heap = StructuralHeap(spill_depth=1)
+    for slot, key in zip((1, 2, 4, 8, 16), (2, 3, 4, 5, 6)):
+        heap.slots[slot] = entry(key)
+    heap.update(True, [entry(101), entry(100)])
+    heap.update(True, [entry(103), entry(102)])
+    assert (heap.spilled, heap.extracted, heap.topped_up, heap.drops) == (2, 0, 0, 1)
+
+    heap = StructuralHeap(spill_depth=2)
+    heap.slots[1] = entry(40)
+    heap.spill = [entry(30), entry(50)]
+    heap.update(True, [entry(35)])
+    assert (heap.spilled, heap.extracted, heap.topped_up, heap.drops) == (0, 1, 1, 0)
+    assert heap.spill == []
+
+
 # Search
 
 def test_cap8_is_a_pure_slice():

@@ -140,3 +140,106 @@ listed with its figure in the README. The case folders are generated at depth
 ``heap_fill`` is chosen by the occupancy of an unbounded store, so that it
 overflows the store (63 drops in 64 vectors) and exercises the drop path and
 the counter.
+
+Spill store use in the testbench
+--------------------------------
+
+The earlier case folders put entries into the spill store (298 in
+``heap_fill`` alone), but none of their searches takes one back. The model
+counts both for each search (``extracted`` and ``topped_up`` of a decision,
+beside ``spilled`` and ``drops``), and both are 0 over all of those folders. An
+entry comes back when it is again the smallest open node (extraction) or when
+a pass makes a single new entry (top-up). A single new entry means that the
+node used up its sixteen siblings, so the earliest top-up is at pass 17, when
+the level-7 siblings run out, and at most seven passes are left after it.
+
+``model/find_spill_case.py`` searches for both. It takes 300 channels a seed,
+keeps those whose ``R(7,7)`` is 50 or less, so that the level-7 siblings stay
+the smallest nodes for longer, and runs 30 vectors on each at 0, 3, 6 and
+10 dB at the design's depth of 4. For every search that takes an entry back
+it also runs the same search with no spill store (depth 0, every spilled
+entry dropped) and, for a top-up, with a heap that leaves the top-up out.
+The runs below are from the work tree on 4e51755 with the finder added.
+
+.. code-block:: text
+
+   python3 model/find_spill_case.py --seeds 6000 6299
+   python3 model/find_spill_case.py --seeds 6300 6399 --scales 0 5 10 15
+   python3 model/find_spill_case.py --seeds 6400 6899 --scales 0
+   python3 model/find_spill_case.py --seeds 7000 7019 --top-diagonal 32767 --snr 0 5 10 15 20 25 30 35
+   python3 model/find_spill_case.py --seeds 6000 6049 --caps 11 16 20
+
+Searches that use the store, by setting. "Changed" counts the searches whose
+decision differs from that of a search without the store. The fourth row takes
+every channel over 0 to 35 dB.
+
+===  =====  =========  =========  ===========  ==========  =========  =======
+CAP  SCALE  searches   spilling   extracting   topping up  dropping   changed
+===  =====  =========  =========  ===========  ==========  =========  =======
+24   6      390,960    82,239     100          7           3,791      67
+24   0      785,190    116,531    112          71          3,484      76
+24   5, 10  266,400    57,350     85           7           2,833      59
+24   6      180,000    42,948     49           1           1,276      32
+24   15     133,200    35,027     40           3           2,328      28
+20   6      66,000     5,046      1            0           110        1
+16   6      66,000     1,128      0            0           0          0
+11   6      66,000     10         0            0           0          0
+===  =====  =========  =========  ===========  ==========  =========  =======
+
+Extraction from the store is rare but reaches the decision: about two thirds
+of the extracting searches decide otherwise without the store. Top-ups are
+rarer still, 89 in 1.95 million searches, and not one of them changed the
+decision or the drop count against the heap without the top-up. We take this
+to be because, after pass 17, too few ordinary passes are left for the entry
+to be extracted or for the store to overflow. Caps below 20 hardly spill.
+
+The ``spill`` case (``model/gen_cases.py``, 20 vectors at cap 24 and
+``SCALE`` 6) takes 16 of these channels, seven with a top-up and nine with an
+extraction that changes the decision, and every vector on them that tops up,
+extracts, or drops without taking back:
+
+=====  =======================================================
+Tags   Searches
+=====  =======================================================
+0-6    one top-up each, decision as without the store
+7-15   an extraction, 10 in all, decision differs without it
+16-19  the store overflows, nothing taken back
+=====  =======================================================
+
+Together they put 119 entries into the store, extract 10, top up 7 and drop
+53. The case also holds ``nospill_cap24_scale6.hex``, the decisions of the same
+searches with no store.
+
+The ``heap`` run of the testbench sends the case after ``leaf_quick``. The
+bench sees only the ports, since the sign-off rules keep it out of the
+design's hierarchy, so occupancy cannot be asserted directly. Instead it
+checks every decision against the expected file and ``DROPS`` against the
+drop file as for the other cases, and marks the tags whose expected decision
+differs from the one without the store. A marked tag that returns the
+no-store decision fails, and so does a case with no marked tag.
+
+=======================================  ======  =====
+Run                                      before  after
+=======================================  ======  =====
+extractions from the store, all runs     0       10
+top-ups, all runs                        0       7
+decisions that need the store            0       9
+=======================================  ======  =====
+
+The sign-off bench check (``signoff run signoff/kohuhu_sd.toml --only bench``)
+passed all twelve runs in Verilator, and the ``heap`` run also passed in the
+simulator. From the ``heap`` log:
+
+.. code-block:: text
+
+   spill store: 9 of 20 decisions differ from a search without it
+   summary: test heap, 2520 core cycles, 192 vectors and 192 decisions seen, 0 lost to resets, 0 errors
+   BENCH PASS
+
+Two copies of the RTL, outside the repository, show what the run can see in
+the simulator. With the spill head kept out of the extraction (``use_head``
+tied low in ``sd_heap``), the ``heap`` run fails at the marked tags and on
+``DROPS``. With the top-up removed (``other_valid`` and ``topup`` without the
+spill head), all twelve runs still pass. The top-up path is therefore run but
+not checked by the testbench, and none of the 89 top-ups that the model found
+would check it.

@@ -208,6 +208,14 @@ module kohuhu_sd_tb;
   logic [7:0]   drops_mem [0:EXPECTED_SETS*256-1];
   int           vector_count [0:VECTOR_SETS-1];
 
+  // spill store use, against the same searches without the store
+  logic [63:0]  nospill_file [0:255];
+  logic [63:0]  nospill_word [0:255];
+  bit           spill_marked [0:255];
+  int           spill_marked_count;
+  int           spill_used;
+  bit           spill_watch;
+
   function automatic string case_path(input string case_name, input string file_name);
     return {"tests/cases/", case_name, "/", file_name};
   endfunction
@@ -331,6 +339,32 @@ module kohuhu_sd_tb;
     end
   endtask
 
+  // A tag is marked where the case's decision differs from that of a search
+  // with no spill store. Only an entry taken back from the store makes that
+  // difference, so a matching decision on a marked tag shows that it was used.
+  task automatic load_nospill(input string case_name, input int cap, input int scale,
+                              input int vector_set, input int expected_set);
+    string name;
+    name = $sformatf("nospill_cap%0d_scale%0d.hex", cap, scale);
+    for (int i = 0; i < 256; i++) begin
+      nospill_file[i] = '1;
+      spill_marked[i] = 1'b0;
+    end
+    $readmemh(case_path(case_name, name), nospill_file);
+    spill_marked_count = 0;
+    for (int i = 0; i < vector_count[vector_set]; i++) begin
+      if ($isunknown(nospill_file[i]) || nospill_file[i][63:61] != 3'b000 ||
+          nospill_file[i][7:0] != vector_mem[vector_set*256 + i][135:128]) begin
+        fail($sformatf("case %s: %s line %0d is not a decision for tag %0d", case_name, name, i,
+                       vector_mem[vector_set*256 + i][135:128]));
+      end else if (nospill_file[i] != expected_mem[expected_set*256 + i]) begin
+        nospill_word[nospill_file[i][7:0]] = nospill_file[i];
+        spill_marked[nospill_file[i][7:0]] = 1'b1;
+        spill_marked_count++;
+      end
+    end
+  endtask
+
   // Scoreboard, one slot a tag
   bit          pending [0:255];
   logic [63:0] pending_expected [0:255];
@@ -430,7 +464,12 @@ module kohuhu_sd_tb;
       pending_cycle[i] = 0;
       pending_bundle[i] = '0;
       pending_drops[i] = '0;
+      nospill_word[i] = '0;
+      spill_marked[i] = 1'b0;
     end
+    spill_marked_count = 0;
+    spill_used = 0;
+    spill_watch = 1'b0;
     for (int i = 0; i < VECTOR_SETS; i++)
       vector_count[i] = 0;
     pending_count = 0;
@@ -690,6 +729,13 @@ module kohuhu_sd_tb;
                      tag, pending_bundle[tag], got[39:8], got[59:40], got[60], want[39:8], want[59:40], want[60]));
     if (expect_all_capped && tuser[28] !== 1'b1)
       fail($sformatf("tag %0d: cap flag clear at CAP 8, where every search must slice from the root", tag));
+    if (spill_watch && spill_marked[tag]) begin
+      if (got === nospill_word[tag])
+        fail($sformatf("tag %0d: decision of a search without the spill store (symbols %h metric %0d cap %b)",
+                       tag, got[39:8], got[59:40], got[60]));
+      else
+        spill_used++;
+    end
     latency = int'(cycle + 1 - pending_cycle[tag]);
     if (latency > latency_max)
       latency_max = latency;
@@ -1645,6 +1691,25 @@ module kohuhu_sd_tb;
     load_all_bundles(1);
     push_vectors(1, 1, 0, vector_count[1], 0);
     drain(4000);
+
+    // entries extracted and topped up from the spill store
+    load_case("spill", 1, 24, 1, scale);
+    load_nospill("spill", 24, scale, 1, 1);
+    configure(24, scale, 1'b1);
+    load_all_bundles(1);
+    spill_used = 0;
+    spill_watch = 1'b1;
+    push_vectors(1, 1, 0, vector_count[1], 0);
+    drain(4000);
+    spill_watch = 1'b0;
+    if (spill_marked_count == 0)
+      fail("case spill: no decision differs from that of a search without the spill store");
+    else if (spill_used != spill_marked_count)
+      fail($sformatf("case spill: %0d of %0d decisions that need the spill store were seen", spill_used,
+                     spill_marked_count));
+    $display("spill store: %0d of %0d decisions differ from a search without it", spill_used,
+             vector_count[1]);
+    reg_expect(ADDR_DROPS, seen_drops, "DROPS after spill");
 
     // Zero residuals with every sibling at MAX. The scale case's long
     // searches go first and fill three engines, so that the last engine
