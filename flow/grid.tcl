@@ -24,16 +24,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # M1 and M2 follow the rows as the platform draws them. M5 crosses every
 # macro for each supply to join their M4 pins, and M6 and M7 carry the
 # current. The widths come from the IR-drop budget in the floorplan notes:
-# at 5.4 um M6 takes 21% of its tracks and M7, in pairs every 8 um with VSS
-# 4 um right of VDD, takes 27%. Both 40 um feed arrays, half a pitch apart,
-# then land on straps of their own net.
+# at 5.4 um M6 takes 21% of its tracks and M7, in pairs every 4 um with VSS
+# 2 um right of VDD, takes 27%. M7 is no wider than the deck's 0.64 um
+# (M7.W.2), so the metal comes from the pitch.
 define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.576 -spacing 0.096 -pitch 5.4 -offset 0.513
-set m7_width 1.088
-set m7_pitch 8.0
+set m7_width 0.544
+set m7_pitch 4.0
 set m7_offset 2.0
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing [expr {$m7_pitch / 2 - $m7_width}] \
   -pitch $m7_pitch -offset $m7_offset -starts_with POWER
