@@ -3,6 +3,7 @@
 FLOW_HOME ?= /opt/orfs/flow
 THREADS ?= 6
 SIGNOFF_CORES ?= 4
+SIGNOFF_FLAGS ?= --record
 PLATFORM_DIR := build/platform
 FLOW_DIR := build/flow
 REPORTS := $(FLOW_DIR)/reports
@@ -153,7 +154,7 @@ check-power-sources: $(FLOW_DIR)/power_sources.toml
 # the whole sign-off, outside CI: every stage to GDS, the hand-off views, the
 # sign-off command and the project's own checks
 signoff: $(FLOW_DIR)/final.gds handoff check-power-sources
-	signoff run signoff/kohuhu_sd.toml -j $(SIGNOFF_CORES) --record
+	signoff run signoff/kohuhu_sd.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	$(MAKE) check-floorplan check-gds check-scan check-reset check-vt equiv
 
 # what every landing runs: the README's test command
