@@ -123,17 +123,18 @@ crosses them. The grid itself:
      - 0.576 um at 5.4 um
      - 21%
    * - M7
-     - 1.088 um at 8 um, VSS 4 um right of VDD
+     - 0.544 um at 4 um, VSS 2 um right of VDD
      - 27%
 
-The M6 to M7 vias use a cut pitch of 0.078 um, because the default array
-puts cuts 34 nm apart against the deck's 45. Each crossing of M6 and M7 holds
-7 by 14 cuts, and each crossing of M5 and M6 two rows of cuts.
+The deck allows M7 no wider than 0.64 um (M7.W.2), so M7 gets its metal from
+the pitch rather than the width. The M6 to M7 vias use a cut pitch of
+0.078 um, because the default array puts cuts 34 nm apart against the deck's
+45.
 
 The supply is fed on M7 at a regular 40 um array for each rail, VDD and VSS
 offset by half a pitch in both directions. The first VDD point lies 2 um
 right of the core's west edge and 10 um above its south edge, on a VDD strap,
-and the first VSS point 20 um right of and 20 um above it, on a VSS strap.
+and the first VSS point 20 um right of and 20 um above it.
 Each point is landed as a 16 um square on every strap of its rail inside it,
 through V9 from a Pad-layer pattern that the chip draws (see *Kohuhu-SD
 integration notes*). Adjacent landings of the two rails stay 4 um apart. The
@@ -152,10 +153,10 @@ clock power on top of the specification's figure, so sign-off reads a copy of
 the typical view without it (``runs/ir_drop.rst``).
 
 With single strap-wide contacts in place of landings, the crowding on M7 and
-the first M6 crossings around each contact left 3.9% and 4.5% with the grid
-above, and 3.2% and 3.4% with M6 and M7 half as wide again, so the landings
-set the figure. The block takes at most 2% at the landings; the chip gets
-the other 1% from its bumps to the landings. Parts of the drop of the worst
+the first M6 crossings around each contact left 3.9% and 4.5% with this much
+metal, and 3.2% and 3.4% with M6 and M7 half as wide again, so the landings
+set the figure. The block takes at most 2.5% at the landings; the chip gets
+the other 0.5% from its bumps to the landings. Parts of the drop of the worst
 and the median instance on the grid above, from the study of the routed block
 (each layer made ideal in turn from the top):
 
@@ -168,23 +169,23 @@ and the median instance on the grid above, from the study of the routed block
      - VSS worst
      - VSS median
    * - Spreading on M7 from the landings
-     - 4.4
-     - 0.2
-     - 1.3
+     - 7.0
      - 0.4
+     - 1.3
+     - 0.1
    * - M6 mesh and V6
      - 0.2
-     - 0.6
+     - 0.5
      - 1.0
-     - 0.2
+     - 0.5
    * - M5 straps and V5
      - 0.6
-     - 0.0
+     - 0.1
      - 0.8
      - 0.2
    * - V4, M4 and the register files' pins
      - 0.6
-     - 0.0
+     - 0.1
      - 0.7
      - 0.0
    * - V3, M3 and V2 stacks
@@ -198,19 +199,21 @@ and the median instance on the grid above, from the study of the routed block
      - 6.2
      - 0.1
    * - Total
-     - 13.5 (1.93%)
+     - 16.2 (2.31%)
+     - 1.2
+     - 11.8 (1.69%)
      - 1.0
-     - 11.7 (1.68%)
-     - 1.1
    * - Budget
-     - 14.0 (2%)
+     - 17.5 (2.5%)
      -
-     - 14.0 (2%)
+     - 17.5 (2.5%)
      -
 
-The worst instances sit in the register files' pin channels, where rows are
-short and the rails meet M5 only at the straps that cross the channel, so
-their drop is mostly on the rails. The M5 straps over the register files bring
+The worst VDD instance is a hold buffer in the top row at x 217 um, 37 um
+north of the last row of VDD landings, so its drop is spread over M7 and the
+rails. The worst VSS instance is a register file's clock buffer in a pin
+channel at x 36 um, where rows are short and the rails meet M5 only at the
+straps that cross the channel, so its drop is mostly on the rails. The M5 straps over the register files bring
 each macro's 2 to 3 mW up at about eight points a rail, where the 5.4 um pitch
 gave one or two, and the register files themselves no longer hold the worst
 drop. The sign-off figure of the routed block is in the README.

@@ -21,7 +21,7 @@ Where a cone reaches endpoints of several kinds, the buffer takes the first
 class in the order register file input, port, scan link, flop to flop. The
 column "shared" counts those.
 
-The reference is ``/var/cache/kohuhu-build/ref_flow`` (the run of 7b4d304
+The reference is the build folder of flow run ``7b4d304, final`` (the run
 that fed the whole sign-off run full1), read at ``final.odb``:
 
 ===========================  =========  ==========  ============  =====  ======  ======
@@ -123,3 +123,33 @@ What was not checked
 * Sign-off timing and power were not run on the new layout, so the IR drop
   gain is not measured.
 * One placement and one run. The register file margin was not varied.
+
+The whole flow
+--------------
+
+The full flow of commit ``63cba98`` (flow run ``1a0f707, final`` in
+``runs/runs.csv``, with that commit's flow scripts) then carried these
+changes with the other closing changes (synthesis naming, the IR grid, and
+the register files' hold uncertainty lowered from 50 to 18 ps, since their
+view already asks 50 ps of hold at every slew). At ``final.odb``:
+
+.. code-block:: text
+
+   class                           placement    clock tree  global route           ECO     total    shared
+   scan link (QN to next SI)               0             6           138             0       144         0
+   functional flop to flop                 0            73          1664             0      1737         0
+   register file input                    26          3818           512             0      4356       719
+   port                                    0          1868           124             0      1992         0
+   all                                    26          5765          2438             0      8229       719
+
+The block ended with 8,229 hold buffers among 122,592 cells (fill, taps and
+macros left out), against 26,299 among 140,348, at setup +12.6 ps and hold
++4.7 ps after routing, with nothing left for the ECO. The port class grew by
+707, because the inputs' hold now sees the propagated tree.
+
+An earlier full run (``7ce9530, final``) restitched the chains through
+inverters of the logic: setup repair had hung three scan outputs on them,
+and the restitch moved those inverters to the new end flops, which broke
+engine 0's datapath. The equivalence check and the final netlist's workload
+found it, and the restitch now takes over only the cells that serve the
+port alone.

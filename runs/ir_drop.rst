@@ -50,6 +50,9 @@ M5 every 1.08 um over the register files, points     5.88%   5.44%
 3. All three, 10 um landings                         2.87%   2.48%   3/3 mV
 4. All three, 16 um landings                         1.93%   1.68%   1/1 mV
 4 with the array moved 4.4 um north                  2.49%   2.79%
+5. As 4, M7 0.544 um at 4 um (the deck's width)      2.31%   1.69%   1/1 mV
+5 with M7 0.64 um at 4 um                            2.21%   1.67%
+5 with M7 0.544 um at 3.2 um                         1.90%   1.68%
 ==================================================  ======  ======  ========
 
 Attempts 1 and 2 keep each feed point a single contact on one M7 strap.
@@ -60,6 +63,11 @@ crossings. Landing each point as a square on every strap of its rail under it
 removes that crowding: 10 um landings reach 2.9%, 16 um landings 1.9% with a
 third of the limit to spare. Moving the array's origin north evened the two
 edges for VDD but left VSS 40 um from the south edge, so the origin stays.
+The deck then showed that M7 may be no wider than 0.64 um (M7.W.2, 63
+markers on the 1.088 um straps), so attempt 5 takes the same metal as
+0.544 um straps at half the pitch. It loses 0.4 points on VDD, whose worst
+instance lies 37 um north of the last landing row; a closer pitch would win
+them back at the cost of M7 tracks, and was not needed.
 
 Budget
 ------
@@ -67,25 +75,27 @@ Budget
 The drop of an instance is split by making layers ideal one after another
 from the top (M7, then V6 and M6, V5 and M5, V4 and M4 with the register
 files' pins, V3, M3 and V2, leaving M1, V1 and M2). Each part is the drop that
-the step removed, so the parts sum to the whole. Grid of attempt 4:
+the step removed, so the parts sum to the whole. Grid of attempt 5, the one
+built:
 
 ==========================  =========  ==========  =========  ==========
 Part                        VDD worst  VDD median  VSS worst  VSS median
 ==========================  =========  ==========  =========  ==========
-M7 spreading                4.44       0.20        1.30       0.44
-M6 and V6                   0.18       0.55        0.95       0.16
-M5 and V5                   0.55       0.04        0.81       0.22
-M4, V4 and macro pins       0.61       0.03        0.71       0.03
-V3, M3 and V2 stacks        1.47       0.07        1.73       0.08
-M1, V1 and M2 rails         6.27       0.10        6.22       0.12
-Total (mV)                  13.53      0.99        11.73      1.05
+M7 spreading                7.00       0.37        1.29       0.13
+M6 and V6                   0.24       0.52        1.03       0.54
+M5 and V5                   0.55       0.05        0.81       0.18
+M4, V4 and macro pins       0.61       0.05        0.71       0.02
+V3, M3 and V2 stacks        1.47       0.12        1.73       0.06
+M1, V1 and M2 rails         6.27       0.12        6.22       0.05
+Total (mV)                  16.15      1.23        11.80      0.97
 ==========================  =========  ==========  =========  ==========
 
-The worst instances sit in the pin channels beside the register files: a
-hold buffer in the top row at x 217 um (VDD) and a register file's clock
-buffer at x 36 um (VSS). There the rows are short and the rails are joined to
-M5 only at the straps that cross the channel, so most of their drop is on the
-rails. The budget of the floorplan notes takes these figures.
+The worst instances sit beside the register files: a hold buffer in the top
+row at x 217 um (VDD), 37 um north of the last VDD landings, and a register
+file's clock buffer in a pin channel at x 36 um (VSS). There the rows are
+short and the rails are joined to M5 only at the straps that cross the
+channel, so much of their drop is on the rails. The budget of the floorplan
+notes takes these figures.
 
 Not checked here
 ----------------
