@@ -182,30 +182,48 @@ registers again, and the inputs stay closed until they have arrived.
 Supply
 ------
 
-The chip's grid must feed the block on M7 at two regular arrays with a pitch
-of 40 um, one for each rail. VDD and VSS are offset by half a pitch in both
-directions, and each point lies on an M7 strap of its own net.
+The chip feeds the block on M7 at two regular arrays with a pitch of 40 um,
+one for each rail, VDD and VSS offset by half a pitch in both directions.
+Each array point is landed as a 16 um square, centred on the point, that
+joins every M7 strap of its rail inside it. The landings are a Pad-layer
+pattern over the block, fed from the chip's bumps, and reach the straps
+through V9 (the pad via, which the seven-metal stack keeps on M7). The chip's
+own M7 cannot reach them, because the block's straps fill M7 over the whole
+die. Adjacent landings of the two rails stay 4 um apart in x and y.
 
 .. list-table::
    :header-rows: 1
 
    * - Rail
-     - First point (x, y)
-     - Points
+     - First landing centre (x, y)
+     - Landings
+     - Straps
    * - VDD
-     - 3.892, 11.620 um
+     - 3.620, 11.620 um
      - 7 columns by 4 rows, 28
+     - 0.544 um wide, centres at x = 3.620 + 4k um
    * - VSS
-     - 23.892, 31.620 um
+     - 23.620, 31.620 um
      - 6 columns by 4 rows, 24
+     - 0.544 um wide, centres at x = 5.620 + 4k um
 
-The points are listed in ``signoff/kohuhu_sd.power.toml``, which the
-layout's grid script writes, and the IR-drop analysis feeds the block at
-exactly these points. The specification allows 3% static drop on each rail,
-with 3 mW for each 128x64 and 2 mW for each 64x64 register file. [IR figures
-from the closing run.] Drops of the levels add in a hierarchy, so the chip
-must keep its own drop to these points within what the block leaves of the
-3%.
+Coordinates are from the block's lower-left corner in its north orientation.
+The block is 256.392 by 171.990 um, not a multiple of the 40 um array, so a
+mirrored or rotated copy needs its own landing pattern at the same offsets
+from its own origin. The straps are also the block's supply pins in the
+abstract.
+
+The workload draws 118 mW at the typical corner with the specification's
+3 mW for each 128x64 and 2 mW for each 64x64 register file, 168 mA on each
+rail, so about 6 mA a VDD landing and 7 mA a VSS landing. The specification
+allows 3% of static drop on each rail (21 mV at 0.7 V). The block takes at
+most 2.5% from the landings to its cells, and the chip must keep its own drop
+from the bumps to the landings within the remaining 0.5%. The sign-off run
+of the released build measured 1.99% (13.9 mV) on VDD and 1.81% (12.7 mV) on
+VSS. The landings were taken as ideal sources in the
+block's analysis, and no landing was drawn and checked for DRC or LVS on the
+Pad layer. The points that the analysis feeds are listed in
+``signoff/kohuhu_sd.power.toml``, which the layout's grid script writes.
 
 Keep-out
 --------
@@ -225,8 +243,9 @@ one of 32 scan chains, each within one clock domain. Chain ``i`` runs from
 ``test_mode`` are 1, both clocks run at 10 ns, and ``test_mode`` opens every
 clock gate. Each chain shifts on the rising edge of its own clock. The
 flops shift through their inverting outputs, so a chain of odd length
-returns its pattern inverted. The chain report of flow run ``7b4d304,
-final`` gives:
+returns its pattern inverted. The chains are stitched again after the clock
+tree, along its leaves, so each chain holds flops of neighbouring leaves.
+The chain table of flow run ``1a0f707, final`` gives:
 
 .. list-table::
    :header-rows: 1
@@ -235,11 +254,11 @@ final`` gives:
      - Shift clock
      - Length (flops)
      - Pattern at ``scan_out``
-   * - 0 to 14, 16, 18 to 30
+   * - 0 to 6, 8 to 10, 12 to 16, 18 to 31
      - ``core_clk``
      - 1,066
      - as shifted in
-   * - 15, 31
+   * - 7, 11
      - ``core_clk``
      - 1,067
      - inverted
@@ -257,42 +276,32 @@ Register files
 The register files have a typical timing view only, which the SS, TT and FF
 models all use. Every figure on a path through them is therefore an
 estimate. The constraints derate their cell delays by 10%, against 5% for the
-standard cells, and the flow holds their inputs to 50 ps of hold margin at
-both corners, which the hand-off constraints do not carry.
+standard cells. Their view asks 50 ps of hold at every slew, and the flow
+times their clock pins with 18 ps of hold uncertainty in place of the
+constraints' 8 ps, which the hand-off constraints do not carry. Their power
+is the specification's 3 mW (128x64) and 2 mW (64x64), not the view's own.
 
 Open items
 ----------
 
-The block is not signed off. The whole sign-off run ``full1`` (run record
-*Whole sign-off run full1*) ended with six checks failed, and these items
-stand open:
+The sign-off verdict of the released build is given in the README, under
+*Releases*. These items stand open whatever the verdict:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - State
-   * - Static IR drop
-     - Missed on both rails in ``full1`` (VDD 15.7%, VSS 18.8%, against 3%),
-       with the grid fed only at the points above. The grid and the power
-       are being reworked.
-   * - RTL comparison of sign-off
-     - Registers are paired by name, and synthesis names the bits of
-       unpacked arrays differently from the check's front end, so 2,281
-       registers find no partner. The equivalence checker proves the final
-       netlist equal to the RTL.
-   * - Sign-off's router check
-     - Stops on a fault of the tool at the cut layer V9, which the stack
-       keeps. The flow's own router reports no violation.
    * - Spill store depth
      - 4 entries a context against the 12 that zero drops would need. 0.7%
        of searches at cap 24 drop an entry, and ``DROPS`` counts them (run
        record *Spill store depth from the reference model*).
-   * - Checks not covered
-     - The top-level bench never extracts from the spill store, and sign-off
-       does not check the 50 ps hold margin at the register-file inputs.
-   * - Run record
-     - ``full1`` was run without recording, so the next whole run records
-       the first row.
-
-[Final list of open items from the closing run.]
+   * - Spill store top-up
+     - Runs in the top-level case but changes no decision, so no port shows
+       it; only the heap's unit bench checks it.
+   * - Feed landings
+     - Taken as ideal sources in the block's IR analysis. No landing was
+       drawn on the Pad layer and checked for DRC or LVS.
+   * - Register files
+     - Typical timing view only, and the specification's assumed power, so
+       figures through them are estimates.

@@ -64,9 +64,9 @@ point carries about 14 mA, and even the median pin sees 22 mV (VDD) and
 25 mV (VSS) of drop, so the whole grid, not a corner of it, is too resistive
 for this density. The grid (M5 0.12 um at 5.4 um, M6 0.288 um at 5.4 um, M7
 pairs of 0.544 um every 8 um) needs several times its metal and via area on
-M5 to M7, and the power itself (26,299 hold buffers on the scan paths, which
-toggle with every flop) should come down. Neither was tried in this session,
-so the item stays open with its figure.
+M5 to M7, and the power itself (26,299 hold buffers, then thought to sit
+mostly on the scan paths) should come down. Neither was tried at the time,
+so the item stayed open with its figure.
 
 **Router check** (``routing``, item ``rules``): OpenROAD's router checker
 stops with DRT-0233, "V9 does not have any vias". The specification's stack
@@ -94,3 +94,14 @@ with the front end's bit names would align them; that was not run here.
 
 **Record**: the run was not made with ``--record``; the next whole run
 writes ``runs/signoff.csv``.
+
+Later findings
+--------------
+
+The breakdown of this run's power (``runs/power_breakdown.rst``) showed that
+216 mW of the 270 mW were the register files, 152 mW of them the placeholder
+view's own clock power on top of the specification's 64 mW, and only 2.2 mW
+the hold buffers, of which 15,518 sat on scan links. The IR drop, the RTL
+comparison and the router check were closed afterwards (``runs/ir_drop.rst``,
+``runs/hold_repair.rst``, ``runs/signoff_release.rst``).
+
