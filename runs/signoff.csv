@@ -1,0 +1,17 @@
+name,figure,value
+kohuhu_sd,bench_cycles_per_vector,5.76
+kohuhu_sd,bench_latency_cycles,197
+kohuhu_sd,cell_area_um2,22244.9
+kohuhu_sd,core_area_um2,42719.4
+kohuhu_sd,die_area_um2,44096.9
+kohuhu_sd,die_aspect,1.49074
+kohuhu_sd,excepted_endpoints,500
+kohuhu_sd,exceptions,10
+kohuhu_sd,hold_slack_ns,0.007084
+kohuhu_sd,max_delays_ns,13.37
+kohuhu_sd,period_ns,0.87
+kohuhu_sd,power_mw,118.485
+kohuhu_sd,setup_slack_ns,0.018423
+kohuhu_sd,synth_cells,103678
+kohuhu_sd,timed_endpoints,139910
+kohuhu_sd,wire_length_um,902072
