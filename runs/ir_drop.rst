@@ -38,9 +38,9 @@ Attempts
 
 All at 117.7 mW, worst instance of each rail.
 
-==================================================  ======  ======  ========
+===================================================  ======  ======  ========
 Grid and feed                                        VDD     VSS     Median
-==================================================  ======  ======  ========
+===================================================  ======  ======  ========
 Plan: M5 0.12/5.4, M6 0.288/5.4, M7 0.544/8, points  6.32%   6.01%   12/13 mV
 M7 twice as wide (1.088 um), points                  5.61%   5.61%
 M6 twice as wide (0.576 um), points                  5.56%   4.83%
@@ -53,7 +53,7 @@ M5 every 1.08 um over the register files, points     5.88%   5.44%
 5. As 4, M7 0.544 um at 4 um (the deck's width)      2.31%   1.69%   1/1 mV
 5 with M7 0.64 um at 4 um                            2.21%   1.67%
 5 with M7 0.544 um at 3.2 um                         1.90%   1.68%
-==================================================  ======  ======  ========
+===================================================  ======  ======  ========
 
 Attempts 1 and 2 keep each feed point a single contact on one M7 strap.
 Attempt 2 takes 32% of M6 and 41% of M7 for power and still misses, so no grid
@@ -96,6 +96,16 @@ file's clock buffer in a pin channel at x 36 um (VSS). There the rows are
 short and the rails are joined to M5 only at the straps that cross the
 channel, so much of their drop is on the rails. The budget of the floorplan
 notes takes these figures.
+
+Result
+------
+
+The flow built attempt 5 (flow run ``1a0f707, final``, scripts of
+``63cba98``), and global routing kept no overflow with it. The whole sign-off
+run close1 then measured 1.99% (13.9 mV) on VDD and 1.81% (12.7 mV) on VSS at
+118.5 mW (``runs/signoff_release.rst``). The study had given 2.31% and 1.69%
+on full1's placement, with more hold buffers; the worst VDD pin is again a
+register file's clock buffer in the top row at x 217 um.
 
 Not checked here
 ----------------
