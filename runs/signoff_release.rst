@@ -107,5 +107,15 @@ release1
 
 ``signoff run signoff/kohuhu_sd.toml --release -j 10 --out
 build/signoff/release`` on the same build, after a fast-forward of the
-checkout to ``57c053b``, which adds ``runs/signoff.csv``. It was still
-running when this record was written.
+checkout to ``57c053b``, which adds ``runs/signoff.csv``. It took 71 minutes
+and ended:
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS kohuhu_sd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every check that close1 passed passed again, with the same figures, and
+``record`` found all 18 of the run's main figures within 2% of
+``runs/signoff.csv`` (setup slack 18.4 ps, hold 7.1 ps, power 118.49 mW).
+Release 1.0 is ``57c053b``.

@@ -15,7 +15,8 @@ stack (no M8 or M9), with 24 register-file macros.
 **Status: signed off.** The whole sign-off run `close1`, made by `make
 signoff` in a clean checkout, ended SIGNOFF PASS with 28 checks passed and
 six with nothing to judge, and the project's own checks passed. The release
-run and its verdict are under *Releases* below.
+run `release1` (`--release`) on the same build also ended SIGNOFF PASS:
+release 1.0 is commit `57c053b` (see *Releases*).
 
 ## Targets and results
 
@@ -107,10 +108,13 @@ reason from a report, a review or a failing test, named in its commit.
 
 ## Releases
 
-Release 1.0 is commit `57c053b`, the commit that records run `close1`; its
-build is that of `close1`. Its release run (`signoff run
-signoff/kohuhu_sd.toml --release`, run `release1`) was still running when
-this section was written, so its verdict is not stated yet.
+| Release | Commit | Release run | Verdict |
+|---|---|---|---|
+| 1.0 | `57c053b` | `release1`: `signoff run signoff/kohuhu_sd.toml --release` on the build of run `close1` | SIGNOFF PASS: 29 checks passed (`record` within 2% of `runs/signoff.csv`), five with nothing to judge; nothing open |
+
+Release 1.0 is signed off. Its build is that of run `close1` (`make signoff`
+in a clean checkout); the hand-off views come from it with `make handoff`
+(`doc/integration.rst`). The weaknesses listed above stand in that release.
 
 ## Building and testing
 
