@@ -107,9 +107,10 @@ where both ``tvalid`` and ``tready`` are high.
      - Four 8-bit symbol indices, stream ``k`` in bits ``8k+7:8k``
    * - ``dec_tuser``
      - out
-     - 29
+     - 30
      - core
-     - Tag in bits 7:0, final metric in bits 27:8, cap flag in bit 28
+     - Tag in bits 7:0, final metric in bits 27:8, cap flag in bit 28, drop
+       flag in bit 29 (release 1.1; release 1.0 has bits 28:0 only)
    * - ``hsel``
      - in
      - 1
@@ -250,6 +251,38 @@ until ``dec_tready``. Decisions leave in completion order, not in the order
 of the vectors. Each accepted vector produces exactly one decision, unless a
 core reset intervenes.
 
+.. list-table::
+   :header-rows: 1
+
+   * - ``dec_tuser`` bits
+     - Field
+     - Value
+   * - 7:0
+     - Tag
+     - the vector's tag from ``vec_tuser[7:0]``
+   * - 27:8
+     - Metric
+     - the leaf's final metric, 20 bits, saturated
+   * - 28
+     - Cap flag
+     - 1 when the search completed by slicing (it reached the cap rule), 0
+       when it ended on a leaf that it extracted
+   * - 29
+     - Drop flag (release 1.1)
+     - 1 when the heap of this search dropped at least one entry, 0 otherwise
+
+The drop flag marks exactly the searches that ``DROPS`` counts entries for.
+A search that drops ``n`` entries adds ``n`` to ``DROPS`` and sends one
+decision with bit 29 set, so over a run ``DROPS`` is at least the number of
+decisions sent with the flag, and equal when no search drops more than one
+entry. The counter and the flag come from the same events, but the counter
+can change a few cycles before or after the decision beat leaves. The two
+flags are independent: a search
+can be capped and have dropped, and either flag can be set alone. Each
+search starts with the flag clear, whatever its context's last search did.
+A core reset clears the flag of every context along with the searches, and
+a search that a core reset ends sends no decision.
+
 Registers
 ---------
 
@@ -347,6 +380,11 @@ Resets
        ends, and the ports may reopen, on the 20th core edge after
        ``core_rst_n`` rises. Vectors whose decision beat had not completed
        are lost.
+   * - Core reset in mid-search (release 1.1)
+     - The search sends no decision, its drop flag is cleared with every
+       other context state, and the next search in that context starts
+       with the flag clear. Entries that it dropped before the reset are
+       cleared from ``DROPS`` with the other counters.
    * - AHB read of ``VECTORS`` to ``FRAMING`` while ``STATUS.CORE_RESET`` is set
      - ERROR response (two cycles); no snapshot is taken
    * - AHB read of ``STATUS`` while ``STATUS.CORE_RESET`` is set

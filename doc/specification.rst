@@ -270,7 +270,8 @@ with the cap flag set. Passes that slice or end the search write nothing to
 the heap or the spill store after extraction.
 
 Decision. The decision is the leaf's path: its eight indices, packed as the
-interface gives, its metric, the vector's tag and the cap flag.
+interface gives, its metric, the vector's tag, the cap flag and, from
+release 1.1, the drop flag (below).
 
 Heap and spill store
 --------------------
@@ -330,6 +331,39 @@ become the smallest or through the top-up. The reference model sets the depth
 ``SPILL_DEPTH = 4`` to save about 16,000 cells. At depth 4, 0.7% of cap-24
 searches drop an entry and none of the 108,000 searches studied changed its
 decision.
+
+Drop flag
+~~~~~~~~~
+
+Release 1.1 adds one bit to each decision, ``dec_tuser[29]``, set when the
+search dropped at least one heap entry. The demapper can then weight those
+decisions as it weights capped ones. Each context of the heap has a flag
+flop. The load of a new search at S0 clears it, as does a core reset, and a
+drop sets it. The flag is never read by the search itself.
+
+Drops happen only in the S11 merge, and the heap's drop register shows them
+one cycle later, at S12. A merge that drops leaves the drop register set
+with no fewer drops still owed than the cycle before (the register passes
+one drop a cycle and owes the rest), and a cycle without a new drop lowers
+the owed count by one. The flag of the S12 context is set on exactly that
+condition, so the flag logic reads only registers and puts no load on the
+merge, which is the engine's longest path. The flag flops run on the
+free-running clock, as the heap's S8 to S11 registers do, because no gate of
+the context is open at S12.
+
+Only ordinary passes and the root pass descend, so the last descent of a
+search is the one of the pass before its final pass. Its S12 falls three
+cycles ahead of the final pass's S7, where the engine copies the flag of the
+context into the decision register, beside the cap flag, and the egress
+carries it to ``dec_tuser[29]``. A decision that waits for the decision
+register repeats its final pass, and no descent comes between, so the flag
+that it carries is the one of the whole search. The next search of the
+context loads eight cycles after the hand-over at the earliest, so no flag
+is carried from one search to the next.
+
+The flag is added to the frozen 1.0 layout as a functional ECO: 32 flag
+flops, three flops a heap for the owed count of the last cycle, four
+decision-register bits and two output-buffer bits, with their logic.
 
 Engine pipeline
 ---------------
