@@ -1,7 +1,9 @@
 # Kohuhu-SD build: reduced platform, synthesis, floorplan and placement
 
 FLOW_HOME ?= /opt/orfs/flow
-THREADS ?= 6
+# The release databases were made at 8 threads; the router's results follow the
+# count, so it is pinned.
+THREADS ?= 8
 SIGNOFF_CORES ?= 4
 SIGNOFF_FLAGS ?= --record
 PLATFORM_DIR := build/platform
@@ -151,11 +153,14 @@ ci-flow: $(FLOW_DIR)/10_eco.odb
 check-power-sources: $(FLOW_DIR)/power_sources.toml
 	@cmp -s $< signoff/kohuhu_sd.power.toml || { echo "signoff/kohuhu_sd.power.toml differs from $<: copy it"; exit 1; }
 
-# the whole sign-off, outside CI: every stage to GDS, the hand-off views, the
-# sign-off command and the project's own checks
-signoff: $(FLOW_DIR)/final.gds handoff check-power-sources
+# the whole sign-off, outside CI: every stage to GDS, the 1.1 ECO on the 1.0
+# database, the hand-off views of both, the sign-off command on each
+# configuration and the project's own checks
+signoff: $(FLOW_DIR)/final.gds handoff check-power-sources eco1-handoff
 	signoff run signoff/kohuhu_sd.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	$(MAKE) check-floorplan check-gds check-scan check-reset check-vt equiv
+	signoff run signoff/kohuhu_sd_eco1.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+	$(MAKE) eco1-checks
 
 # what every landing runs: the README's test command
 ci:
@@ -198,3 +203,9 @@ clean-flow:
 include mk/checks.mk
 
 include mk/handoff.mk
+
+# Release 1.1 reads the 1.0 flow's outputs. The hand-off and GDS rules run
+# again on the ECO's own folder (FLOW_DIR=build/eco1), which then skips this.
+ifneq ($(FLOW_DIR),build/eco1)
+include mk/eco1.mk
+endif

@@ -3,6 +3,7 @@
 
 import argparse
 import bisect
+import fnmatch
 import json
 import math
 import re
@@ -163,6 +164,7 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--plan", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--spares", help="name pattern of spare cells, whose scan flops join no chain")
     args = parser.parse_args()
 
     design = Def(args.def_path)
@@ -190,9 +192,12 @@ def main():
                  f"{width:.3f} x {height:.3f} um")
 
     # utilization after placement
+    # Fill and decap cells, which a routed DEF holds, are not counted.
     cells = 0.0
     macros = 0.0
     for component in design.components.values():
+        if re.match(r"(FILLER|DECAP)", component["master"]):
+            continue
         w, h = sizes[component["master"]]
         if classes.get(component["master"], "").startswith("BLOCK"):
             macros += w * h
@@ -371,6 +376,10 @@ def main():
         return None
 
     scan_flops = {n for n, c in design.components.items() if c["master"].startswith("SDF")}
+    if args.spares:
+        spares = {n for n in scan_flops if fnmatch.fnmatchcase(n, args.spares)}
+        scan_flops -= spares
+        print(f"NOTE {len(spares)} spare scan flops ({args.spares}) are on no chain by design")
     chained = set()
     lengths = []
     mixed = []

@@ -23,7 +23,11 @@ LOGS = {
     "droute": PLACED + ["detail_route"],
     "eco": PLACED + ["detail_route", "eco"],
     "final": PLACED + ["detail_route", "eco", "final"],
+    "eco1": ["eco1"],
 }
+# The functional ECO of release 1.1 runs as one stage on the routed 1.0
+# database and writes the final reports.
+REPORTS_OF = {"eco1": "final"}
 
 UNMATCHED = re.compile(r"\[WARNING STA-\d+\] .*(not found|does nothing)")
 
@@ -105,6 +109,7 @@ def main():
 
     reports = args.flow / "reports"
     logs = args.flow / "logs"
+    report_stage = REPORTS_OF.get(args.stage, args.stage)
     judge = Judge(read_pending(args.pending))
     prefix = f"{DESIGN}:flow"
 
@@ -124,12 +129,12 @@ def main():
     # counts must add up to the timer's.
     if args.stage != "groute":
         try:
-            text = (reports / f"{args.stage}_check_setup.txt").read_text()
+            text = (reports / f"{report_stage}_check_setup.txt").read_text()
             found = re.search(r"There (?:are|is) (\d+) unconstrained endpoints?", text)
             if not found and "unconstrained" in text:
                 raise ValueError("unreadable line about unconstrained endpoints")
             listed = int(found.group(1)) if found else 0
-            timing = read_pairs(reports / f"{args.stage}_timing.txt")
+            timing = read_pairs(reports / f"{report_stage}_timing.txt")
             endpoints = int(timing["unconstrained_endpoints"])
             unread = int(timing["unread_inputs"])
             if endpoints + unread != listed:
@@ -137,16 +142,22 @@ def main():
             judge.check(f"{prefix}:unconstrained", endpoints == 0, f"{endpoints} unconstrained endpoints")
             if unread:
                 print(f"NOTE {prefix}:unread_inputs: {unread} input ports drive nothing (listed in "
-                      f"{args.stage}_check_setup.txt)")
+                      f"{report_stage}_check_setup.txt)")
         except (OSError, KeyError, ValueError) as error:
             judge.broken(f"{prefix}:unconstrained", str(error))
 
     # global route
-    try:
-        overflow = final_overflow(logs / "global_route.log")
-        judge.check(f"{prefix}:overflow", overflow == 0, f"global route overflow {overflow}")
-    except (OSError, ValueError) as error:
-        judge.broken(f"{prefix}:overflow", str(error))
+    # The ECO's incremental global route prints no congestion table, so its
+    # overflow is not judged here; its nets are held to the router's rule
+    # check and the unrouted count below.
+    if args.stage == "eco1":
+        print(f"NOTE {prefix}:overflow: not judged for the incremental global route of the ECO")
+    else:
+        try:
+            overflow = final_overflow(logs / "global_route.log")
+            judge.check(f"{prefix}:overflow", overflow == 0, f"global route overflow {overflow}")
+        except (OSError, ValueError) as error:
+            judge.broken(f"{prefix}:overflow", str(error))
 
     if args.stage == "groute":
         print(f"{judge.passed} passed, {judge.failed} failed")
@@ -154,12 +165,12 @@ def main():
 
     # physical checks of the routed database
     try:
-        checks = read_pairs(reports / f"{args.stage}_checks.txt")
+        checks = read_pairs(reports / f"{report_stage}_checks.txt")
         needed = ["drc_markers", "unrouted_nets", "supply_VDD", "supply_VSS", "supply_pins_unconnected",
                   "macros_illegal"]
         missing = [key for key in needed if key not in checks]
         if missing:
-            raise ValueError(f"{args.stage}_checks.txt lacks {', '.join(missing)}")
+            raise ValueError(f"{report_stage}_checks.txt lacks {', '.join(missing)}")
         judge.check(f"{prefix}:drc", checks["drc_markers"] == "0", f"{checks['drc_markers']} router rule markers")
         judge.check(f"{prefix}:unrouted", checks["unrouted_nets"] == "0", f"{checks['unrouted_nets']} unrouted nets")
         for net in ("VDD", "VSS"):
@@ -172,14 +183,14 @@ def main():
 
     # slack on extracted wires
     try:
-        timing = read_pairs(reports / f"{args.stage}_timing.txt")
+        timing = read_pairs(reports / f"{report_stage}_timing.txt")
         for side, key in (("setup", "setup_wns"), ("hold", "hold_wns")):
             if key not in timing:
-                raise ValueError(f"{args.stage}_timing.txt lacks {key}")
+                raise ValueError(f"{report_stage}_timing.txt lacks {key}")
             slack = float(timing[key])
             judge.check(f"{prefix}:{side}", slack >= 0, f"worst {side} slack {slack:.2f} ps")
         if "limit_violations" not in timing:
-            raise ValueError(f"{args.stage}_timing.txt lacks limit_violations")
+            raise ValueError(f"{report_stage}_timing.txt lacks limit_violations")
         judge.check(f"{prefix}:limits", timing["limit_violations"] == "0",
                     f"{timing['limit_violations']} slew, load or fanout misses")
     except (OSError, ValueError) as error:
