@@ -80,3 +80,6 @@ eco1-equiv: $(ECO_DIR)/final.odb
 
 eco1-early: $(ECO_DIR)/final.odb
 	signoff run signoff/kohuhu_sd_eco1.toml --early $(ECO_DIR)/final.def
+
+# make handoff builds the views of release 1.1 beside those of 1.0
+handoff: eco1-handoff

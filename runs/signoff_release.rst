@@ -2,7 +2,7 @@ Whole sign-off runs close1 and release1
 =======================================
 
 Both runs judged one build: flow run ``01e0482, final`` of ``runs/runs.csv``,
-made by ``make signoff`` in a clean checkout of ``/work/main`` at commit
+made by ``make signoff`` in a clean checkout of the repository at commit
 ``01e0482`` (flow scripts of ``63cba98``), with 8 threads. Its DEF is
 identical to that of flow run ``1a0f707, final``. Before the sign-off itself
 the checkout was fast-forwarded to ``d81b2dd``, which only emptied

@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
-# The checks that every landing runs, in two parallel lanes: the function
-# checks of sign-off beside the full-size layout flow, then the checks that
-# need the layout. Each check's log is in build/ci/; a check that cannot run
+# The checks that every landing runs, in three parallel lanes: the function
+# checks of sign-off for releases 1.0 and 1.1 beside the full-size layout
+# flow, then the ECO of release 1.1 and the checks that need the layouts. Each check's log is in build/ci/; a check that cannot run
 # counts as failed.
 set -u
 cd "$(dirname "$0")/.."
@@ -34,7 +34,14 @@ function_lane() {
     --out build/signoff/ci_function -j 4
 }
 
-# lane 2: the flow at full size through detailed routing, and its own checks
+# lane 2: release 1.1's patched sources, and sign-off's function checks on them
+eco_function_lane() {
+  step eco1_sources make eco1-sources
+  step eco1_signoff_function signoff run signoff/kohuhu_sd_eco1.toml --only lock,design,bench,coverage,mutants \
+    --out build/signoff/ci_eco1_function -j 4
+}
+
+# lane 3: the flow at full size through detailed routing, and its own checks
 layout_lane() {
   step flow make ci-flow
   step power_sources make check-power-sources
@@ -52,11 +59,17 @@ layout_lane() {
 step platform make platform
 
 function_lane &
+eco_function_lane &
 layout_lane &
 wait
 
+# release 1.1: the ECO on the routed 1.0 database, and its checks
+step eco1_flow make eco1
+step eco1_checks make eco1-checks
+
 # checks that need the layout
 step signoff_early make early
+step eco1_signoff_early make eco1-early
 step equivalence make equiv
 
 passed=$(grep -l '^pass' "$out"/*.status 2>/dev/null | wc -l)
