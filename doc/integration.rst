@@ -220,10 +220,21 @@ allows 3% of static drop on each rail (21 mV at 0.7 V). The block takes at
 most 2.5% from the landings to its cells, and the chip must keep its own drop
 from the bumps to the landings within the remaining 0.5%. The sign-off run
 of the released build measured 1.99% (13.9 mV) on VDD and 1.81% (12.7 mV) on
-VSS. The landings were taken as ideal sources in the
-block's analysis, and no landing was drawn and checked for DRC or LVS on the
-Pad layer. The points that the analysis feeds are listed in
-``signoff/kohuhu_sd.power.toml``, which the layout's grid script writes.
+VSS. The landings were taken as ideal sources in the block's analysis. The
+points that the analysis feeds are listed in ``signoff/kohuhu_sd.power.toml``,
+which the layout's grid script writes.
+
+Every landing must be present. The block's share holds only with all 28 VDD
+and 24 VSS landings fed. In the grid study of close1's database, one landing
+left out at its worst place (VDD at 43.62, 131.62 um, VSS at 223.62,
+31.62 um) raised the drop to 3.31% (23.2 mV) on VDD and 4.38% (30.7 mV) on
+VSS. That is over the block's 2.5% and over the whole 3%, so a missing
+landing leaves no margin at all and cannot be paid for out of the chip's
+0.5%. Drawn as the chip draws them, as Pad squares on V9 with the kit's
+resistances and the source on the Pad, the landings add at most 0.36 mV, for
+2.02% on VDD and 1.85% on VSS (run record *Static IR drop: cause and grid
+budget*, section *Feed landings: one missing, and through the Pad layer*).
+No landing was drawn in a layout and checked for DRC or LVS on the Pad layer.
 
 Keep-out
 --------
@@ -300,8 +311,10 @@ The sign-off verdict of the released build is given in the README, under
      - Runs in the top-level case but changes no decision, so no port shows
        it; only the heap's unit bench checks it.
    * - Feed landings
-     - Taken as ideal sources in the block's IR analysis. No landing was
-       drawn on the Pad layer and checked for DRC or LVS.
+     - Taken as ideal sources in sign-off's IR analysis. The study's Pad and
+       V9 model adds at most 0.36 mV. Every landing must be present, since
+       one missing takes VSS to 4.38%. No landing was drawn on the Pad layer
+       and checked for DRC or LVS.
    * - Register files
      - Typical timing view only, and the specification's assumed power, so
        figures through them are estimates.

@@ -107,6 +107,142 @@ run close1 then measured 1.99% (13.9 mV) on VDD and 1.81% (12.7 mV) on VSS at
 on full1's placement, with more hold buffers; the worst VDD pin is again a
 register file's clock buffer in the top row at x 217 um.
 
+Feed landings: one missing, and through the Pad layer
+-----------------------------------------------------
+
+Release 1.0 took every landing as an ideal source. Two questions were left:
+how far the drop rises if the chip leaves one landing out, and what the Pad
+square and its V9 cuts add. The study gained three settings for them
+(``IR_MISSING`` leaves out the landings at the given centres, ``IR_PAD``
+draws each landing as a Pad square with the source on it, and ``IR_V9_OHMS``
+sets the cut resistance). It also prints the power that each landing serves
+and the worst and median pin. Without the new settings it runs as before.
+Every figure here is from the study on the database that close1 judged (flow
+run ``01e0482, final``) with close1's instance powers, to which the
+specification's 3 mW and 2 mW were added for each register file as sign-off
+adds them (118.5 mW in all):
+
+.. code-block:: text
+
+   PLATFORM_DIR=build/platform IR_DEF=build/flow/final.def IR_NET=VSS \
+     IR_POWER=POWERS.txt IR_OUT=OUT M6_WIDTH=0.576 M7_PITCH=4.0 \
+     MACRO_M5_PITCH=1.08 IR_LANDING=16 [IR_MISSING=223.62,31.62] [IR_PAD=1] \
+     openroad -exit -no_init -threads 1 flow/ir_study.tcl
+
+With every landing ideal the study gave 1.97% (13.78 mV) on VDD and 1.81%
+(12.65 mV) on VSS, against close1's 1.99% (13.90 mV) and 1.81% (12.65 mV),
+at the same worst pins (``clkbuf_regfile_15`` at x 217 um in the top row for
+VDD, ``clkbuf_regfile_21`` and the filler beside it at x 243.5 um, y 28 um
+for VSS). That run is the reference for the new cases.
+
+Where a missing landing hurts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The drop map of the reference run peaks over the register file rows along
+the north and south edges, where the register files' clock buffers sit in the
+pin channels. The north VDD row (y 131.62 um) is the last one 40 um below the
+top edge, and the VSS array ends in x at 223.62 um, 33 um short of the east
+edge. We took as candidates the landings that serve the most power (each
+instance counted to its nearest landing), the ones nearest the worst pins,
+the corners of the arrays, and the neighbours of the worst one found, eight
+a rail. Landing centres are in um from the block's lower-left corner.
+
+=================  =========  ==============================  =================
+Landing left out   Load (mW)  Why chosen                      Worst drop
+=================  =========  ==============================  =================
+VDD 163.62,131.62  11.8       most power                      19.51 mV, 2.79%
+VDD 43.62,131.62   11.2       second most, north-west row     23.15 mV, 3.31%
+VDD 203.62,131.62  9.2        nearest the worst pin           20.92 mV, 2.99%
+VDD 3.62,131.62    6.7        north-west corner               20.64 mV, 2.95%
+VDD 83.62,131.62   5.6        neighbour of the worst          15.79 mV, 2.26%
+VDD 203.62,11.62   9.9        south-east register files       14.29 mV, 2.04%
+VDD 43.62,11.62    9.1        south-west register files       14.85 mV, 2.12%
+VDD 43.62,91.62    0.7        neighbour of the worst          13.78 mV, 1.97%
+VSS 223.62,31.62   13.0       most power, east end, worst     30.67 mV, 4.38%
+                              pin beside it
+VSS 23.62,31.62    11.2       south-west corner               29.28 mV, 4.18%
+VSS 23.62,151.62   10.2       north-west corner               26.00 mV, 3.71%
+VSS 183.62,151.62  10.0       north row                       18.71 mV, 2.67%
+VSS 63.62,31.62    9.8        south row                       22.09 mV, 3.16%
+VSS 223.62,151.62  5.5        north-east corner, keep-out     18.62 mV, 2.66%
+VSS 183.62,31.62   8.9        neighbour of the worst          16.61 mV, 2.37%
+VSS 223.62,71.62   2.4        neighbour of the worst          13.07 mV, 1.87%
+=================  =========  ==============================  =================
+
+The worst place is the landing at 43.62, 131.62 um for VDD, whose loss moves
+the worst pin to the register file clock buffer at x 36 um in the north-west
+pin channel, and the landing at 223.62, 31.62 um for VSS, the east end of the
+south row, whose neighbours lie 40 um west and 40 um north. Its current then
+reaches the south-east register files along M7 from those neighbours only.
+
+Landings drawn on the Pad layer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With ``IR_PAD`` each landing is a 16 um Pad square, clipped to the die, and
+the source is the whole square. It reaches every strap of its rail under it
+through V9 cuts of the V9 layer's width (40 nm) at its spacing (57 nm), kept
+20 nm inside the strap's long edges as the deck asks of the metal under V9,
+125,400 cuts for VDD and 102,300 for VSS. The resistances come from the
+installed kit:
+
+* Pad: the kit's extraction rules (``rcx_patterns.rules``, ``Metal 10
+  RESOVER``) give 0 for every width and spacing, and its technology LEF
+  gives no resistance to any layer. The solver refuses zero, so the Pad
+  layer stands at 1e-5 ohm a square, like a layer made ideal. With the
+  source on the whole square its resistance does not count in any case.
+* V9: neither the extraction rules nor the technology LEF has a via
+  resistance. The kit's only figure is in its OpenLane set-up
+  (``openlane/config.tcl``, ``VIAS_RC``), 1.00E-02 kohm, which is 10 ohm a
+  cut. The same list gives 10 ohm for V6, where the platform's ``setRC.tcl``
+  has 8.2.
+
+The solver does not take the cuts as they are. It merges cuts that fall on
+one of its nodes and counts the merged via at one cut's resistance. A copy of
+the VDD run with the solver's current output switched on listed 8,766 M7 to
+Pad resistors for the 125,400 cuts, and a first try with 5 by 5 arrays at
+10 ohm gave the same 14.2 mV as single cuts. At 10 ohm the V9 part is
+therefore too large by about the number of cuts merged, some 14, and a
+second run with V9 at 0.001 ohm gives the other bound.
+
+Results
+~~~~~~~
+
+=====================================  ==================  ==================
+Case                                   VDD                 VSS
+=====================================  ==================  ==================
+close1, landings ideal                 13.9 mV, 1.99%      12.7 mV, 1.81%
+Study, landings ideal                  13.78 mV, 1.97%     12.65 mV, 1.81%
+Study, one landing missing             23.15 mV, 3.31%     30.67 mV, 4.38%
+Pad and V9, V9 at 10 ohm               14.15 mV, 2.02%     12.94 mV, 1.85%
+Pad and V9, V9 at 0.001 ohm            13.83 mV, 1.98%     12.62 mV, 1.80%
+Pad and V9 (10 ohm), one missing       23.28 mV, 3.33%     30.85 mV, 4.41%
+=====================================  ==================  ==================
+
+.. code-block:: text
+
+   ir_study: left out 223.620,31.620
+   Worstcase IR drop: 3.07e-02 V
+   Percentage drop  : 4.38 %
+   ir_study: worst VSS 30.665 mV (4.38%) at FILLER_98_4476 (243.5940, 28.0800), median 1.536 mV
+   ir_study: Pad squares over the landings, 125400 V9 cuts
+   ir_study: worst VDD 14.147 mV (2.02%) at clkbuf_regfile_15 (217.1340, 168.2100), median 1.153 mV
+
+Drawn through the Pad layer and V9, the landings add at most 0.36 mV on VDD
+and 0.29 mV on VSS, and the block stays within its 2.5% with 0.48 points to
+spare on VDD. One missing landing is another matter: at its worst place it
+takes VDD to 3.31% and VSS to 4.38%, above the block's 2.5% and above the
+whole 3% of the specification. The rails keep 2.5% only with every landing
+present, and the integration notes ask the chip for that.
+
+Some things were not checked. The Pad squares and V9 cuts were only built
+in the study's database. They were never drawn in a layout or run through the
+deck or LVS, and the deck's V9 rules name M9, which the seven-metal stack
+removes. Eight landings a rail were tried, not all 28 and 24, so a worse
+place than the ones found is possible, although every neighbour of the worst
+and every corner tried came out lower. Two landings missing at once were not
+run. The solver treats the grid's own V6 arrays in the same way, in the study
+and in sign-off, and what that does to the V6 part was not examined.
+
 Not checked here
 ----------------
 
