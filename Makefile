@@ -15,7 +15,7 @@ export FLOW_HOME THREADS PLATFORM_DIR FLOW_DIR
 
 include tools/tools.mk
 
-.PHONY: all ci signoff check-power-sources platform synth floorplan place cts route eco final gds check-gds test-check-gds handoff equiv ci-flow check-floorplan test-check-floorplan early picture picture-routed clean-flow FORCE
+.PHONY: all ci signoff check-power-sources platform synth floorplan place cts route eco final gds check-gds test-check-gds handoff equiv ci-flow check-floorplan test-check-floorplan early picture picture-routed picture-floorplan clean-flow FORCE
 all: place
 
 # content stamps
@@ -196,6 +196,17 @@ $(ROUTED_PICTURE): $(call stamps,$(FLOW_DIR)/final.def flow/picture_routed.tcl)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_PNG=$@ \
 	  openroad -exit -no_init -threads $(THREADS) flow/picture_routed.tcl > $(LOGS)/picture_routed.log 2>&1 \
 	  || { tail -20 $(LOGS)/picture_routed.log; exit 1; }
+
+# floorplan picture: register files, pin groups, keep-out and placement
+# density, drawn by openroad's GUI from the DEF that FLOORPLAN_DEF names
+FLOORPLAN_DEF ?= build/eco1/final.def
+FLOORPLAN_PICTURE := doc/kohuhu_sd_floorplan.png
+picture-floorplan: $(FLOORPLAN_PICTURE)
+$(FLOORPLAN_PICTURE): $(call stamps,$(FLOORPLAN_DEF) flow/picture_floorplan.tcl)
+	@mkdir -p $(LOGS)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOORPLAN_DEF) PICTURE_PNG=$@ \
+	  openroad -no_init -threads $(THREADS) -gui flow/picture_floorplan.tcl > $(LOGS)/picture_floorplan.log 2>&1 \
+	  || { tail -20 $(LOGS)/picture_floorplan.log; exit 1; }
 
 clean-flow:
 	rm -rf $(FLOW_DIR) $(PLATFORM_DIR)

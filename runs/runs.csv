@@ -16,3 +16,4 @@ time_utc,commit,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc_markers
 2026-12-20 23:32,7ce9530,final,19.32,0.00,5.14,0,0,28844,68,"closing grid, names and hold repair; 7,546 hold buffers; NOT equivalent: the scan restitch moved the scan outputs of chains 4, 7 and 17 together with inverters of the logic (engine 0), so equivalence and the final-netlist workload failed"
 2026-12-21 00:38,1a0f707,final,12.63,0.00,4.72,0,0,28811,67,"flow scripts of 63cba98 (M7 0.544 um at 4 um, restitch that leaves the logic alone); 8,229 hold buffers among 122,592 cells; equivalent to the RTL (make equiv); input of the closing checks"
 2026-12-21 01:13,01e0482,final,12.63,0.00,4.72,0,0,28811,67,"clean checkout of 01e0482 (flow scripts of 63cba98); same database as 1a0f707, final (identical DEF); input of the whole sign-off runs"
+2026-12-21 06:54,b564119,final,12.63,0.00,4.72,0,0,28811,67,"1.0 flow rebuilt from synthesis at 8 threads, because the stack set-up named another build folder; final.odb, final.def, final.v and the SPEF are byte-identical to those of release 1.0 (close1)"
