@@ -79,13 +79,18 @@ class Case:
         lines.append("")
         lines.append(f"{'file':<28} {'right':>5} {'capped':>6} {'leaf':>5} {'best':>5} {'deep':>5} {'dleaf':>5} "
                      f"{'satur':>5} {'at MAX':>6} {'passes':>6} {'heap':>4} {'level':>5} "
-                     f"{'spill':>5} {'drops':>5}")
+                     f"{'spill':>5} {'drops':>5} {'flag':>4}")
+        flagged = []
         for cap, scale in self.settings:
             decisions = [self.decide(vector, cap, scale) for vector in self.vectors]
+            tags = [tag for tag, decision in enumerate(decisions) if decision.drop_flag]
+            if tags:
+                flagged.append(f"Drop flag set at cap {cap} and SCALE {scale}: tags {span(tags)}.")
             name = f"expected_cap{cap}_scale{scale}.hex"
             write_hex(os.path.join(folder, name),
                       (decision.expected_word(tag) for tag, decision in enumerate(decisions)), 16)
-            # Heap entries that the search of each vector drops, for the DROPS counter.
+            # Heap entries that the search of each vector drops, for the DROPS counter
+            # and the drop flag, which is set where the count is not zero.
             write_hex(os.path.join(folder, f"drops_cap{cap}_scale{scale}.hex"),
                       (min(decision.drops, 255) for decision in decisions), 2)
             if self.no_spill:
@@ -103,7 +108,10 @@ class Case:
                 f"{sum(d.metric == MAX_METRIC for d in decisions):>6} "
                 f"{max(d.passes for d in decisions):>6} {max(d.max_heap for d in decisions):>4} "
                 f"{max(d.max_heap_level for d in decisions):>5} "
-                f"{max(d.max_spill for d in decisions):>5} {sum(d.drops for d in decisions):>5}")
+                f"{max(d.max_spill for d in decisions):>5} {sum(d.drops for d in decisions):>5} "
+                f"{sum(d.drop_flag for d in decisions):>4}")
+        if flagged:
+            lines += [""] + flagged
         lines += ["", LEGEND]
         with open(os.path.join(folder, "info.txt"), "w") as handle:
             handle.write(HEADER.lstrip("/ ") + "\n\n" + "\n".join(lines) + "\n")
@@ -121,8 +129,9 @@ class Case:
 LEGEND = """Columns: decisions equal to the sent symbols, vectors with the cap flag
 set, endings (leaf extracted, slicing from the best node, slicing from the
 deepest node, deepest leaf returned), vectors with any saturated metric in the
-search, decisions whose metric is MAX, and the largest passes used, heap
-entries, heap level, spill occupancy and drops.
+search, decisions whose metric is MAX, the largest passes used, heap
+entries, heap level and spill occupancy, the entries dropped, and the
+decisions with the drop flag set (searches that dropped at least one entry).
 SNR is the received signal power over the noise power at one receive antenna.
 Spill occupancy is checked against a spill store of SPILL_DEPTH = %d.""" % SPILL_DEPTH
 

@@ -114,6 +114,7 @@ class StructuralHeap:
         self.spill = []
         self.spill_depth = spill_depth
         self.drops = 0
+        self.dropped = False
         self.max_spill = 0
         self.max_size = 0
         self.max_heap_level = 0
@@ -189,6 +190,7 @@ class StructuralHeap:
         while len(self.spill) > self.spill_depth:
             self.spill.pop()
             self.drops += 1
+            self.dropped = True
 
         self.check()
         self.max_spill = max(self.max_spill, len(self.spill))
@@ -214,6 +216,7 @@ class PlainQueue:
     def __init__(self):
         self.items = []
         self.drops = 0
+        self.dropped = False
         self.max_spill = 0
         self.max_size = 0
         self.max_heap_level = 0
@@ -257,6 +260,7 @@ class Decision:
     spilled: int = 0
     extracted: int = 0
     topped_up: int = 0
+    drop_flag: int = 0
 
     def expected_word(self, tag):
         return (self.cap_flag << 60) | (self.metric << 40) | (self.symbols << 8) | tag
@@ -335,7 +339,7 @@ class Search:
         return Decision(indices, pack_symbols(indices), metric, cap_flag, passes, ending,
                         queue.max_size, self.max_entries, queue.max_spill,
                         queue.max_heap_level, queue.drops, self.saturated,
-                        queue.spilled, queue.extracted, queue.topped_up)
+                        queue.spilled, queue.extracted, queue.topped_up, int(queue.dropped))
 
     def run(self):
         queue = self.queue

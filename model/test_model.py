@@ -361,3 +361,59 @@ def test_model_agrees_with_an_independent_search(snr_db):
             result = search(channel.rows, y, cap, 5, spill_depth=64)
             expected = reference_search(channel.rows, y, cap, 5)
             assert (result.indices, result.metric, result.cap_flag, result.passes) == expected
+
+
+# Drop flag
+
+def test_drop_flag_stays_set_after_the_drop():
+    heap = StructuralHeap(spill_depth=1)
+    for slot, key in zip((1, 2, 4, 8, 16), (2, 3, 4, 5, 6)):
+        heap.slots[slot] = entry(key)
+
+    heap.update(True, [entry(101), entry(100)])
+    assert (heap.drops, heap.dropped) == (0, False)
+    heap.update(True, [entry(103), entry(102)])
+    assert (heap.drops, heap.dropped) == (1, True)
+    heap.update(True, [entry(7)])
+    assert (heap.drops, heap.dropped) == (1, True)
+
+
+# A 0 dB vector whose search drops one entry at SPILL_DEPTH 4 and still
+# extracts its leaf at pass 23, so the drop flag is set with the cap flag clear.
+DROPPING_LEAF_ROWS = [
+    [344, 69, 101, -52, 0, 114, -8, 144],
+    [0, 205, 73, 132, -191, -38, -45, 169],
+    [0, 0, 266, -157, 63, 4, 15, 43],
+    [0, 0, 0, 263, -55, -125, -115, -31],
+    [0, 0, 0, 0, 274, 34, 68, 37],
+    [0, 0, 0, 0, 0, 125, 34, 67],
+    [0, 0, 0, 0, 0, 0, 254, -147],
+    [0, 0, 0, 0, 0, 0, 0, 185],
+]
+DROPPING_LEAF_Y = [2212, 767, 837, 2505, 1060, 699, -648, 2005]
+
+
+def test_drop_flag_without_the_cap_flag():
+    result = detect(DROPPING_LEAF_ROWS, DROPPING_LEAF_Y, 24, 6)
+    assert (result.ending, result.passes, result.cap_flag) == ("leaf", 23, 0)
+    assert (result.drops, result.drop_flag) == (1, 1)
+    assert result.indices == [10, 0, 12, 14, 8, 7, 10, 13]
+    assert result.expected_word(0x21) == 0x8AA_DEAC708A_21
+
+    roomy = search(DROPPING_LEAF_ROWS, DROPPING_LEAF_Y, 24, 6, spill_depth=64)
+    assert (roomy.drops, roomy.drop_flag) == (0, 0)
+    plain = search(DROPPING_LEAF_ROWS, DROPPING_LEAF_Y, 24, 6, structural=False)
+    assert (plain.drops, plain.drop_flag) == (0, 0)
+
+
+def test_drop_flag_marks_exactly_the_searches_that_drop():
+    generator = make_generator(604)
+    outcomes = {}
+    for _ in range(300):
+        channel = Channel(generator)
+        _, y = channel.receive(generator, 4)
+        result = detect(channel.rows, y, 24, 6)
+        assert result.drop_flag == (result.drops > 0)
+        assert result.expected_word(0) >> 61 == 0
+        outcomes[result.cap_flag, result.drop_flag] = outcomes.get((result.cap_flag, result.drop_flag), 0) + 1
+    assert outcomes == {(1, 0): 266, (0, 0): 30, (1, 1): 4}
