@@ -156,7 +156,10 @@ With single strap-wide contacts in place of landings, the crowding on M7 and
 the first M6 crossings around each contact left 3.9% and 4.5% with this much
 metal, and 3.2% and 3.4% with M6 and M7 half as wide again, so the landings
 set the figure. The block takes at most 2.5% at the landings; the chip gets
-the other 0.5% from its bumps to the landings. Parts of the drop of the worst
+the other 0.5% from its bumps to the landings. That split needs every landing
+fed. With one left out at its worst place, the study of close1's database gave
+3.31% on VDD and 4.38% on VSS (see *Kohuhu-SD integration notes*, under
+*Supply*). Parts of the drop of the worst
 and the median instance on the grid above, from the study of the routed block
 (each layer made ideal in turn from the top):
 
@@ -225,3 +228,93 @@ Every flop except the synchronizers is swapped for its scan twin after the
 floorplan, and the chains are stitched by location after global placement, in
 vertical strips, each chain within one clock domain. The layout has 32
 chains of 80 to 1,067 flops, 31 on ``core_clk`` and one on ``fab_clk``.
+
+Spare cells
+-----------
+
+Release 1.1 places clusters of spare cells in the free sites of the routed
+1.0 layout, so that a later logic fix can be made in metal alone
+(``flow/eco1_spares.tcl``, which the ECO sources after fill is removed). No
+1.0 cell moves. The clusters stay out of the keep-out, the macro halos and
+the register files' pin channels, whose rows are kept for hold buffers.
+
+A fix wires a spare into the logic it patches on M2 to M7, so the distance
+to the nearest cluster sets what the fix costs in delay. The platform's
+average signal wire over those layers is 32.3 ohm/um and 0.173 fF/um, and an
+x1 LVT gate at the slow corner adds about 5.1 ps for each fF it drives
+(INVx1, NAND2x1 and AO22x1 alike). Taking a spare d um away means the net's
+driver reaches out d um and the spare drives d um back, so the detour costs
+about::
+
+    2 (5.1 x 0.173 d + 0.5 x 0.0323 x 0.173 d^2) = 1.76 d + 0.0056 d^2 ps.
+
+The wire's own resistance adds little at these lengths, so the upper layers
+do not buy much reach. We hold the detour to 25 ps, about one x1 gate, which
+gives d = 13.5 um. A lightly loaded spare adds its own 12 to 37 ps at the
+slow corner (INVx1 to AO22x1), so a fix of one gate costs about 40 to 60 ps.
+In the routed 1.0 database at the slow corner (the flow's own timing), 31,083
+of the 33,100 flop D pins (94%) have 50 ps of setup slack or more and 22,190
+(67%) have 100 ps or more. The 59 pins under 25 ps cannot take any added
+gate and need a different repair.
+
+The core is cut into tiles with one cluster each, placed as close to the
+tile centre as the free sites allow. No point of a tile of w by h is more
+than (w + h) / 2 from its centre, so 19 columns of 13.32 um and 13 rows of
+12.98 um (13.15 um at most) meet the 13.5 um reach. Of the 247 tiles, 41 lie
+wholly under register files, their pin channels or the keep-out, where there
+is no logic to patch, and one (row 1, column 13, beside the south-east
+register files) has no room left among the 1.0 cells. That leaves 205
+clusters.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell (LVT)
+     - In each cluster
+     - Serves
+   * - ``SDFHx1``
+     - 2
+     - a new state bit or pipeline stage
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - gating and decode terms
+   * - ``INVx1``
+     - 2
+     - polarity
+   * - ``AO22x1`` with an ``INVx1``
+     - 1
+     - a two-way select
+   * - ``BUFx2``
+     - 1
+     - a repeater on a longer wire, or hold delay
+   * - ``TIEHIx1``, ``TIELOx1``
+     - 1 each
+     - constants, and the TIELO ties every input of the cluster
+
+The 7.5-track library has no two-input multiplexer, so the select is an AO22
+(Y = A1 A2 + B1 B2) with the select on A2 and its inverse, from the cluster's
+own inverter, on B2. That keeps the polarity of a MUX2 for 0.17 um2. A
+cluster takes 1.50 um2, and the 205 clusters 2,665 cells and 308 um2, 0.72%
+of the core, which takes the routed utilization from 67.4% to 68.2%.
+
+Every input is tied to the cluster's TIELO and every output is left open.
+The scan flops have D, SE and SI tied low, so they join no chain. Their
+clock pins join the nearest ``core_clk`` leaf net that no other cluster
+uses. A tied clock pin would leave an unclocked register, which the
+constraint checks report, while a flop on a leaf is clocked like any other
+and its tied D pin starts no path. The 410 flops are added sinks of the
+clock tree, which the release's freeze of the tree excepts by the spare
+prefix. The nearest leaf is taken even behind a clock gate (184 of the 205
+leaves). A first trial that preferred free-running leaves up to 13.5 um
+away cost 2.2 ps of worst setup slack on a leaf that drives a critical
+launch flop. With the nearest leaf, the trial route of the spares on the 1.0
+database left worst setup and hold slack at 12.60 and 4.71 ps, against 12.63
+and 4.72 ps for 1.0, with no router marker. A fix that needs another clock
+moves the pin to that leaf in metal.
+
+Spare cells are named ``spare_r<row>_c<column>_<role>`` (for example
+``spare_r5_c5_nand0``, ``spare_r5_c5_mux_select``), and each cluster's tie
+net ``spare_r<row>_c<column>_low``. The gates and ties are marked
+dont-touch so that repair leaves them alone, and a fix clears the mark on
+the cells it rewires. The flops are left unmarked, because the tree builder
+stops at a marked flop.

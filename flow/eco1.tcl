@@ -360,11 +360,6 @@ while {[gets $report_in line] >= 0} {
 close $report_in
 close $report_out
 
-# spare cells
-if {![info exists ::env(ECO1_SPARES)] || $::env(ECO1_SPARES)} {
-  source flow/eco1_spares.tcl
-}
-
 # legal places for the new cells only
 # The frozen cells are locked while the placer legalizes the new ones.
 set frozen_insts {}
@@ -377,6 +372,10 @@ foreach inst [$block getInsts] {
 }
 detailed_placement
 foreach inst $frozen_insts { $inst setPlacementStatus PLACED }
+
+# spare cells
+# They take the free sites that the new logic left, and move nothing placed.
+source flow/eco1_spares.tcl
 check_placement -verbose
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
@@ -397,14 +396,19 @@ source flow/timing_setup.tcl
 
 # repair of the new logic
 # The frozen cells are not to be touched, so the resizer sees them as fixed;
-# it may still buffer a frozen net whose new loads slow it.
+# it may still buffer a frozen net whose new loads slow it. Its new buffers
+# are then legalized around every cell placed before it.
+set placed_before_repair {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} { lappend placed_before_repair $inst }
+}
 foreach inst $frozen_insts { $inst setDoNotTouch 1 }
 estimate_parasitics -placement
 repair_design
 foreach inst $frozen_insts { $inst setDoNotTouch 0 }
-foreach inst $frozen_insts { $inst setPlacementStatus LOCKED }
+foreach inst $placed_before_repair { $inst setPlacementStatus LOCKED }
 detailed_placement
-foreach inst $frozen_insts { $inst setPlacementStatus PLACED }
+foreach inst $placed_before_repair { $inst setPlacementStatus PLACED }
 filler_placement $fill_cells
 global_connect
 

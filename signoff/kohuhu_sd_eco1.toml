@@ -59,8 +59,8 @@ sdc = ["constraints/kohuhu_sd.sdc"]
 
 # The ECO keeps the 1.0 layout: no cell of it moves or goes, the outline and
 # the pins stay, and the clock tree keeps its cells, places and sinks. The
-# exceptions are the new registers, which are sinks on existing leaves, and
-# the new port's pin. New gates, buffers and spare cells (spare_*) move no
+# exceptions are the new registers and the spare flops, which are sinks on
+# existing leaves, and the new port's pin. New gates and buffers move no
 # start cell and are not tree sinks, so they need no entry.
 [frozen]
 start = "build/flow/final.def"
@@ -72,8 +72,9 @@ except = [
   "u_egress.out_first[61]*",
   "u_egress.out_second[61]*",
   "dec_tuser[29]",
+  "spare_*",
 ]
-reason = "release 1.1 adds the drop flag's registers, which are new sinks on the leaves of their clock gates and of the free-running tree, and the dec_tuser[29] pin beside dec_tuser[28]"
+reason = "release 1.1 adds the drop flag's registers, which are new sinks on the leaves of their clock gates and of the free-running tree, the spare cells for later metal-only fixes, whose scan flops sit on the nearest core_clk leaf so that none is unclocked, and the dec_tuser[29] pin beside dec_tuser[28]"
 
 # scan flops and chains are put in by the layout flow; the ECO's new flops
 # join existing chains
@@ -133,3 +134,29 @@ max = 0
 [[goal]]
 figure = "cells_resized"
 max = 0
+
+# faults of the new logic, each planted in the patched copy of the RTL
+[[fault]]
+name = "drop_flag_not_cleared"
+build = "sed -i '/logic dropped_q;/,/dropped_q <= 1.b1;/s/(at_s0 & s0_clear)/(rst)/' build/eco1/rtl/sd_heap.sv"
+fails = "bench"
+
+[[fault]]
+name = "drop_flag_never_set"
+build = "sed -i 's/dropped_q <= 1.b1;/dropped_q <= dropped_q;/' build/eco1/rtl/sd_heap.sv"
+fails = "bench"
+
+[[fault]]
+name = "drop_flag_other_context"
+build = "sed -i 's/dr_drop <= context_dropped.stage_context.7/dr_drop <= context_dropped[stage_context[6/' build/eco1/rtl/sd_engine.sv"
+fails = "bench"
+
+[[fault]]
+name = "drop_flag_set_in_next_context"
+build = "sed -i 's/(s12_context == CONTEXT)/(s11_context == CONTEXT)/' build/eco1/rtl/sd_heap.sv"
+fails = "bench"
+
+[[fault]]
+name = "drop_flag_multiple_drops_only"
+build = "sed -i 's/drops_owed_q >= drops_owed_last/drops_owed_q > drops_owed_last/' build/eco1/rtl/sd_heap.sv"
+fails = "bench"
