@@ -155,12 +155,12 @@ check-power-sources: $(FLOW_DIR)/power_sources.toml
 
 # the whole sign-off, outside CI: every stage to GDS, the 1.1 ECO on the 1.0
 # database, the hand-off views of both, the sign-off command on each
-# configuration and the project's own checks
+# configuration (the current release first) and the project's own checks
 signoff: $(FLOW_DIR)/final.gds handoff check-power-sources eco1-handoff
-	signoff run signoff/kohuhu_sd.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
-	$(MAKE) check-floorplan check-gds check-scan check-reset check-vt equiv
 	signoff run signoff/kohuhu_sd_eco1.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	$(MAKE) eco1-checks
+	signoff run signoff/kohuhu_sd.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+	$(MAKE) check-floorplan check-gds check-scan check-reset check-vt equiv
 
 # what every landing runs: the README's test command
 ci:
@@ -212,6 +212,7 @@ clean-flow:
 	rm -rf $(FLOW_DIR) $(PLATFORM_DIR)
 
 include mk/checks.mk
+include mk/mutants.mk
 
 include mk/handoff.mk
 

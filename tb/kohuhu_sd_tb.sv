@@ -387,6 +387,11 @@ module kohuhu_sd_tb;
   longint      decision_cycle [0:1023];
   int          decision_index;
 
+  // core edges of the counted events since the last core reset
+  realtime     vector_times [$];
+  realtime     decision_times [$];
+  realtime     capped_times [$];
+
   // factor framing as the dispatcher must see it
   int          frame_rows;
   logic [3:0]  frame_bundle;
@@ -665,6 +670,9 @@ module kohuhu_sd_tb;
     seen_capped = 0;
     seen_framing = 0;
     seen_drops = 0;
+    vector_times.delete();
+    decision_times.delete();
+    capped_times.delete();
     frame_rows = 0;
     bundles_complete = '0;
     waiting_decision = 1'b0;
@@ -709,6 +717,7 @@ module kohuhu_sd_tb;
     pending_drops[beat.tag] = beat.drops;
     pending_count++;
     seen_vectors++;
+    vector_times.push_back(core_edge_time + core_period);
     total_vectors++;
   endtask
 
@@ -744,9 +753,12 @@ module kohuhu_sd_tb;
     pending[tag] = 1'b0;
     pending_count--;
     seen_decisions++;
+    decision_times.push_back(core_edge_time + core_period);
     total_decisions++;
-    if (tuser[28])
+    if (tuser[28]) begin
       seen_capped++;
+      capped_times.push_back(core_edge_time + core_period);
+    end
     seen_drops += pending_drops[tag];
     if (decision_index < 1024)
       decision_cycle[decision_index] = cycle + 1;
@@ -1227,6 +1239,7 @@ module kohuhu_sd_tb;
       configure(caps[c], scale, 1'b1);
       expect_all_capped = (caps[c] == 8);
       push_vectors(0, c, 0, vector_count[0], 64 * c);
+      snapshots_until_drained(1000);
       drain(4000);
     end
     expect_all_capped = 1'b0;
@@ -1775,14 +1788,59 @@ module kohuhu_sd_tb;
     reg_expect(ADDR_CAP, stored, $sformatf("CAP after writing 0x%08h", value));
   endtask
 
+  function automatic int events_before(input logic [7:0] address, input realtime limit);
+    int count;
+    count = 0;
+    case (address)
+      ADDR_VECTORS:   foreach (vector_times[i]) count += (vector_times[i] < limit);
+      ADDR_DECISIONS: foreach (decision_times[i]) count += (decision_times[i] < limit);
+      default:        foreach (capped_times[i]) count += (capped_times[i] < limit);
+    endcase
+    return count;
+  endfunction
+
+  // A counter read while beats flow. The core takes its snapshot on the
+  // synchronized request and acknowledges in the same cycle, and the
+  // acknowledge passes two fabric flops before the edge that loads the read
+  // data, one fabric cycle before the transfer ends. The count therefore
+  // holds no event from the last three fabric cycles of the transfer, and
+  // every event from before the address phase.
   task automatic snapshot_during_traffic(input logic [7:0] address, input string name);
     int          count_before;
+    int          count_latest;
     logic [31:0] value;
-    count_before = (address == ADDR_VECTORS) ? seen_vectors : seen_decisions;
-    reg_read(address, value);
-    if (int'(value) < count_before || int'(value) > ((address == ADDR_VECTORS) ? seen_vectors : seen_decisions))
-      fail($sformatf("%s reads %0d during traffic, outside the %0d seen before and %0d after the read", name,
-                     value, count_before, (address == ADDR_VECTORS) ? seen_vectors : seen_decisions));
+    bit          error;
+    int          waits;
+    @(posedge fab_clk);
+    count_before = events_before(address, $realtime);
+    reg_access(1'b0, address, 32'h0, 1'b1, value, error, waits);
+    if (error) begin
+      fail($sformatf("%s read during traffic got ERROR", name));
+      return;
+    end
+    count_latest = events_before(address, $realtime - 3.0 * FAB_PERIOD);
+    if (int'(value) < count_before || int'(value) > count_latest)
+      fail($sformatf("%s reads %0d during traffic, the snapshot must count from %0d to %0d (events before the read, and before the acknowledge could have left the core)",
+                     name, value, count_before, count_latest));
+  endtask
+
+  // Counter reads, one after the other, until the vectors sent so far have
+  // their decisions.
+  task automatic snapshots_until_drained(input int limit);
+    int reads;
+    reads = 0;
+    while (vector_queue.size() > 0 || vector_presenting || pending_count > 0) begin
+      case (reads % 3)
+        0: snapshot_during_traffic(ADDR_VECTORS, "VECTORS");
+        1: snapshot_during_traffic(ADDR_DECISIONS, "DECISIONS");
+        default: snapshot_during_traffic(ADDR_CAPPED, "CAPPED");
+      endcase
+      reads++;
+      if (reads > limit) begin
+        fail($sformatf("traffic still running after %0d counter reads", limit));
+        return;
+      end
+    end
   endtask
 
   task automatic run_regs();

@@ -1,0 +1,202 @@
+Mutants: the eight survivors of release 1.0
+===========================================
+
+Release 1.0's sign-off run ``close1`` left eight mutants alive, four of 30
+over all modules (bar 26) and four of 20 in control logic (bar 14). The RTL
+stays as frozen. Each survivor got a closer look at what it changes, and
+then either a check in the top-level testbench or the register-file models
+that tells it apart, or a proof that it changes no output.
+
+What each survivor changes
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Effect
+     - Answer
+   * - 0
+     - one of the eight terms of engine 0's ``ctx_free`` reads the busy bit
+       of the context four slots away
+     - the engine shows no free context when its only free one is that
+       context, so a vector goes to another engine with a free context
+       instead
+     - open
+   * - 3
+     - engine 1, context 6: the valid-bit clock gate no longer opens for S8
+     - the level-2 valid bit misses its update only when the context's next
+       S0 neither pops nor clears, which is a slicing or hand-out pass,
+       after which the search never reads the heap again
+     - open
+   * - 6
+     - engine 1: write enable of the level-4 register file held high
+     - a write at every S11, also on passes that do not descend, on idle
+       contexts and during reset
+     - caught by the register-file model
+   * - 16
+     - east engine 2: the clock gate of the second broadcast slice held open
+     - the slice copies the first slice every cycle instead of only with a
+       row, and the register files see a different address and data only
+       while their write is disabled
+     - proved equivalent
+   * - 94
+     - the core takes a snapshot in every cycle of the request, not only in
+       the first
+     - a counter read returns the count of a few cycles later than the
+       request, taken while the fabric side reads it
+     - caught by the bench
+   * - 97
+     - engine 2: the S11 leaf's valid bit always taken from the right leaf
+     - differs only where the descent goes left without a hole, past a free
+       left leaf and a valid right one, which the heap's fill order never
+       leaves (a leaf is freed only by a clear)
+     - proved equivalent
+   * - 98
+     - engine 3: the factor store is read on hand-out passes too
+     - the read data of a hand-out pass feeds only results that the pass
+       drops, and every other pass reads again
+     - open
+   * - 99
+     - engine 0, context 0: the level-1 diagonal cache is written whenever
+       the slot passes S2 with a child level of 1, also while the context
+       is idle
+     - every search writes the entry in the pass that creates its first
+       level-1 node, before any pass reads it
+     - open
+
+New checks
+----------
+
+Counter snapshots (mutant 94). The core takes the snapshot on the
+synchronized request and acknowledges in the same cycle, and the
+acknowledge passes two fabric flops before the edge that loads the read
+data (specification, section *Registers and crossings*). A counter read
+therefore counts every beat from before its address phase and no beat from
+the last three fabric cycles of the transfer. The bench keeps the core edge
+of every counted vector, decision and capped decision since the last core
+reset and holds each read during traffic to that window. The caps run now
+reads ``VECTORS``, ``DECISIONS`` and ``CAPPED`` back to back while its
+vectors run, and the regs run's two reads use the same window. Mutant 94
+fails both runs:
+
+.. code-block:: text
+
+   ERROR 345.314 ns cycle 397: VECTORS reads 14 during traffic, the snapshot
+   must count from 2 to 10 (events before the read, and before the
+   acknowledge could have left the core)
+
+Heap register files (mutant 6). The heap writes a pair word only at S11, as
+the end of the descent that read it at S8 (level 4) or S9 (level 5), and
+each heap register file sees one read and one write for each context and
+pass (specification, section *Heap and spill store*). The model of
+``fakeregfile_64x64``, which only the heap uses, now flags a write whose word
+was not read two or three cycles before. It starts judging after 16 edges
+without a read, which every core reset gives, so that no state from before
+the reset counts, and from then on judges every write. It judges only in
+runs that name a ``+test``, as every testbench run does: the first version
+judged the scan shift simulation too (``make check-scan``), whose shifted
+patterns leave the engines in states where no port rule holds, and failed
+it. Mutant 6 writes during the first reset already:
+
+.. code-block:: text
+
+   [16000] %Error: fakeregfile_64x64.v:66: Assertion failed in
+   kohuhu_sd_tb.dut.g_engine[1].u_engine.u_heap.u_sram_l4.u_macro:
+   fakeregfile_64x64: write of word 20 without its read two or three cycles
+   before
+
+Proofs of mutants 16 and 97
+---------------------------
+
+``make prove-mutants`` runs one SymbiYosys configuration a mutant under
+``tests/mutants``, each as task ``proof``, which must pass, and as task
+``bad``, a change that does reach the outputs, which must end in a
+counterexample. Both start from reset (high over the first two rising
+edges) and assume that every input changes only with a rising clock edge,
+which holds in the design because every input of both units comes from
+flops on the core clock or from a register file, and ``test_mode`` is
+constant in functional mode.
+
+Mutant 16 (``m16_factor_store.sby``). The configuration reads
+``sd_factor_store`` with two broadcast slices twice, ties the first slice's
+valid bit in the second slice's gate enable to 1 in one copy, turns both
+copies' register-file pins into ports, and proves with PDR that the two
+copies drive the same read pins and write enable in every cycle and the
+same write address, data and mask whenever the write is enabled. The read
+data is given to both copies alike, which holds because a register file
+whose pins agree on every enabled access returns the same words. Task
+``bad`` holds the same gate closed, which loses rows, and fails at step 7.
+
+Mutant 97 (``m97_heap.sby``). A mutant that changes only a register which
+its consumers read is equivalent when the register agrees with the
+original wherever it is read. At S11 every consumer of ``s11_node_valid``
+is gated by ``s11_descend``, and with a hole in the leaf slot the level-5
+step does not read it, so the configuration proves on ``sd_heap`` alone,
+with PDR, that the leaf's valid bit equals the right leaf's in every cycle
+with ``s11_descend`` set and no hole. It proves with it the lemmas that
+make the claim inductive: a right leaf is valid only beside a valid left
+leaf, S10 holds the valid bits of its pair word, and a hole always comes
+with a carried entry. The 32-bit entry registers are cut into free values,
+which only adds behaviour, and the register files' read data is free. The
+heap's own port rules (``s7_count`` of 1 or 2 on a descent, a pop only with
+a valid best entry, no clear in a context's S8 of a descent) are assumed;
+the engine meets them, since ``s7_count`` is 2 only for an ordinary pass
+with a sibling and 1 otherwise, a pop comes only from an ordinary pass of
+a running search, whose heap is never empty since every pass that pops
+also inserts its child, and a load needs a free context, which a
+descending pass never leaves. Task ``bad`` inverts the left leaf's valid
+bit where S10 takes it, which changes the heap, and fails at step 9.
+
+.. code-block:: text
+
+   m16_factor_store_proof: engine_0 (abc pdr) returned PASS
+   m16_factor_store_bad: failed assertion ... m16_factor_store.sv:104 step 7
+   m97_heap_proof: engine_0 (abc pdr) returned PASS (90 s)
+   m97_heap_bad: failed assertion ... m97_heap.sv:47 step 9
+
+Results
+-------
+
+The mutation run is ``signoff run signoff/kohuhu_sd.toml --only mutants -j 4``
+on the release 1.0 RTL with the checks above (586 s). The draw comes from the
+RTL text, so it drew the same 50 mutants as ``close1``.
+
+==========================  =====================  =====================
+Run                         all modules (>= 26)    control (>= 14)
+==========================  =====================  =====================
+``close1`` (release 1.0)    26 of 30, 86.7%        16 of 20, 80%
+with the new checks         27 of 30, 90%          17 of 20, 85%
+==========================  =====================  =====================
+
+Mutants 16 and 97 still count as survivors in that run, since the
+sign-off's own equivalence search did not decide them; their proofs above
+are the project's. The bench passes in Verilator with no mutant on
+(``--only design,bench``, figures unchanged at 5.76 cycles a vector and 197
+cycles of latency).
+
+Open
+----
+
+Mutant 0 is not equivalent: it moves a vector to another engine with a
+free context, which changes the cycle of its decision by up to seven cycles.
+Which engine takes a vector is not specified (specification, section
+*Dispatcher*), so no check that follows the specification can tell it
+apart, and no equivalence proof can hold either.
+
+Mutants 3, 98 and 99 change no output by the reading above, but each
+argument rests on how the engine sequences its passes (a slicing or hand-out
+pass is never followed by a pop or a descent before the next load, a
+hand-out pass is always at level 0, a node exists only after its parent's
+pass), so a proof needs the engine's control rather than a small unit, and
+none was made. These three stay survivors. For mutant 97, PDR without the
+lemmas had not converged after 15 minutes and was stopped; with them it
+proves in about 90 s.
+
+Gate-level
+----------
+
+The changed bench and register-file model pass sign-off's gate-level
+simulation on the synthesized and the final netlist (``signoff run
+signoff/kohuhu_sd.toml --only gatesim``, 24 of 24 items, 954 s).
