@@ -9,14 +9,36 @@ This page gives what the chip needs to place, feed, clock, time and test it.
 Ports and registers are described in *Kohuhu-SD interface*, and the floorplan
 and grid in *Kohuhu-SD floorplan and power*.
 
+Release 1.1
+-----------
+
+Release 1.1 adds one output, ``dec_tuser[29]``, the drop flag of each
+decision (*Kohuhu-SD interface*, *Decision stream*). It was made as a
+functional ECO on the routed 1.0 database, so the outline, every other pin,
+every 1.0 cell and the clock tree are where 1.0 had them. For the chip:
+
+* ``dec_tuser`` is 30 bits wide. The new pin is on M4 at the east edge,
+  x 256.35 um and y 95.052 um, between ``dec_tuser[28]`` (y 94.620 um) and
+  ``dec_tvalid`` (y 95.532 um), 84 by 24 nm like the other ``dec_*`` pins.
+  It has the budget of the other ``dec_*`` outputs (390 ps, 0, against the
+  mean ``core_clk`` arrival) and comes from a flop through a ``BUFx2``.
+* The chip connects it to the demapper's input beside the cap flag
+  (``dec_tuser[28]``). The block drives it whether or not it is read.
+* Chains 15, 19, 21 and 31 are longer by 24, 1, 23 and 2 flops, so the
+  longest chain has 1,090 flops (``kohuhu_sd_scan_chains.txt``).
+* 205 clusters of spare cells (``spare_*``) stand in the free sites for a
+  later metal-only fix (*Kohuhu-SD floorplan and power*, *Spare cells*).
+  Their flops sit on ``core_clk`` leaves with every input tied low.
+
 Views
 -----
 
-``make handoff`` builds every view into ``build/flow/handoff/``. All of them
-come from the routed database that the sign-off run judges (``final.odb`` of
-the flow, with its DEF, GDS, netlist and parasitics). From a clean checkout
-the command runs the whole flow first. Given a routed database, the views take
-a few minutes.
+``make handoff`` builds every view of release 1.0 into ``build/flow/handoff/``
+and every view of release 1.1 into ``build/eco1/handoff/``, each from the
+routed database that its sign-off run judges (``final.odb``, with its DEF,
+GDS, netlist and parasitics; the ECO's is ``build/eco1/final.odb``). From a
+clean checkout the command runs the whole flow and the ECO first. Given a
+routed database, the views take a few minutes.
 
 .. list-table::
    :header-rows: 1
@@ -278,8 +300,11 @@ The chain table of flow run ``1a0f707, final`` gives:
      - 80
      - as shifted in
 
-That is 33,128 flops in all. ``kohuhu_sd_scan_chains.txt`` gives the same
-table for each build, traced in the handed-off netlist.
+That is 33,128 flops in all. In release 1.1 chain 15 has 1,090 flops,
+chain 19 1,067 (inverted), chain 21 1,089 (inverted) and chain 31 1,068,
+33,178 in all, and the spare flops are on no chain.
+``kohuhu_sd_scan_chains.txt`` gives the same table for each build, traced in
+the handed-off netlist.
 
 Register files
 --------------

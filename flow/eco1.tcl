@@ -50,7 +50,7 @@ global_route -start_incremental
 
 # new cells
 # The synthesis maps plain flops, which become their scan twins here as in
-# the frozen flow. The gates keep the synthesis's cells.
+# the frozen flow. The gates are the synthesis's, at their weakest drive.
 source $eco_dir/cones.tcl
 proc master {name} {
   set found [[ord::get_db] findMaster $name]
