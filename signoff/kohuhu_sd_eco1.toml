@@ -135,6 +135,14 @@ max = 0
 figure = "cells_resized"
 max = 0
 
+[[goal]]
+figure = "cells_added"
+max = 3150
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1500
+
 # faults of the new logic, each planted in the patched copy of the RTL
 [[fault]]
 name = "drop_flag_not_cleared"
