@@ -18,7 +18,7 @@ test-check-vt:
 # scan shift through every chain of the final netlist
 check-scan:
 	SIMULATE=$(SIMULATE) python3 scripts/scan_shift.py --netlist $(FLOW_DIR)/final.v \
-	  --report $(REPORTS)/scan_chains.txt --out $(CHECKS_DIR)/scan
+	  --report $(REPORTS)/scan_chains.txt --out $(CHECKS_DIR)/scan $(SCAN_SHIFT_FLAGS)
 test-check-scan:
 	SIMULATE=$(SIMULATE) python3 scripts/test_scan_shift.py --netlist $(FLOW_DIR)/final.v \
 	  --report $(REPORTS)/scan_chains.txt --out $(CHECKS_DIR)/scan_test

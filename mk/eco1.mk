@@ -67,7 +67,8 @@ eco1-handoff: eco1
 
 # checks of the ECO's layout and netlist
 eco1-checks: eco1
-	$(MAKE) check-gds check-scan check-vt FLOW_DIR=$(ECO_DIR) CHECKS_DIR=$(ECO_CHECKS) -o $(ECO_DIR)/final.odb -o $(PLATFORM_DIR)/reduction.txt
+	$(MAKE) check-gds check-scan check-vt FLOW_DIR=$(ECO_DIR) CHECKS_DIR=$(ECO_CHECKS) SCAN_SHIFT_FLAGS="--spares 'spare_*'" \
+	  -o $(ECO_DIR)/final.odb -o $(PLATFORM_DIR)/reduction.txt
 	python3 scripts/check_floorplan.py --def $(ECO_DIR)/final.def --plan $(ECO_DIR)/floorplan.json --spares 'spare_*' \
 	  --lef $(PLATFORM_DIR)/asap7_tech_7m.lef $(PLATFORM_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
 	  $(PLATFORM_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/asap7sc7p5t_28_R_1x_220121a.lef \

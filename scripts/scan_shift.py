@@ -2,6 +2,7 @@
 """Shift a pattern through every scan chain of the final netlist in simulation."""
 
 import argparse
+import fnmatch
 import glob
 import os
 import re
@@ -147,6 +148,7 @@ def main():
                         help="command that takes a file list and a top (make passes it)")
     parser.add_argument("--pattern", type=int, default=256, help="bits checked on each chain")
     parser.add_argument("--timeout", type=int, default=300, help="seconds for the simulation")
+    parser.add_argument("--spares", help="name pattern of spare cells, whose scan flops join no chain")
     args = parser.parse_args()
     start = time.time()
     out = os.path.abspath(args.out)
@@ -167,6 +169,10 @@ def main():
         return fail(f"inputs not read: {error}")
     netlist.connect(asap7_output)
     scan_flops = {name for name, master in netlist.masters.items() if master.startswith("SDF")}
+    if args.spares:
+        spares = {name for name in scan_flops if fnmatch.fnmatchcase(name.lstrip("\\"), args.spares)}
+        scan_flops -= spares
+        print(f"netlist: {len(spares)} spare scan flops ({args.spares}) are on no chain by design")
     faults = []
     parity = {}
     chained = set()
