@@ -63,7 +63,8 @@ eco1-gds: $(ECO_DIR)/final.odb
 	$(MAKE) gds FLOW_DIR=$(ECO_DIR) -o $(ECO_DIR)/final.odb -o $(PLATFORM_DIR)/reduction.txt
 eco1: $(ECO_DIR)/final.odb eco1-gds
 eco1-handoff: eco1
-	$(MAKE) handoff FLOW_DIR=$(ECO_DIR) -o $(ECO_DIR)/final.odb -o $(PLATFORM_DIR)/reduction.txt
+	$(MAKE) handoff FLOW_DIR=$(ECO_DIR) SCAN_TABLE_FLAGS="--spares 'spare_*'" -o $(ECO_DIR)/final.odb \
+	  -o $(PLATFORM_DIR)/reduction.txt
 
 # checks of the ECO's layout and netlist
 eco1-checks: eco1

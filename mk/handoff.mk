@@ -64,7 +64,7 @@ $(HANDOFF)/kohuhu_sd_%.lib: $(call stamps,flow/timing_view.tcl $(PLATFORM_FILES)
 $(HANDOFF)/kohuhu_sd_scan_chains.txt: $(HANDOFF)/kohuhu_sd.v $(HANDOFF)/kohuhu_sd_shift.sdc \
     scripts/handoff_scan_table.py scripts/scan_shift.py scripts/netlist.py
 	python3 scripts/handoff_scan_table.py --netlist $< --report $(REPORTS)/scan_chains.txt \
-	  --sdc $(HANDOFF)/kohuhu_sd_shift.sdc --out $@
+	  --sdc $(HANDOFF)/kohuhu_sd_shift.sdc --out $@ $(SCAN_TABLE_FLAGS)
 
 # stack set-up
 # The KLayout technology names its LEF by a full path in the build folder.

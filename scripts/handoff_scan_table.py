@@ -2,6 +2,7 @@
 """Scan chain table of the final netlist for the hand-off."""
 
 import argparse
+import fnmatch
 import os
 import re
 import sys
@@ -30,6 +31,7 @@ def main():
     parser.add_argument("--report", required=True, help="the stitching report, reports/scan_chains.txt")
     parser.add_argument("--sdc", required=True, help="flat constraints of shift mode")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--spares", help="name pattern of spare cells, whose scan flops join no chain")
     args = parser.parse_args()
 
     try:
@@ -39,7 +41,9 @@ def main():
     except (OSError, ValueError) as error:
         sys.exit(f"handoff_scan_table: {error}")
     netlist.connect(asap7_output)
-    scan_flops = sum(1 for master in netlist.masters.values() if master.startswith("SDF"))
+    spare_flops = sum(1 for name, master in netlist.masters.items() if master.startswith("SDF")
+                      and args.spares and fnmatch.fnmatchcase(name.lstrip("\\"), args.spares))
+    scan_flops = sum(1 for master in netlist.masters.values() if master.startswith("SDF")) - spare_flops
 
     # chains as the netlist has them
     # The length and both ports come from tracing the netlist, and must
@@ -73,6 +77,8 @@ def main():
     with open(args.out, "w") as table:
         table.write(f"# Scan chains of {os.path.basename(args.netlist)}, traced from each scan input. "
                     f"Shift mode holds scan_en and test_mode at 1.\n")
+        if spare_flops:
+            table.write(f"# {spare_flops} spare scan flops ({args.spares}) are on no chain, with every input tied low.\n")
         for row in [header] + rows:
             table.write("  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip() + "\n")
         lengths = [int(row[2]) for row in rows]
