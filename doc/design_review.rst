@@ -247,8 +247,12 @@ the change. Its findings and what was done:
      - Each landing is taken at one voltage; a resistive Pad layer or a
        missing landing was not tried.
      - moderate
-     - Not run. The figure is listed as resting on ideal landings.
-     - open items
+     - Run in the grid study for release 1.1: landings drawn as Pad squares
+       on V9 add at most 0.36 mV, and one landing missing at its worst place
+       takes VDD to 3.31% and VSS to 4.38%, so the integration notes require
+       every landing.
+     - ``runs/ir_drop.rst``, *Feed landings: one missing, and through the
+       Pad layer*; integration notes, *Supply*
    * - F4
      - The copy of the register files' view is a changed kit file from a
        typical-only view.
@@ -268,3 +272,62 @@ the change. Its findings and what was done:
      - serious
      - All are in the integration notes, *Supply*.
      - integration notes
+
+Release 1.1: drop flag
+----------------------
+
+The drop flag of release 1.1 (specification, *Drop flag*; interface,
+*Decision stream*) was read by a reader who had only the specification and
+the interface, with the RTL patch to check the arithmetic against. The reader
+worked the slot arithmetic of eight contexts on eight slots, the final pass
+repeated under back-pressure, the next search's load, and the rule that
+sets the flag from the drop register and the owed count, which a brute-force
+check over 1.2 million random cycles (saturation included) found exact. No
+serious fault was found. The minor ones:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - D1
+     - The interface said ``DROPS`` changes "a few cycles before or after the
+       decision beat". A search that drops at pass 6 changes ``DROPS`` about
+       140 cycles before its beat.
+     - minor
+     - The interface gives the bound: within 9 cycles of the drop, and every
+       drop of a search no later than 3 cycles after its beat.
+     - interface, *Decision stream*
+   * - D2
+     - Eight merges in a row in one engine that each drop two entries owe
+       eight drops, and the owed count saturates at seven, so ``DROPS``
+       counts 15 of 16. "Adds ``n`` to ``DROPS``" was then false. The flag is
+       still set.
+     - minor
+     - The interface states the limit. The counting is release 1.0's and
+       is not changed by the ECO; no test reaches the case, and it is listed
+       as a weakness.
+     - interface, *Decision stream*; README, open items
+   * - D3
+     - The specification said the last descent is always the pass before
+       the final one and that the next load comes eight cycles after the
+       hand-over; at ``CAP`` 8 there is no descent, and the load comes one
+       cycle after the hand-over.
+     - minor
+     - Reworded to the latest case and the real order (copy at ``T + 7``,
+       load at ``T + 8``). The conclusion stands.
+     - specification, *Drop flag*
+   * - D4
+     - The fabric reset row said the registers return to their reset
+       values, which read as clearing the counters; ``ID`` does not change
+       with the release; the flag at ``CAP`` 8 was not stated.
+     - minor
+     - The interface says that a fabric reset leaves the counters and flags,
+       that ``ID`` is the same in both releases, and that the flag is 0 at
+       ``CAP`` 8.
+     - interface, *Resets* and *Decision stream*; bench ``+test=caps``
+       checks bit 29 of every decision against the model

@@ -272,16 +272,24 @@ core reset intervenes.
      - 1 when the heap of this search dropped at least one entry, 0 otherwise
 
 The drop flag marks exactly the searches that ``DROPS`` counts entries for.
-A search that drops ``n`` entries adds ``n`` to ``DROPS`` and sends one
-decision with bit 29 set, so over a run ``DROPS`` is at least the number of
+A search that drops ``n`` entries sends one decision with bit 29 set and
+adds ``n`` to ``DROPS``, so over a run ``DROPS`` is at least the number of
 decisions sent with the flag, and equal when no search drops more than one
-entry. The counter and the flag come from the same events, but the counter
-can change a few cycles before or after the decision beat leaves. The two
-flags are independent: a search
-can be capped and have dropped, and either flag can be set alone. Each
-search starts with the flag clear, whatever its context's last search did.
-A core reset clears the flag of every context along with the searches, and
-a search that a core reset ends sends no decision.
+entry. Each engine passes one drop a cycle to ``DROPS`` and owes the rest,
+up to seven; a drop beyond that is not counted (it takes eight merges in a
+row that each drop two entries), while the flag is set all the same.
+``DROPS`` counts an entry within 9 core cycles of its drop, which may be long
+before the search's decision beat, so all of a search's drops are counted no
+later than 3 cycles after its beat, and a count compared with the flagged
+beats must be read after that.
+
+The two flags are independent: a search can be capped and have dropped, and
+either flag can be set alone. At ``CAP`` 8 every search is a pure slice,
+which never uses the heap, so the drop flag is always 0. Each search starts
+with the flag clear, whatever its context's last search did. A core reset
+clears the flag of every context along with the searches, and a search that
+a core reset ends sends no decision. ``ID`` reads the same value in releases
+1.0 and 1.1, so software cannot tell from the block whether bit 29 is there.
 
 Registers
 ---------
@@ -405,7 +413,7 @@ Resets
        0. The fabric logic's reset ends on the 20th fabric edge after
        ``fab_rst_n`` rises. The registers return to their reset values.
        Searches go on with the values they hold, and vectors already waiting
-       keep theirs.
+       keep theirs. The counters and the drop flags are not affected.
    * - After a fabric reset ends
      - The reset values of ``CTRL``, ``CAP`` and ``SCALE`` are sent to the
        core (which therefore closes the inputs), with ``UPDATE_PENDING`` set

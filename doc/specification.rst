@@ -351,15 +351,17 @@ merge, which is the engine's longest path. The flag flops run on the
 free-running clock, as the heap's S8 to S11 registers do, because no gate of
 the context is open at S12.
 
-Only ordinary passes and the root pass descend, so the last descent of a
-search is the one of the pass before its final pass. Its S12 falls three
-cycles ahead of the final pass's S7, where the engine copies the flag of the
-context into the decision register, beside the cap flag, and the egress
-carries it to ``dec_tuser[29]``. A decision that waits for the decision
-register repeats its final pass, and no descent comes between, so the flag
-that it carries is the one of the whole search. The next search of the
-context loads eight cycles after the hand-over at the earliest, so no flag
-is carried from one search to the next.
+Only ordinary passes and the root pass descend. A search's last descent is
+at the latest the one of the pass before its final pass (earlier for a
+search that slices, none at ``CAP`` 8), so with the final pass starting at
+``T`` its last S12 is at ``T + 4`` at the latest, and the final pass, which
+does not descend, brings none at ``T + 12``. At S7 (``T + 7``) the engine
+copies the flag of the context into the decision register, beside the cap
+flag, and the egress carries it to ``dec_tuser[29]``. A decision that waits
+for the decision register repeats its final pass, and no descent comes
+between, so the flag that it carries is the one of the whole search. The
+next search of the context loads at ``T + 8`` at the earliest, one cycle
+after the copy, so no flag is carried from one search to the next.
 
 The flag is added to the frozen 1.0 layout as a functional ECO: 32 flag
 flops, three flops a heap for the owed count of the last cycle, four
