@@ -17,3 +17,4 @@ time_utc,commit,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc_markers
 2026-12-21 00:38,1a0f707,final,12.63,0.00,4.72,0,0,28811,67,"flow scripts of 63cba98 (M7 0.544 um at 4 um, restitch that leaves the logic alone); 8,229 hold buffers among 122,592 cells; equivalent to the RTL (make equiv); input of the closing checks"
 2026-12-21 01:13,01e0482,final,12.63,0.00,4.72,0,0,28811,67,"clean checkout of 01e0482 (flow scripts of 63cba98); same database as 1a0f707, final (identical DEF); input of the whole sign-off runs"
 2026-12-21 06:54,b564119,final,12.63,0.00,4.72,0,0,28811,67,"1.0 flow rebuilt from synthesis at 8 threads, because the stack set-up named another build folder; final.odb, final.def, final.v and the SPEF are byte-identical to those of release 1.0 (close1)"
+2026-12-21 08:50,75beca4,eco1,12.60,0.00,4.74,,0,29169,68,"release 1.1 ECO on the 1.0 final database (make eco1 in a clean checkout, byte-identical to the working build): 50 flops, 320 gates, 69 taps, 1 output buffer, 205 spare clusters (2,665 cells) added, no 1.0 cell moved; the incremental global route reports no overflow, the router no marker; input of the whole sign-off run of the 1.1 configuration"

@@ -30,6 +30,7 @@ function_lane() {
   step model_cases "$PYTHON" model/gen_cases.py --check
   step reset_check make check-reset
   step reset_check_test make test-check-reset
+  step mutant_proofs make prove-mutants
   step signoff_function signoff run signoff/kohuhu_sd.toml --only lock,design,bench,coverage,mutants \
     --out build/signoff/ci_function -j 4
 }
