@@ -97,13 +97,14 @@ Wires taken up and routed again                           305 of 950
 Flow setup slack, SS                     12.63 ps         12.60 ps
 Flow hold slack, FF                      4.72 ps          4.74 ps
 Router markers, unrouted nets            0, 0             0, 0
-SLVT share (``make check-vt``)           12.28%           12.37%
+SLVT share (``make check-vt``)           12.28%           12.11%
 Longest scan chain                       1,067            1,090
 =======================================  ===============  ===============
 
-The new flops went into four chains: 24 into chain 15 and 23 into chain
-21, which serve the west engines' heaps, and one and two into chains 19
-and 31 (``build/eco1/reports/scan_chains.txt``).
+The SLVT share falls because the 2,665 spare cells are all LVT; without them
+it is 12.37%. The new flops went into four chains: 24 into chain 15 and 23
+into chain 21, which serve the west engines' heaps, and one and two into
+chains 19 and 31 (``build/eco1/reports/scan_chains.txt``).
 
 Targets of the ECO
 ------------------
@@ -116,3 +117,99 @@ The 1.1 sign-off configuration holds the ECO to these goals:
   size (50 registers and 320 gates), one tap a frozen net read (69), the
   output buffer, 10% of those 440 for repair buffers (44), and the 2,665
   spare cells that the floorplan notes derive.
+* ``nets_rerouted`` at most 1,500. Comparing the ECO's DEF with the 1.0
+  DEF net by net gives 645 new nets (439 of the copied logic and taps, 205
+  spare tie nets and ``dec_tuser[29]``), 305 1.0 nets whose pins changed
+  (192 clock leaves with new sinks, 104 nets with a tap or a new load, and
+  the scan connections that the splices cut), and 469 1.0 nets whose pins
+  did not change but whose wires the router moved to make room: 1,419 in
+  all, and sign-off counts 1,418. The 950 nets that the change itself
+  connects are fixed by the patch, the taps and the spares; the 469 are the
+  router's choice. The bound was set from the first routed ECO with 82 nets
+  (6%) of room, so that a rerun passes while an ECO that reroutes a larger
+  part of the block fails.
+
+Sign-off counts 2,900 cells added, 205 fewer than the flow's 3,105. The
+difference equals the number of ``TIEHIx1`` spares, which are the only
+added cells with no signal pin connected (their output is open, each
+cluster's inputs being tied low); that sign-off leaves such cells out, as
+it leaves out fill, is read from the counts, not from its documentation.
+
+Sign-off of release 1.1
+-----------------------
+
+The whole sign-off run ``close11`` is ``make SIGNOFF_CORES=8 signoff`` in a
+clean checkout of commit ``8a5b07b``: it built the 1.0 flow from synthesis
+(8 threads, 12 minutes to GDS), the ECO (101 s) and the hand-off views of
+both, then ran ``signoff run signoff/kohuhu_sd_eco1.toml -j 8 --record``,
+which took 89 minutes (beside a CI run on the same machine) and ended:
+
+.. code-block:: text
+
+   SIGNOFF PASS kohuhu_sd_eco1: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+``record`` wrote the run's 16 main figures to ``runs/signoff.csv`` (rows
+``kohuhu_sd_eco1``), as a first recorded run does. The ``frozen`` and
+``equiv`` checks (``build/signoff/kohuhu_sd_eco1/report.json``):
+
+.. code-block:: text
+
+   PASS  frozen: placement 0 changes; outline 0 changes; clock_tree 0 changes;
+         pins 0 changes; listed: 0 frozen.except names that match no change
+         note: clock_tree: frozen.except allows 460 changes
+         note: pins: frozen.except allows 1 changes
+   PASS  equiv: ports the same port bits as the synthesised netlist
+         outputs 99 of 99 proved equal to the synthesised netlist
+         registers 33192 of 33192 registers' next states proved equal
+         clocks 33192 of 33192; resets 33192 of 33192; macros 3488 of 3488
+         note: compared only with scan_en = 0, test_mode = 0
+
+``equiv`` compares the ECO's netlist with the synthesis of the patched RTL
+(``build/eco1/synth.v``), as ``[files]`` names it; the comparison with the
+patched RTL itself (``rtl``) proves 32,692 of 33,192 next states and 3,484
+of 3,488 macro inputs and leaves 504 of 103,163 compare points to 64 random
+runs of 20,000 cycles, with no difference, as for 1.0. The 460 clock-tree
+changes that ``except`` allows are the 50 new registers and the 410 spare
+flops, each a new sink on an existing leaf.
+
+Before and after, from the whole runs (``close1`` for 1.0, from
+``runs/signoff_release.rst``):
+
+=================================  ==================  ==================
+Figure                             1.0 (close1)        1.1 (close11)
+=================================  ==================  ==================
+Cells added, moved, resized                            2,900, 0, 0
+Cells removed                                          0
+Nets rerouted                                          1,418
+Placed cells                       122,592             125,697
+Utilization                        67.4%               68.3%
+Wire length                        902,072 um          910,604 um
+Setup slack (func, SS)             +18.4 ps            +19.0 ps
+Hold slack (both modes, FF)        +7.1 ps             +4.4 ps
+Clock skew (core_clk)              28 ps               27 ps
+Static IR drop, VDD                1.99% (13.9 mV)     1.99% (13.9 mV)
+Static IR drop, VSS                1.81% (12.7 mV)     1.81% (12.7 mV)
+Power of the workload (TT)         118.5 mW            118.9 mW
+DRC, LVS, router check             pass                pass
+Mutants caught                     26 of 30, 16 of 20  27 of 30, 17 of 20
+=================================  ==================  ==================
+
+The worst setup path is the same as in 1.0 (engine 2's
+``sibling_folded[7]`` to ``sibling_square_q[24]``). The worst hold path is
+new: ``g_engine[3].u_engine.g_context[0].slice_q[4]`` to the scan input of
+``g_engine[2].u_engine.u_heap.drop`` at FF, +4.39 ps. Neither flop nor the
+net between them was touched, but the capturing flop sits on
+``clknet_leaf_592_core_clk``, which took 19 of the new registers (7 sinks
+became 26), so its clock arrives later and eats into hold; the leaf's added
+load is the likely cause, read from the DEFs, not from a timing comparison
+of that leaf. No leaf has more than 37 sinks (35 in 1.0). IR drop and its worst pins
+(``clkbuf_regfile_15`` and ``clkbuf_regfile_21``) are those of 1.0 to
+within 0.1 mV.
+
+The mutation draw is the one of 1.0 on the patched RTL. Mutant 29 of the
+draw holds a new flag flop (``g_context[1].dropped_q`` of engine 0) at 1 and
+is caught by the core-reset run; 6 and 94 are now caught by the checks in
+``runs/mutants_survivors.rst``; 0, 3, 16, 97, 98 and 99 survive as in 1.0
+(16 and 97 proved equivalent there), and sign-off itself proved control
+mutant 92 equivalent. All five ``[[fault]]`` entries of the new logic were
+caught by the patched bench.

@@ -18,3 +18,5 @@ time_utc,commit,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc_markers
 2026-12-21 01:13,01e0482,final,12.63,0.00,4.72,0,0,28811,67,"clean checkout of 01e0482 (flow scripts of 63cba98); same database as 1a0f707, final (identical DEF); input of the whole sign-off runs"
 2026-12-21 06:54,b564119,final,12.63,0.00,4.72,0,0,28811,67,"1.0 flow rebuilt from synthesis at 8 threads, because the stack set-up named another build folder; final.odb, final.def, final.v and the SPEF are byte-identical to those of release 1.0 (close1)"
 2026-12-21 08:50,75beca4,eco1,12.60,0.00,4.74,,0,29169,68,"release 1.1 ECO on the 1.0 final database (make eco1 in a clean checkout, byte-identical to the working build): 50 flops, 320 gates, 69 taps, 1 output buffer, 205 spare clusters (2,665 cells) added, no 1.0 cell moved; the incremental global route reports no overflow, the router no marker; input of the whole sign-off run of the 1.1 configuration"
+2026-12-21 09:54,8a5b07b,final,12.63,0.00,4.72,,0,28811,67,"1.0 flow from synthesis in a clean checkout by make signoff (run close11), 8 threads, 12 minutes to GDS; same flow figures as b564119; final.def SHA-256 fe65a4142d71dd9c5f48d2a6e47bd948d145afc19105379fd22a58993579f9e1"
+2026-12-21 09:58,8a5b07b,eco1,12.60,0.00,4.74,,0,29169,68,"release 1.1 ECO on that database in the same make signoff (run close11), 101 s; same figures as 75beca4; final.def SHA-256 78b3d2aa25391c84a60eb50d25c5a6049aee48833cde8b17c150f8a7229df0d5; input of close11 and release11"
