@@ -15,3 +15,19 @@ kohuhu_sd,setup_slack_ns,0.018423
 kohuhu_sd,synth_cells,103678
 kohuhu_sd,timed_endpoints,139910
 kohuhu_sd,wire_length_um,902072
+kohuhu_sd_eco1,bench_cycles_per_vector,5.76
+kohuhu_sd_eco1,bench_latency_cycles,197
+kohuhu_sd_eco1,cell_area_um2,22602.9
+kohuhu_sd_eco1,core_area_um2,42719.4
+kohuhu_sd_eco1,die_area_um2,44096.9
+kohuhu_sd_eco1,die_aspect,1.49074
+kohuhu_sd_eco1,excepted_endpoints,500
+kohuhu_sd_eco1,exceptions,10
+kohuhu_sd_eco1,hold_slack_ns,0.00439
+kohuhu_sd_eco1,max_delays_ns,13.37
+kohuhu_sd_eco1,period_ns,0.87
+kohuhu_sd_eco1,power_mw,118.938
+kohuhu_sd_eco1,setup_slack_ns,0.019023
+kohuhu_sd_eco1,synth_cells,103759
+kohuhu_sd_eco1,timed_endpoints,140112
+kohuhu_sd_eco1,wire_length_um,910604
