@@ -206,6 +206,25 @@ of that leaf. No leaf has more than 37 sinks (35 in 1.0). IR drop and its worst 
 (``clkbuf_regfile_15`` and ``clkbuf_regfile_21``) are those of 1.0 to
 within 0.1 mV.
 
+The same ``make signoff`` then ran ``make eco1-checks`` on the ECO's
+build, which passed: no shape on V7, M8, V8 or M9 in its GDS; 32 chains of
+80 to 1,090 flops shift 256 bits each, with the 410 spare flops on no chain;
+SLVT 15,220 of 125,721 instances (12.11%), flops and clock tree all LVT;
+every floorplan item, with 68.3% placed utilization; and the ECO's netlist
+proved equivalent to the patched RTL's synthesis. After that it ran the
+unchanged 1.0 configuration on the rebuilt 1.0 database,
+``signoff run signoff/kohuhu_sd.toml -j 8 --record`` (80 minutes):
+
+.. code-block:: text
+
+   SIGNOFF PASS kohuhu_sd: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+It rewrote the 16 ``kohuhu_sd`` rows of ``runs/signoff.csv`` with the very
+values that release 1.0 recorded (the file's diff holds only the new
+``kohuhu_sd_eco1`` rows), and the 1.0 checks that follow it passed
+(``check-floorplan``, ``check-gds``, ``check-scan`` with 32 chains of 80 to
+1,067 flops, ``check-reset``, ``check-vt`` at 12.28%, and ``equiv``).
+
 The mutation draw is the one of 1.0 on the patched RTL. Mutant 29 of the
 draw holds a new flag flop (``g_context[1].dropped_q`` of engine 0) at 1 and
 is caught by the core-reset run; 6 and 94 are now caught by the checks in
