@@ -232,3 +232,67 @@ is caught by the core-reset run; 6 and 94 are now caught by the checks in
 (16 and 97 proved equivalent there), and sign-off itself proved control
 mutant 92 equivalent. All five ``[[fault]]`` entries of the new logic were
 caught by the patched bench.
+
+Release run ``release11``
+-------------------------
+
+The release run of 1.1 ran on the build of ``close11`` rebuilt in a clean
+checkout of ``daa98b5`` (the commit that holds the sign-off record of
+``close11``). ``make SIGNOFF_CORES=8 handoff check-power-sources
+eco1-handoff`` rebuilt the 1.0 flow from synthesis, the ECO and both sets
+of hand-off views in 9 minutes; the two DEFs came out with the SHA-256 of
+the ``close11`` rows of ``runs/runs.csv`` (1.0 ``fe65a414…``, ECO
+``78b3d2aa…``). Then
+``signoff run signoff/kohuhu_sd_eco1.toml --release -j 8 --out build/signoff/release11``
+took 54 minutes. Its check lines, with the notes left out:
+
+.. code-block:: text
+
+   signoff 1.6d: kohuhu_sd_eco1 (block, asap7)
+   PASS  lock         1 of 1 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 77 s
+   PASS  size         2 of 2 items passed, 78 s
+   PASS  structure    7 of 7 items passed, 102 s
+   PASS  grid         7 of 7 items passed, 107 s
+   PASS  design       14 of 14 items passed, 199 s
+   PASS  crossings    7 of 7 items passed, 433 s
+   PASS  frozen       5 of 5 items passed, 468 s
+   PASS  coverage     3 of 3 items passed, 479 s
+   PASS  equiv        6 of 6 items passed, 488 s
+   PASS  bench        16 of 16 items passed, 494 s
+   PASS  macros       11 of 11 items passed, 497 s
+   PASS  parasitics   3 of 3 items passed, 543 s
+   PASS  electrical   13 of 13 items passed, 544 s
+   PASS  corners      11 of 11 items passed, 558 s
+   PASS  slack        42 of 42 items passed, 562 s
+   PASS  lvs          7 of 7 items passed, 619 s
+   PASS  power        4 of 4 items passed, 1222 s
+   PASS  rtl          7 of 7 items passed, 1488 s
+   PASS  ir           2 of 2 items passed, 1502 s
+   PASS  routing      6 of 6 items passed, 1785 s
+   PASS  gatesim      24 of 24 items passed, 1891 s
+   PASS  drc          3 of 3 items passed, 2181 s
+   PASS  mutants      2 of 2 items passed, 2320 s
+   PASS  exceptions   3 of 3 items passed, 2934 s
+   PASS  constrained  19 of 19 items passed, 2935 s
+   PASS  clocks       16 of 16 items passed, 2936 s
+   PASS  sdc          21 of 21 items passed, 2936 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        11 of 11 items passed, 0 s
+   PASS  faults       5 of 5 items passed, 257 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS kohuhu_sd_eco1: 31 passed; not applicable: antenna, rebuilt, levels
+
+``record`` found each of its 16 figures equal to the row that ``close11``
+wrote (setup +19.0 ps, hold +4.39 ps, 118.94 mW, the wire length and
+the synthesized cell count); ``frozen`` again gave 0 changes in placement,
+outline, clock tree and pins, and its figures 2,900 cells added, 0 removed,
+resized or moved, and 1,418 nets rerouted; ``goals`` passed all 11 items;
+``mutants`` caught 27 of 30 (all) and 17 of 20 (control, one more proved
+equivalent), the survivors being 0, 3, 16, 97, 98 and 99 as in ``close11``.
+The ``rtl`` check's note this time left 222 of 103,163 compare points to
+its 20,000 random cycles (504 in ``close11``, on the same inputs: the
+check does not settle the same points in every run); either way those
+points rest on simulation, not on a proof.
