@@ -1,13 +1,19 @@
 #!/usr/bin/env bash
-# Release 1.1 sources: scripts/eco_sources.sh OUT_DIR
+# Patched sources of an ECO release: scripts/eco_sources.sh OUT_DIR [PATCH...]
+# (release 1.1's two patches when none is given)
 set -euo pipefail
 
-if [ $# -ne 1 ]; then
-  echo "usage: $0 OUT_DIR" >&2
+if [ $# -lt 1 ]; then
+  echo "usage: $0 OUT_DIR [PATCH...]" >&2
   exit 2
 fi
 mkdir -p "$1"
 out=$(cd "$1" && pwd)
+shift
+changes=("$@")
+if [ ${#changes[@]} -eq 0 ]; then
+  changes=(eco/rtl.patch eco/tb.patch)
+fi
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 
@@ -19,7 +25,7 @@ done
 
 # A hunk that needs fuzz is refused as well as one that does not apply,
 # because either means the patch was made against other sources.
-for change in eco/rtl.patch eco/tb.patch; do
+for change in "${changes[@]}"; do
   if ! patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- \
       -d "$out" -i "$root/$change"; then
     echo "$0: $change does not apply cleanly to the sources in $out" >&2
