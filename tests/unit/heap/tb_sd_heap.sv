@@ -365,6 +365,10 @@ module tb_sd_heap;
 
   int          drops_due [16];
   int          drops_owed;
+  int          drops_owed_peak;
+  int          drops_total;
+  int          owed_rounds;
+  int          overflow_passes [CONTEXTS];
   int          live_limit;
   int          forced_style;
   int          trace_file;
@@ -436,6 +440,26 @@ module tb_sd_heap;
     return {metric, 3'(random_below(8)), record, 4'(random_below(16))};
   endfunction
 
+  // Directed passes: fill the context to every slot and a full spill store,
+  // then insert two entries a pass without an extraction for owed_rounds
+  // passes, so that each merge drops two, then hold without descents while
+  // the owed drops go out.
+  task automatic plan_directed(input int context_index, input int live, input logic [31:0] best);
+    if (live < SLOTS + SPILL_DEPTH) begin
+      plan_count[context_index] = live + 2 <= SLOTS + SPILL_DEPTH ? 2 : 1;
+    end else if (overflow_passes[context_index] < owed_rounds) begin
+      plan_count[context_index] = 2;
+      overflow_passes[context_index]++;
+    end else begin
+      return;
+    end
+    plan_descend[context_index] = 1'b1;
+    plan_x[context_index] = new_entry(context_index, 20'(random_below(1000000)), best);
+    if (plan_count[context_index] == 2) begin
+      plan_y[context_index] = new_entry(context_index, 20'(random_below(1000000)), plan_x[context_index]);
+    end
+  endtask
+
   // S0 of context `slot`: check the best entry and plan the pass
   task automatic stage0(input int context_index);
     logic [31:0] expected;
@@ -463,7 +487,9 @@ module tb_sd_heap;
       plan_best_valid[context_index] = s0_best_valid;
       live = model_live(context_index);
 
-      if (chance(3) || passes[context_index] >= 80 || !expected_valid) begin
+      if (owed_rounds > 0) begin
+        plan_directed(context_index, live, s0_best);
+      end else if (chance(3) || passes[context_index] >= 80 || !expected_valid) begin
         // a final or slicing pass: nothing more is written, the heap is left behind
         plan_pop[context_index] = chance(50) && expected_valid;
         state[context_index] = ABANDONED;
@@ -499,6 +525,16 @@ module tb_sd_heap;
         void'(plain_remove(context_index, expected));
       end
       passes[context_index]++;
+    end else if (state[context_index] == IDLE && owed_rounds > 0) begin
+      s0_clear = 1'b1;
+      searches++;
+      model_clear(context_index);
+      state[context_index] = ACTIVE;
+      passes[context_index] = 1;
+      overflow_passes[context_index] = 0;
+      plan_descend[context_index] = 1'b1;
+      plan_count[context_index] = 1;
+      plan_x[context_index] = new_entry(context_index, 20'(random_below(1000000)), '1);
     end else if (chance(40)) begin
       // a new search: pass 1 places the tree root's child
       s0_clear = 1'b1;
@@ -567,6 +603,7 @@ module tb_sd_heap;
         end
       end
       drops_due[(slot_now + 5) % 16] += drops;
+      drops_total += drops;
       if (trace_file != 0) begin
         $fwrite(trace_file, "drops %0d %0d\n", context_index, drops);
       end
@@ -602,11 +639,14 @@ module tb_sd_heap;
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
+    if (!$value$plusargs("owed=%d", owed_rounds)) begin
+      owed_rounds = 0;
+    end
     if (!$value$plusargs("cycles=%d", cycles)) begin
-      cycles = 200000;
+      cycles = owed_rounds > 0 ? CONTEXTS * (40 + 2 * owed_rounds) : 200000;
     end
     if (!$value$plusargs("live=%d", live_limit)) begin
-      live_limit = SLOTS - 1;
+      live_limit = owed_rounds > 0 ? SLOTS + SPILL_DEPTH : SLOTS - 1;
     end
     if (!$value$plusargs("style=%d", forced_style)) begin
       forced_style = -1;
@@ -628,6 +668,8 @@ module tb_sd_heap;
       drops_due[index] = 0;
     end
     drops_owed = 0;
+    drops_owed_peak = 0;
+    drops_total = 0;
 
     rst = 1'b1;
     slot = '0;
@@ -659,9 +701,12 @@ module tb_sd_heap;
       end
       drops_seen += int'(drop);
       drops_owed -= int'(drops_owed > 0);
+      if (drops_owed > drops_owed_peak) begin
+        drops_owed_peak = drops_owed;
+      end
 
       // a reset in the middle of the run empties every context
-      if (cycle == cycles / 2) begin
+      if (cycle == cycles / 2 && owed_rounds == 0) begin
         rst = 1'b1;
         s0_pop = 1'b0;
         s0_clear = 1'b0;
@@ -702,8 +747,20 @@ module tb_sd_heap;
       $fclose(trace_file);
     end
 
-    // the run must have reached every case it is meant to check
-    if (spill_pops == 0 || topups == 0 || merges == 0 || drops_seen == 0 || deep_holes == 0 || repeats == 0 || extractions < cycles / 16) begin
+    // every dropped entry is one cycle with drop asserted
+    if (owed_rounds > 0) begin
+      $display("heap bench: %0d entries dropped, %0d cycles with drop asserted, %0d drops owed at most, %0d at the end",
+               drops_total, drops_seen, drops_owed_peak, drops_owed);
+      if (drops_seen != drops_total) begin
+        fail($sformatf("%0d entries dropped but drop asserted in %0d cycles", drops_total, drops_seen));
+      end
+      if (drops_owed != 0) begin
+        fail($sformatf("the run ended with %0d drops still owed", drops_owed));
+      end
+      if (drops_owed_peak <= 7 || double_drops < CONTEXTS * owed_rounds) begin
+        fail($sformatf("the directed run owed only %0d drops at most, with %0d passes that dropped two", drops_owed_peak, double_drops));
+      end
+    end else if (spill_pops == 0 || topups == 0 || merges == 0 || drops_seen == 0 || deep_holes == 0 || repeats == 0 || extractions < cycles / 16) begin
       fail("the run missed a case: spill pops, top-ups, merges, drops, level-5 holes or repeats");
     end
     if (forced_style == 2 && late_pops == 0) begin
