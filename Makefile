@@ -216,8 +216,10 @@ include mk/mutants.mk
 
 include mk/handoff.mk
 
-# Release 1.1 reads the 1.0 flow's outputs. The hand-off and GDS rules run
-# again on the ECO's own folder (FLOW_DIR=build/eco1), which then skips this.
-ifneq ($(FLOW_DIR),build/eco1)
+# Releases 1.1 and 1.2 read the outputs of the flow before them. The hand-off
+# and GDS rules run again on an ECO's own folder (FLOW_DIR=build/eco1 or
+# build/eco2), which then skips these.
+ifeq ($(FLOW_DIR),build/flow)
 include mk/eco1.mk
+include mk/eco2.mk
 endif

@@ -24,10 +24,11 @@ LOGS = {
     "eco": PLACED + ["detail_route", "eco"],
     "final": PLACED + ["detail_route", "eco", "final"],
     "eco1": ["eco1"],
+    "eco2": ["eco2"],
 }
-# The functional ECO of release 1.1 runs as one stage on the routed 1.0
-# database and writes the final reports.
-REPORTS_OF = {"eco1": "final"}
+# The ECOs of releases 1.1 and 1.2 run as one stage each on the routed
+# database before them and write the final reports.
+REPORTS_OF = {"eco1": "final", "eco2": "final"}
 
 UNMATCHED = re.compile(r"\[WARNING STA-\d+\] .*(not found|does nothing)")
 
@@ -150,7 +151,7 @@ def main():
     # The ECO's incremental global route prints no congestion table, so its
     # overflow is not judged here; its nets are held to the router's rule
     # check and the unrouted count below.
-    if args.stage == "eco1":
+    if args.stage in ("eco1", "eco2"):
         print(f"NOTE {prefix}:overflow: not judged for the incremental global route of the ECO")
     else:
         try:
