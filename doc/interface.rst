@@ -275,13 +275,17 @@ The drop flag marks exactly the searches that ``DROPS`` counts entries for.
 A search that drops ``n`` entries sends one decision with bit 29 set and
 adds ``n`` to ``DROPS``, so over a run ``DROPS`` is at least the number of
 decisions sent with the flag, and equal when no search drops more than one
-entry. Each engine passes one drop a cycle to ``DROPS`` and owes the rest,
-up to seven; a drop beyond that is not counted (it takes eight merges in a
-row that each drop two entries), while the flag is set all the same.
-``DROPS`` counts an entry within 9 core cycles of its drop, which may be long
-before the search's decision beat, so all of a search's drops are counted no
-later than 3 cycles after its beat, and a count compared with the flagged
-beats must be read after that.
+entry. Each engine passes one drop a cycle to ``DROPS`` and owes the rest.
+From release 1.2 every drop is counted, whatever the traffic; release 1.1
+counted at most seven owed drops an engine and lost those beyond (it takes
+eight merges in a row that each drop two entries, which no input at the ports
+brings, since no merge then drops more than one entry). An engine owes at
+most 184 drops, so ``DROPS`` counts an entry within 186 core cycles of its
+drop, and within 2 when nothing is owed, which holds for every input that
+the ports take. The drop may be long before the search's decision beat. With
+nothing owed, all of a search's drops are counted no later than 3 cycles
+after its beat, and a count compared with the flagged beats must be read
+after that.
 
 The two flags are independent: a search can be capped and have dropped, and
 either flag can be set alone. At ``CAP`` 8 every search is a pure slice,

@@ -367,6 +367,63 @@ The flag is added to the frozen 1.0 layout as a functional ECO: 32 flag
 flops, three flops a heap for the owed count of the last cycle, four
 decision-register bits and two output-buffer bits, with their logic.
 
+Owed drops
+~~~~~~~~~~
+
+A merge keeps at least ``SPILL_DEPTH - 1`` entries of at most
+``SPILL_DEPTH + 2`` (the stored ones and two left over from level 5, less the
+one that the same context's next pass may have taken), so it drops at most
+three. The heap's drop register passes one drop a cycle to ``DROPS``, and the
+rest are owed and passed in the cycles that follow. Up to release 1.1 the
+owed count was three bits that saturated at 7, so a burst of merges that
+owed more than seven drops lost some of them. From release 1.2 every owed
+drop is passed.
+
+The count needs a bound. Let ``d(u)`` be the drops of the merge in cycle
+``u``. The owed count after cycle ``t`` is the largest excess, over the
+windows of cycles that end at ``t``, of the window's drops over its length.
+Each cycle holds the merge of one pass at most, so a window of ``W`` cycles
+holds at most ``W`` passes. A pass takes out one open node and adds at most
+two, so the drops of a context's passes in a window are at most the number of
+those passes plus the open nodes that the context held at the window's start
+(a new search starts with none, and a load discards the old ones without a
+drop). At ``CAP`` 24 a search holds at most 23 open nodes, so a window of
+``W`` cycles drops at most ``W + 8 x 23`` entries, and the owed count never
+exceeds 184.
+
+For a metal-only change the 1.1 adder and its saturation stay, and the count
+is split into the three-bit low count ``drops_owed_q`` and a six-bit count of
+fours ``drops_owed_fours``: owed = ``drops_owed_q + 4 x drops_owed_fours``,
+which holds up to 259. The adder reads the low count less 4 when it is 5 to
+7, and the count of fours rises by one in the same cycle. It reads 4 when the
+low count is 0 and the count of fours is not, which then falls by one.
+Otherwise it reads the low count as it is. The adder then sees at most 4 owed
+and 3 new drops, so its result stays within 7 and never saturates. For
+example, with 6 owed and a merge that drops two, the adder reads 2 and the
+count of fours becomes 1, and the next cycle holds 3 plus one four, which is
+7 owed after one drop was passed.
+
+A merge that drops shows one cycle later as the drop register set with the
+owed count changed by 0 to +2, against -1 in a cycle without a new drop. A
+four handed between the two counts does not change the low count modulo 4,
+so the flag of the S12 context is set when the drop register is set and the
+low count's two low bits did not fall by exactly one from the cycle before.
+
+In the 1.1 layout the change takes spare cells alone, in metal: in each of
+the four heaps, six spare scan flops hold the count of fours, on a
+free-running leaf of ``core_clk`` and spliced into the scan chains, and about
+70 spare gates make its logic, the adder's new input and the flag's new drop
+event. The ``DROPS`` counter itself is unchanged and still adds one drop an
+engine a cycle.
+
+No input at the ports makes a merge drop more than one entry. A search holds
+at most 23 open nodes at ``CAP`` 24, so the 31 heap slots are never all full
+and a pass leaves at most one entry after level 5 (run record *Owed drops of
+one heap: model search and heap test*). No engine then owes a drop, and the
+undercount of 1.1 cannot be reached from the ports. The heap's unit testbench
+drives its ports with eight contexts that each drop two entries a merge,
+owing 8 and 184 drops, and checks that every drop is passed.
+
 Engine pipeline
 ---------------
 
