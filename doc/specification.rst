@@ -486,6 +486,12 @@ context is then free, and its next slot can start the next vector. If the
 decision register is still full, the context repeats the same final pass
 eight cycles later, which does not count against the cap.
 
+Only a pass that makes a child uses the factor row, so the factor store is
+read at S1 of exactly those passes, and never for a hand-out pass (the one
+that extracts the leaf) or an idle slot. In the same way a context's diagonal
+cache is written at S2 only by a pass that makes a child in a running search,
+never while the context is idle.
+
 Memories
 --------
 
@@ -581,8 +587,11 @@ only for searches that are already running, which always end, and the vector
 stream waits only for a bundle that the factor stream delivers, so neither
 stream can deadlock the other.
 
-Which engine takes a vector is not specified. Decisions leave in completion
-order and carry the tag.
+A vector goes to the lowest-numbered engine whose waiting-vector register is
+empty and that has a free context (one that runs no search), or, when no
+engine has both, to the lowest-numbered engine whose waiting-vector register
+is empty. A register that is loaded in that cycle counts as full. Decisions
+leave in completion order and carry the tag.
 
 Egress
 ------
@@ -680,6 +689,9 @@ the stage that writes it holds that context (S2 for the diagonal cache, S6
 for the deepest and slicing nodes, S7 for the root, S8 to S11 for levels 2
 and 3, the valid bits and the spill store, the load for the vector), and
 stops an idle engine's loop. The factor broadcast slice has its own gate.
+The gate of a context's heap valid bits, which also clocks the spill store's
+valid bits and pops, opens in exactly the cycles where that context is at S0
+of a pass that pops or loads, or at S7 to S11 of a pass that descends.
 
 Floorplan and power
 -------------------

@@ -23,13 +23,13 @@ What each survivor changes
      - the engine shows no free context when its only free one is that
        context, so a vector goes to another engine with a free context
        instead
-     - open
+     - caught by the 1.2 bench on the RTL (below)
    * - 3
      - engine 1, context 6: the valid-bit clock gate no longer opens for S8
      - the level-2 valid bit misses its update only when the context's next
        S0 neither pops nor clears, which is a slicing or hand-out pass,
        after which the search never reads the heap again
-     - open
+     - caught by the 1.2 bench on the RTL (below)
    * - 6
      - engine 1: write enable of the level-4 register file held high
      - a write at every S11, also on passes that do not descend, on idle
@@ -57,14 +57,14 @@ What each survivor changes
      - engine 3: the factor store is read on hand-out passes too
      - the read data of a hand-out pass feeds only results that the pass
        drops, and every other pass reads again
-     - open
+     - caught by the 1.2 bench on the RTL (below)
    * - 99
      - engine 0, context 0: the level-1 diagonal cache is written whenever
        the slot passes S2 with a child level of 1, also while the context
        is idle
      - every search writes the entry in the pass that creates its first
        level-1 node, before any pass reads it
-     - open
+     - caught by the 1.2 bench on the RTL (below)
 
 New checks
 ----------
@@ -200,3 +200,89 @@ Gate-level
 The changed bench and register-file model pass sign-off's gate-level
 simulation on the synthesized and the final netlist (``signoff run
 signoff/kohuhu_sd.toml --only gatesim``, 24 of 24 items, 954 s).
+
+Release 1.2: checks for mutants 0, 3, 98 and 99
+-----------------------------------------------
+
+Each of the four breaks a rule that the specification now states, and the
+release 1.2 bench checks each rule on internal signals. The checks live in
+``eco/eco2_tb.patch``, in two modules that the bench binds into every
+``sd_engine`` and into ``sd_dispatch``. A netlist has neither module, so the
+gate-level runs and the sign-off's mutation run, which simulates a
+flattened copy of the RTL, go without them. Their figures therefore do not
+change, and the four still count as survivors there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Rule (specification section)
+     - Check
+   * - 0
+     - a vector goes to the lowest-numbered engine with an empty waiting
+       register and a free context (*Dispatcher*)
+     - ``ctx_free`` of every engine equals "some context not busy", a free
+       context loads the waiting vector at its slot, and the dispatcher's
+       choice follows the rule
+   * - 3
+     - the valid-bit gate opens in exactly the cycles where its context is
+       at S0 of a pass that pops or loads or at S7 to S11 of a pass that
+       descends (*Modes and test*)
+     - the gate enable of every context against those cycles, rebuilt from
+       the engine's S0 and S7 signals
+   * - 98
+     - the factor store is read at S1 of exactly the passes that make a
+       child (*Engine pipeline*)
+     - both factor register files' read enables at every S1
+   * - 99
+     - the diagonal cache is written only by a pass that makes a child in a
+       running search (*Engine pipeline*)
+     - the enable of every context's and level's diagonal gate
+
+Each mutant was applied by hand, as the mutation run describes it, to a copy
+of the 1.1 RTL, and ``+test=heap`` and ``+test=workload`` were run in
+Verilator. For mutant 0 the term of context 0 reads the busy bit of
+context 4. Every mutant fails both runs, and the first failing line of the
+heap run is:
+
+.. code-block:: text
+
+   [472000] %Error: kohuhu_sd_tb.sv:2145: Assertion failed in
+   kohuhu_sd_tb.dut.g_engine[0].u_engine.u_bench_rules: ctx_free 0 with busy
+   bits 11111110: an engine has a free context exactly when a context is not
+   busy
+
+   [422000] %Error: kohuhu_sd_tb.sv:2176: Assertion failed in
+   kohuhu_sd_tb.dut.g_engine[1].u_engine.u_bench_rules.g_rule_context[6]:
+   context 6: valid-bit gate enable 0, expected 1 (slot 6, descents of the
+   last four cycles 1111)
+
+   [479000] %Error: kohuhu_sd_tb.sv:2151: Assertion failed in
+   kohuhu_sd_tb.dut.g_engine[3].u_engine.u_bench_rules: factor store read
+   enables 0 1 at S1, expected 0 (only a pass that makes a child reads)
+
+   [766000] %Error: kohuhu_sd_tb.sv:2188: Assertion failed in
+   kohuhu_sd_tb.dut.g_engine[0].u_engine.u_bench_rules.g_rule_context[0].g_rule_level[1]:
+   context 0: diagonal cache gate of level 1 enable 1, expected 0 (busy 0,
+   S2 valid 0)
+
+The same patch adds two drop flag cases on ``heap_fill``. The backpressure
+run stalls ``dec_tready`` for 800 cycles with all 64 vectors sent, so that
+the flagged searches repeat their final passes, and then lets the beats out
+at 20%. The core reset run sends only the 27 searches that drop, with the
+port stalled, resets the core once ``DROPS`` reads at least 4, and requires
+all 27 to be lost. It then sends all 64 again under new tags. The engine
+check also requires every drop flag to be clear from the second cycle of a
+core reset. A copy of the 1.1 RTL whose flag ignores the reset fails the
+core reset run on that check:
+
+.. code-block:: text
+
+   [1968000] %Error: kohuhu_sd_tb.sv:2155: Assertion failed in
+   kohuhu_sd_tb.dut.g_engine[0].u_engine.u_bench_rules: drop flags 01011000
+   during a core reset, expected all clear
+
+All twelve runs pass on the 1.1 RTL (the 1.1 patches with
+``eco/eco2_tb.patch``) and on the 1.2 RTL (with ``eco/eco2_rtl.patch`` too).
+Neither case found a defect in 1.1. On both releases, 20 of the 27 flagged
+decisions of the backpressure case were held by ``dec_tready``.
