@@ -331,3 +331,85 @@ serious fault was found. The minor ones:
        ``CAP`` 8.
      - interface, *Resets* and *Decision stream*; bench ``+test=caps``
        checks bit 29 of every decision against the model
+
+Release 1.2: owed drops
+-----------------------
+
+Release 1.2 splits the heap's owed drop count into the three-bit low count
+and a six-bit count of fours, and sets the drop flag from the low count's two
+low bits (specification, *Owed drops*; interface, *Decision stream*). The
+change was read against the specification and the interface, with the RTL
+patch, the fix logic written over the flops' inverted outputs, and the
+spare-cell netlist of that logic. The hand-off was worked at low counts 0, 4,
+5, 6 and 7 and at counts of fours 0 and 63, the flag rule for owed changes
+of -1, 0, +1 and +2 with and without a four handed between the counts, the
+bound of 184 and its derivation, and a core reset with drops owed, up to the
+first cycle after it. The bound holds, because a window's drops are at most
+its merges plus the open nodes held at its start, there is one merge a cycle,
+and a context holds at most 23 open nodes at ``CAP`` 24. A read of ``DROPS``
+while drops are owed is short by the owed drops, which the interface's bound
+of 186 cycles covers. It is never below the flagged beats, because every
+cycle that sets a flag also passes a drop.
+
+Three checks were run for this review and are not kept in the repository.
+The fix logic and its spare-cell netlist were proved equal to the lines of
+the patch by SAT over all 8,192 values of the registers that they read, and
+the same proof fails on a copy whose event compares with +3. The owed count
+alone, in its 1.1 form, its 1.2 form and both forms of the fix, ran
+3,000,000 random cycles against an unbounded count, with merges of up to
+three drops, owed counts up to 184 (45 fours) and 70 core resets with drops
+owed. The three 1.2 forms agreed in every cycle, including the 2,792 cycles
+after a reset edge, where the drop register, both counts, the copy of the
+last cycle and the event were all 0. Release 1.1 failed from 8 owed, as it
+must. In the routed 1.2 netlist, the adder's new input, the next state of the
+count of fours and the event that the flag flops read were evaluated in each
+engine over every state of the registers behind them, and all match the
+patch. A copy with one gate of the fix rewired fails that check.
+
+No serious fault was found. The others:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - E1
+     - At 256 owed (low count 4 and 63 fours), a merge that drops two leaves
+       257 as 5 plus 63 fours. In the next cycle the adder reads 1 and the
+       count of fours steps from 63 to 0, so 256 owed drops are lost. The
+       specification says that the split count holds up to 259, but it is
+       exact only up to 256.
+     - minor
+     - No change to the design, since the bound is 184 and leaves 72 in
+       hand. The specification should give 256 as the largest owed count
+       that is kept.
+     - directed run of the owed count alone to 184 and 256 (exact) and to
+       257 (fails as worked)
+   * - E2
+     - The specification says that a merge drops at most three. When the
+       context's next pass has popped the store, the stored entries already
+       leave out the popped one, so the merge sees at most three of them and
+       two left over against room for three. Without the pop it sees at most
+       six against room for four. A merge therefore drops at most two, and
+       three is never reached.
+     - minor
+     - No change to the design, which is sized for three and stays correct.
+       The sentence in *Owed drops* should give two, with its two cases.
+     - the random run of the owed count alone drives 217,464 merges of three
+       through every form
+   * - E3
+     - The fix logic's header says that the equivalence proof of the ECO's
+       netlist against a synthesis of the 1.2 RTL checks that they agree.
+       The run in the 1.2 build ends INCONCLUSIVE ("no relation between the
+       registers was found"), and the count of fours of each heap in the
+       synthesis has no partner among the spare flops that hold it.
+     - moderate
+     - The proof is to be run again with the count of fours paired to its
+       spare flops and the reset named, and its verdict recorded. Until then
+       the netlist evidence is the check of the fix's own nets above, which
+       does not cover the rest of the layout.
+     - open
