@@ -30,14 +30,39 @@ every 1.0 cell and the clock tree are where 1.0 had them. For the chip:
   later metal-only fix (*Kohuhu-SD floorplan and power*, *Spare cells*).
   Their flops sit on ``core_clk`` leaves with every input tied low.
 
+Release 1.2
+-----------
+
+Release 1.2 makes ``DROPS`` count every drop (*Kohuhu-SD specification*,
+*Owed drops*). It was made as a metal-only ECO on the routed 1.1 database:
+every cell of 1.1, fill included, keeps its master, place and orientation,
+and the change rewires spare cells of 1.1 in metal and vias. For the chip:
+
+* Nothing changes at the pins. The outline, every pin shape and the
+  abstract's blockages are those of 1.1, and the port budgets are the same.
+* The masks that change are M2 to M7 and V1 to V6. No base layer (active,
+  gate, fin, diffusion, implants, wells, gate cut, local interconnect, V0) and
+  no M1 shape differs from 1.1, and every placed cell is the same
+  (``make eco2-masks``, run record *Release 1.2: the metal-only fix of the
+  owed drop count*).
+* 24 spare flops joined the scan chains: chains 8, 15, 19, 21 and 23 are
+  longer by 2, 8, 6, 3 and 5 flops, the longest chain has 1,098 flops, and
+  chains 21 and 23 changed their polarity at ``scan_out`` (``inverted`` and
+  ``same`` swap). ``kohuhu_sd_scan_chains.txt`` gives the table; 386 spare
+  flops stay on no chain.
+* The timing views are those of the 1.2 layout. The fix's logic sits on
+  register-to-register paths inside the block, so no port's timing arc
+  changes beyond the parasitics of rerouted nets.
+
 Views
 -----
 
-``make handoff`` builds every view of release 1.0 into ``build/flow/handoff/``
-and every view of release 1.1 into ``build/eco1/handoff/``, each from the
-routed database that its sign-off run judges (``final.odb``, with its DEF,
-GDS, netlist and parasitics; the ECO's is ``build/eco1/final.odb``). From a
-clean checkout the command runs the whole flow and the ECO first. Given a
+``make handoff`` builds every view of release 1.0 into ``build/flow/handoff/``,
+of release 1.1 into ``build/eco1/handoff/`` and of release 1.2 into
+``build/eco2/handoff/``, each from the routed database that its sign-off run
+judges (``final.odb``, with its DEF, GDS, netlist and parasitics; the ECOs'
+are ``build/eco1/final.odb`` and ``build/eco2/final.odb``). From a clean
+checkout the command runs the whole flow and both ECOs first. Given a
 routed database, the views take a few minutes.
 
 .. list-table::
@@ -302,7 +327,9 @@ The chain table of flow run ``1a0f707, final`` gives:
 
 That is 33,128 flops in all. In release 1.1 chain 15 has 1,090 flops,
 chain 19 1,067 (inverted), chain 21 1,089 (inverted) and chain 31 1,068,
-33,178 in all, and the spare flops are on no chain.
+33,178 in all, and the spare flops are on no chain. In release 1.2 chain 8
+has 1,068 flops, chain 15 1,098, chain 19 1,073 (inverted), chain 21 1,092
+and chain 23 1,071 (inverted), 33,202 in all, with 24 spare flops on chains.
 ``kohuhu_sd_scan_chains.txt`` gives the same table for each build, traced in
 the handed-off netlist.
 

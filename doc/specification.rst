@@ -370,14 +370,14 @@ decision-register bits and two output-buffer bits, with their logic.
 Owed drops
 ~~~~~~~~~~
 
-A merge keeps at least ``SPILL_DEPTH - 1`` entries of at most
-``SPILL_DEPTH + 2`` (the stored ones and two left over from level 5, less the
-one that the same context's next pass may have taken), so it drops at most
-three. The heap's drop register passes one drop a cycle to ``DROPS``, and the
-rest are owed and passed in the cycles that follow. Up to release 1.1 the
-owed count was three bits that saturated at 7, so a burst of merges that
-owed more than seven drops lost some of them. From release 1.2 every owed
-drop is passed.
+A merge drops at most two entries. When the same context's next pass has
+taken the spill head, that entry is already out of the stored ones, so at
+most three stored entries and two left over from level 5 meet room for
+three. Otherwise at most four and two meet room for four. The heap's drop
+register passes one drop a cycle to ``DROPS``, and the rest are owed and
+passed in the cycles that follow. Up to release 1.1 the owed count was three
+bits that saturated at 7, so a burst of merges that owed more than seven
+drops lost some of them. From release 1.2 every owed drop is passed.
 
 The count needs a bound. Let ``d(u)`` be the drops of the merge in cycle
 ``u``. The owed count after cycle ``t`` is the largest excess, over the
@@ -394,20 +394,22 @@ exceeds 184.
 For a metal-only change the 1.1 adder and its saturation stay, and the count
 is split into the three-bit low count ``drops_owed_q`` and a six-bit count of
 fours ``drops_owed_fours``: owed = ``drops_owed_q + 4 x drops_owed_fours``,
-which holds up to 259. The adder reads the low count less 4 when it is 5 to
-7, and the count of fours rises by one in the same cycle. It reads 4 when the
-low count is 0 and the count of fours is not, which then falls by one.
-Otherwise it reads the low count as it is. The adder then sees at most 4 owed
-and 3 new drops, so its result stays within 7 and never saturates. For
-example, with 6 owed and a merge that drops two, the adder reads 2 and the
-count of fours becomes 1, and the next cycle holds 3 plus one four, which is
-7 owed after one drop was passed.
+which keeps every count up to 256 (at 257 the count of fours would pass 63
+and wrap). The adder reads the low count less 4 when it is 5 to 7, and the
+count of fours rises by one in the same cycle. It reads 4 when the low count
+is 0 and the count of fours is not, which then falls by one. Otherwise it
+reads the low count as it is. The adder then sees at most 4 owed and 2 new
+drops, so its result stays within 7 and never saturates (as it would with 3
+new drops). For example, with 6 owed and a merge that drops two, the adder
+reads 2 and the count of fours becomes 1, and the next cycle holds 3 plus one
+four, which is 7 owed after one drop was passed.
 
 A merge that drops shows one cycle later as the drop register set with the
-owed count changed by 0 to +2, against -1 in a cycle without a new drop. A
-four handed between the two counts does not change the low count modulo 4,
-so the flag of the S12 context is set when the drop register is set and the
-low count's two low bits did not fall by exactly one from the cycle before.
+owed count changed by 0 or +1 (by up to +2 for a drop count of three, which
+the merge never gives), against -1 in a cycle without a new drop. A four
+handed between the two counts does not change the low count modulo 4, so the
+flag of the S12 context is set when the drop register is set and the low
+count's two low bits did not fall by exactly one from the cycle before.
 
 In the 1.1 layout the change takes spare cells alone, in metal: in each of
 the four heaps, six spare scan flops hold the count of fours, on a
