@@ -41,9 +41,9 @@ def main():
     except (OSError, ValueError) as error:
         sys.exit(f"handoff_scan_table: {error}")
     netlist.connect(asap7_output)
-    spare_flops = sum(1 for name, master in netlist.masters.items() if master.startswith("SDF")
-                      and args.spares and fnmatch.fnmatchcase(name.lstrip("\\"), args.spares))
-    scan_flops = sum(1 for master in netlist.masters.values() if master.startswith("SDF")) - spare_flops
+    spares = {name for name, master in netlist.masters.items() if master.startswith("SDF")
+              and args.spares and fnmatch.fnmatchcase(name.lstrip("\\"), args.spares)}
+    all_flops = sum(1 for master in netlist.masters.values() if master.startswith("SDF"))
 
     # chains as the netlist has them
     # The length and both ports come from tracing the netlist, and must
@@ -52,9 +52,11 @@ def main():
     # length and the inverters on the way.
     rows = []
     faults = []
+    chained_flops = set()
     for index, (clock, edge, length) in sorted(chains.items()):
         try:
-            flops, inverters = trace(netlist, index, scan_flops)
+            flops, inverters = trace(netlist, index, all_flops)
+            chained_flops.update(flops)
         except ValueError as error:
             faults.append(str(error))
             continue
@@ -68,6 +70,9 @@ def main():
         rows.append((str(index), clock, str(len(flops)), f"scan_in[{index}]", f"scan_out[{index}]", shift, polarity))
     if faults:
         sys.exit("handoff_scan_table: " + "; ".join(faults))
+    # A spare flop that a metal-only fix took is on a chain like any other.
+    spare_flops = len(spares - chained_flops)
+    scan_flops = all_flops - spare_flops
     chained = sum(int(row[2]) for row in rows)
     if chained != scan_flops:
         sys.exit(f"handoff_scan_table: {chained} flops on chains, {scan_flops} scan flops in the netlist")

@@ -169,10 +169,9 @@ def main():
         return fail(f"inputs not read: {error}")
     netlist.connect(asap7_output)
     scan_flops = {name for name, master in netlist.masters.items() if master.startswith("SDF")}
+    spares = set()
     if args.spares:
         spares = {name for name in scan_flops if fnmatch.fnmatchcase(name.lstrip("\\"), args.spares)}
-        scan_flops -= spares
-        print(f"netlist: {len(spares)} spare scan flops ({args.spares}) are on no chain by design")
     faults = []
     parity = {}
     chained = set()
@@ -195,6 +194,11 @@ def main():
             faults.append(f"chain {index} has {len(flops)} flops in the netlist, {length} in the report")
     with open(os.path.join(out, "chains.txt"), "w") as table:
         table.write("\n".join(rows) + "\n")
+    # A spare flop that a metal-only fix took is on a chain like any other.
+    if spares:
+        scan_flops -= spares - chained
+        print(f"netlist: {len(spares - chained)} spare scan flops ({args.spares}) are on no chain by design, "
+              f"{len(spares & chained)} on chains")
     outside = scan_flops - chained
     if outside and len(faults) == 0:
         faults.append(f"{len(outside)} scan flops on no chain (e.g. {sorted(outside)[0]})")
