@@ -154,9 +154,13 @@ check-power-sources: $(FLOW_DIR)/power_sources.toml
 	@cmp -s $< signoff/kohuhu_sd.power.toml || { echo "signoff/kohuhu_sd.power.toml differs from $<: copy it"; exit 1; }
 
 # the whole sign-off, outside CI: every stage to GDS, the 1.1 ECO on the 1.0
-# database, the hand-off views of both, the sign-off command on each
-# configuration (the current release first) and the project's own checks
-signoff: $(FLOW_DIR)/final.gds handoff check-power-sources eco1-handoff
+# database and the 1.2 ECO on the 1.1 database, the hand-off views of all
+# three, the sign-off command on each configuration (the current release
+# first) and the project's own checks. The runs go one at a time, because
+# one whole run at 8 cores already takes most of this machine's memory.
+signoff: $(FLOW_DIR)/final.gds handoff check-power-sources eco1-handoff eco2-handoff
+	signoff run signoff/kohuhu_sd_eco2.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+	$(MAKE) eco2-checks
 	signoff run signoff/kohuhu_sd_eco1.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	$(MAKE) eco1-checks
 	signoff run signoff/kohuhu_sd.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)

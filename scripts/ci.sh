@@ -1,8 +1,8 @@
 #!/usr/bin/env bash
-# The checks that every landing runs, in three parallel lanes: the function
-# checks of sign-off for releases 1.0 and 1.1 beside the full-size layout
-# flow, then the ECO of release 1.1 and the checks that need the layouts. Each check's log is in build/ci/; a check that cannot run
-# counts as failed.
+# The checks that every landing runs, in parallel lanes: the function checks
+# of sign-off for releases 1.0, 1.1 and 1.2 beside the full-size layout flow,
+# then the ECOs of releases 1.1 and 1.2 and the checks that need the layouts.
+# Each check's log is in build/ci/; a check that cannot run counts as failed.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -42,7 +42,16 @@ eco_function_lane() {
     --out build/signoff/ci_eco1_function -j 4
 }
 
-# lane 3: the flow at full size through detailed routing, and its own checks
+# lane 3: release 1.2's patched sources, the heap's owed-drop test on 1.1 and
+# 1.2, and sign-off's function checks on the 1.2 sources
+eco2_function_lane() {
+  step eco2_sources make eco2-sources
+  step eco2_drops_owed make -C tests/unit/heap drops-owed-check
+  step eco2_signoff_function signoff run signoff/kohuhu_sd_eco2.toml --only lock,design,bench,coverage,mutants \
+    --out build/signoff/ci_eco2_function -j 4
+}
+
+# lane 4: the flow at full size through detailed routing, and its own checks
 layout_lane() {
   step flow make ci-flow
   step power_sources make check-power-sources
@@ -61,6 +70,7 @@ step platform make platform
 
 function_lane &
 eco_function_lane &
+eco2_function_lane &
 layout_lane &
 wait
 
@@ -68,9 +78,16 @@ wait
 step eco1_flow make eco1
 step eco1_checks make eco1-checks
 
+# release 1.2: the metal-only ECO on the routed 1.1 database, its checks and
+# the mask comparison's own test
+step eco2_flow make eco2
+step eco2_checks make eco2-checks
+step eco2_masks_test make test-eco2-masks
+
 # checks that need the layout
 step signoff_early make early
 step eco1_signoff_early make eco1-early
+step eco2_signoff_early make eco2-early
 step equivalence make equiv
 
 passed=$(grep -l '^pass' "$out"/*.status 2>/dev/null | wc -l)
