@@ -385,8 +385,8 @@ No serious fault was found. The others:
        exact only up to 256.
      - minor
      - No change to the design, since the bound is 184 and leaves 72 in
-       hand. The specification should give 256 as the largest owed count
-       that is kept.
+       hand. The specification now gives 256 as the largest owed count that
+       is kept.
      - directed run of the owed count alone to 184 and 256 (exact) and to
        257 (fails as worked)
    * - E2
@@ -398,7 +398,7 @@ No serious fault was found. The others:
        three is never reached.
      - minor
      - No change to the design, which is sized for three and stays correct.
-       The sentence in *Owed drops* should give two, with its two cases.
+       *Owed drops* now gives two, with its two cases.
      - the random run of the owed count alone drives 217,464 merges of three
        through every form
    * - E3
@@ -408,8 +408,10 @@ No serious fault was found. The others:
        registers was found"), and the count of fours of each heap in the
        synthesis has no partner among the spare flops that hold it.
      - moderate
-     - The proof is to be run again with the count of fours paired to its
-       spare flops and the reset named, and its verdict recorded. Until then
-       the netlist evidence is the check of the fix's own nets above, which
-       does not cover the rest of the layout.
-     - open
+     - The header names the proof that sign-off's ``equiv`` check makes,
+       which pairs renamed registers by itself and proves every output,
+       register and macro input of the ECO's netlist equal to the 1.2
+       synthesis. The project's own run of the equivalence tool against the
+       RTL still ends without a proof and is listed as open.
+     - sign-off ``equiv`` (run record *Release 1.2: the metal-only fix of
+       the owed drop count*)
