@@ -33,26 +33,33 @@
    assign drops_left = drops_due - 4'(drops_due != 4'd0);
  
    always_ff @(posedge clk) begin
-@@ -704,8 +728,11 @@
+@@ -704,9 +728,12 @@
  
    // drop events
    // A merge that drops shows one cycle later as the drop register set with
 -  // no fewer drops owed than before. The flags are set from those registers,
 -  // at S12, so that they add no load to the merge.
+-  logic [2:0] drops_owed_last;
 +  // no fewer drops owed than before. The owed count changes by -1 to +2 in
 +  // a cycle with the drop register set, and the four handed between the
 +  // counts leaves it unchanged modulo 4, so the low two bits tell the
 +  // change. The flags are set from those registers, at S12, so that they
 +  // add no load to the merge.
-   logic [2:0] drops_owed_last;
++  logic [1:0] drops_owed_last;
    logic       drop_event;
    logic [2:0] s12_context;
-@@ -718,7 +745,7 @@
+ 
+@@ -714,11 +741,11 @@
+     if (rst) begin
+       drops_owed_last <= '0;
+     end else begin
+-      drops_owed_last <= drops_owed_q;
++      drops_owed_last <= drops_owed_q[1:0];
      end
    end
  
 -  assign drop_event = drop & (drops_owed_q >= drops_owed_last);
-+  assign drop_event = drop & (drops_owed_last[1:0] != drops_owed_q[1:0] + 2'd1);
++  assign drop_event = drop & (drops_owed_last != drops_owed_q[1:0] + 2'd1);
    assign s12_context = slot - 3'd4;
  
    // S11 pair word writes, one half each
