@@ -67,7 +67,7 @@ $(ECO2_DIR)/final.def $(ECO2_DIR)/final.v $(ECO2_DIR)/final_slow.spef $(ECO2_DIR
 # GDS and the hand-off views, made by the 1.0 rules on the ECO's folder
 eco2-gds: $(ECO2_DIR)/final.odb
 	$(MAKE) gds FLOW_DIR=$(ECO2_DIR) -o $(ECO2_DIR)/final.odb -o $(PLATFORM_DIR)/reduction.txt
-eco2: $(ECO2_DIR)/final.odb eco2-gds
+eco2: $(ECO2_DIR)/synth.v $(ECO2_DIR)/final.odb eco2-gds
 eco2-handoff: eco2
 	$(MAKE) handoff FLOW_DIR=$(ECO2_DIR) SCAN_TABLE_FLAGS="--spares 'spare_*'" -o $(ECO2_DIR)/final.odb \
 	  -o $(PLATFORM_DIR)/reduction.txt
