@@ -134,6 +134,10 @@ def main():
         spares[name] = (master, layout.at(name), f"r{match.group(1)}_c{match.group(2)}")
     print(f"free spares: {len(spares)}")
 
+    # tie-low nets of the clusters, at their tie cells
+    tie_nets = [(design.pins[name]["L"], layout.at(name)) for name in design.pins
+                if SPARE.match(plain(name)) and design.masters[name].startswith("TIELO")]
+
     # free-running clock leaves
     # Walked from the clock port through buffers and inverters only, so a
     # leaf behind a clock gate is never taken.
@@ -330,6 +334,13 @@ def main():
         for load, pin in adder:
             lines.append(f"  {{{plain(load)}}} {pin} {{{bound['low2_n']}}}")
         lines.append(f"  {{{plain(event[0])}}} Y {{}}")
+
+        # The copy of the owed count's last value keeps two bits in 1.2. The
+        # third flop of 1.1 stays, with its data pin tied low at the nearest
+        # cluster, so that it holds 0, as the RTL has it.
+        third = inst(f"{heap}drops_owed_last[2]$_DFF_P_")
+        tie = min(tie_nets, key=lambda item: distance(item[1], layout.at(third)))[0]
+        lines.append(f"  {{{plain(third)}}} D {{{tie}}}")
 
         # clocks and scan
         for bit in range(6):
