@@ -23,13 +23,15 @@ What each survivor changes
      - the engine shows no free context when its only free one is that
        context, so a vector goes to another engine with a free context
        instead
-     - caught by the 1.2 bench on the RTL (below)
+     - open: a check bound into the design caught it, but sign-off refuses
+       a bench that reaches inside the design (below)
    * - 3
      - engine 1, context 6: the valid-bit clock gate no longer opens for S8
      - the level-2 valid bit misses its update only when the context's next
        S0 neither pops nor clears, which is a slicing or hand-out pass,
        after which the search never reads the heap again
-     - caught by the 1.2 bench on the RTL (below)
+     - open: a check bound into the design caught it, but sign-off refuses
+       a bench that reaches inside the design (below)
    * - 6
      - engine 1: write enable of the level-4 register file held high
      - a write at every S11, also on passes that do not descend, on idle
@@ -57,14 +59,16 @@ What each survivor changes
      - engine 3: the factor store is read on hand-out passes too
      - the read data of a hand-out pass feeds only results that the pass
        drops, and every other pass reads again
-     - caught by the 1.2 bench on the RTL (below)
+     - open: a check bound into the design caught it, but sign-off refuses
+       a bench that reaches inside the design (below)
    * - 99
      - engine 0, context 0: the level-1 diagonal cache is written whenever
        the slot passes S2 with a child level of 1, also while the context
        is idle
      - every search writes the entry in the pass that creates its first
        level-1 node, before any pass reads it
-     - caught by the 1.2 bench on the RTL (below)
+     - open: a check bound into the design caught it, but sign-off refuses
+       a bench that reaches inside the design (below)
 
 New checks
 ----------
@@ -204,13 +208,28 @@ signoff/kohuhu_sd.toml --only gatesim``, 24 of 24 items, 954 s).
 Release 1.2: checks for mutants 0, 3, 98 and 99
 -----------------------------------------------
 
-Each of the four breaks a rule that the specification now states, and the
-release 1.2 bench checks each rule on internal signals. The checks live in
-``eco/eco2_tb.patch``, in two modules that the bench binds into every
-``sd_engine`` and into ``sd_dispatch``. A netlist has neither module, so the
-gate-level runs and the sign-off's mutation run, which simulates a
-flattened copy of the RTL, go without them. Their figures therefore do not
-change, and the four still count as survivors there.
+Each of the four breaks a rule that the specification now states. A first
+version of the release 1.2 bench checked each rule on internal signals, in
+two modules that it bound into every ``sd_engine`` and into ``sd_dispatch``,
+and each mutant, applied by hand to the RTL, failed it (below). Sign-off's
+``design`` check then refused that bench, because a bench may not reach
+inside the design:
+
+.. code-block:: text
+
+   FAIL  design       13 of 14 items passed
+         fail bench/inside: 2 places where the bench reaches inside the design:
+         build/eco2/tb/kohuhu_sd_tb.sv:2237 bind sd_engine,
+         build/eco2/tb/kohuhu_sd_tb.sv:2256 bind sd_dispatch
+
+The bound modules were taken out of ``eco/eco2_tb.patch`` again, with the
+check that every drop flag is clear from the second cycle of a core reset.
+The sign-off's mutation run simulates a flattened copy of the RTL, where
+such modules would have had nothing to bind to in any case, so its figures
+are those of 1.1 and the four stay open. What a check of each rule at the
+ports or in the register-file models would need was not found: each rule
+is about an enable or a choice that no port and no register file shows.
+The rules and the checks that were tried:
 
 .. list-table::
    :header-rows: 1
@@ -240,8 +259,8 @@ change, and the four still count as survivors there.
      - the enable of every context's and level's diagonal gate
 
 Each mutant was applied by hand, as the mutation run describes it, to a copy
-of the 1.1 RTL, and ``+test=heap`` and ``+test=workload`` were run in
-Verilator. For mutant 0 the term of context 0 reads the busy bit of
+of the 1.1 RTL, and ``+test=heap`` and ``+test=workload`` of that first
+bench were run in Verilator. For mutant 0 the term of context 0 reads the busy bit of
 context 4. Every mutant fails both runs, and the first failing line of the
 heap run is:
 
@@ -271,10 +290,13 @@ run stalls ``dec_tready`` for 800 cycles with all 64 vectors sent, so that
 the flagged searches repeat their final passes, and then lets the beats out
 at 20%. The core reset run sends only the 27 searches that drop, with the
 port stalled, resets the core once ``DROPS`` reads at least 4, and requires
-all 27 to be lost. It then sends all 64 again under new tags. The engine
-check also requires every drop flag to be clear from the second cycle of a
-core reset. A copy of the 1.1 RTL whose flag ignores the reset fails the
-core reset run on that check:
+all 27 to be lost. It then sends all 64 again under new tags, so that a
+late decision of a cut search, or a flag carried into the next search of a
+context, fails the run. The first version also checked inside the engines
+that every drop flag is clear from the second cycle of a core reset, and a
+copy of the 1.1 RTL whose flag ignores the reset failed that check. It went
+with the bound modules. At the ports that copy passes, because the next
+search's load clears the flag before any decision can carry it:
 
 .. code-block:: text
 
@@ -282,7 +304,8 @@ core reset run on that check:
    kohuhu_sd_tb.dut.g_engine[0].u_engine.u_bench_rules: drop flags 01011000
    during a core reset, expected all clear
 
-All twelve runs pass on the 1.1 RTL (the 1.1 patches with
-``eco/eco2_tb.patch``) and on the 1.2 RTL (with ``eco/eco2_rtl.patch`` too).
-Neither case found a defect in 1.1. On both releases, 20 of the 27 flagged
+All twelve runs of the first version passed on the 1.1 RTL (the 1.1
+patches with the bench patch) and on the 1.2 RTL, and the final version has
+the same stimulus and port checks without the bound modules. Neither case
+found a defect in 1.1. On both releases, 20 of the 27 flagged
 decisions of the backpressure case were held by ``dec_tready``.
