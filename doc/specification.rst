@@ -413,10 +413,13 @@ count's two low bits did not fall by exactly one from the cycle before.
 
 In the 1.1 layout the change takes spare cells alone, in metal: in each of
 the four heaps, six spare scan flops hold the count of fours, on a
-free-running leaf of ``core_clk`` and spliced into the scan chains, and about
-70 spare gates make its logic, the adder's new input and the flag's new drop
-event. The ``DROPS`` counter itself is unchanged and still adds one drop an
-engine a cycle.
+free-running leaf of ``core_clk`` and spliced into the scan chains, and 73
+spare gates make its logic, the adder's new input and the flag's new drop
+event. The copy of the owed count of the last cycle keeps only the two bits
+that the event reads, so the third flop of 1.1 gets its data pin tied low and
+holds 0, and the 1.1 gates of the old drop event keep their places with their
+outputs open. The ``DROPS`` counter itself is unchanged and still adds one
+drop an engine a cycle.
 
 No input at the ports makes a merge drop more than one entry. A search holds
 at most 23 open nodes at ``CAP`` 24, so the 31 heap slots are never all full
