@@ -318,3 +318,15 @@ net ``spare_r<row>_c<column>_low``. The gates and ties are marked
 dont-touch so that repair leaves them alone, and a fix clears the mark on
 the cells it rewires. The flops are left unmarked, because the tree builder
 stops at a marked flop.
+
+Release 1.2 made the first metal-only fix with them (run record *Release 1.2:
+the metal-only fix of the owed drop count*). It took 317 spares from 50
+clusters, 73 gates and 6 flops for each of the four heaps and one inverter
+more, and left 1,938. The reach of a spare, the distance from it to the
+nearest other pin of each of its nets, had a median of 15.3 um, and 114
+spares (36%) were within the 13.5 um above. The longest was 64.6 um. A fix of
+a few gates finds its spares within that distance (each heap's owed count
+flops have a spare within 3.3 to 6.1 um), but one that needs more AO22 than a
+tile holds draws from clusters up to five pitches away. The added delay did
+not matter for that fix, which reads only registers: its worst path kept 91.9
+ps of setup slack.

@@ -20,3 +20,8 @@ time_utc,commit,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc_markers
 2026-12-21 08:50,75beca4,eco1,12.60,0.00,4.74,,0,29169,68,"release 1.1 ECO on the 1.0 final database (make eco1 in a clean checkout, byte-identical to the working build): 50 flops, 320 gates, 69 taps, 1 output buffer, 205 spare clusters (2,665 cells) added, no 1.0 cell moved; the incremental global route reports no overflow, the router no marker; input of the whole sign-off run of the 1.1 configuration"
 2026-12-21 09:54,8a5b07b,final,12.63,0.00,4.72,,0,28811,67,"1.0 flow from synthesis in a clean checkout by make signoff (run close11), 8 threads, 12 minutes to GDS; same flow figures as b564119; final.def SHA-256 fe65a4142d71dd9c5f48d2a6e47bd948d145afc19105379fd22a58993579f9e1"
 2026-12-21 09:58,8a5b07b,eco1,12.60,0.00,4.74,,0,29169,68,"release 1.1 ECO on that database in the same make signoff (run close11), 101 s; same figures as 75beca4; final.def SHA-256 78b3d2aa25391c84a60eb50d25c5a6049aee48833cde8b17c150f8a7229df0d5; input of close11 and release11"
+2026-12-21 16:13,uncommitted,eco2,-72.28,-118.05,4.59,,,,68,"release 1.2 fix, first try: the fix synthesized with its budget in the wrong unit (91 gates a heap, reset at the first level) and the reset read at the 1.1 tap of the reset flop (290 um net); reset path misses setup"
+2026-12-21 16:18,uncommitted,eco2,-126.39,-257.09,3.51,,,,68,"release 1.2 fix, second try: reset read at the nearest copy on the reset tree, still at the first level of the fix, now behind four tree buffers"
+2026-12-21 16:21,uncommitted,eco2,-10.90,-10.90,4.92,,,,68,"release 1.2 fix, third try: budget of 300 ps in the right unit, reset 200 ps late (69 gates a heap, 13 levels); misses on drops_owed_q[2] to a count-of-fours flop on an early leaf"
+2026-12-21 16:23,uncommitted,eco2,12.55,0.00,3.99,,0,,68,"release 1.2 fix with a budget of 240 ps, reset 160 ps late (73 gates a heap, 8 levels); 317 spares, no cell added or moved, no router marker; kept (runs/eco2.rst)"
+2026-12-21 18:45,0b3f79c,eco2,12.55,0.00,4.11,,0,,68,"release 1.2 fix as it stands: the third flop of each heap's last owed count tied low at the nearest cluster; make eco2 in a clean checkout by make signoff (run close12), DEF identical to the working build; final.def SHA-256 77cdfde5752f1eb54681bdcb58746f4271b89ad5b28bac614180ad4ddf92a85f; the 1.0 and 1.1 DEFs have the SHA-256 of their releases (fe65a414..., 78b3d2aa...); input of close12"
