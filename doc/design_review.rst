@@ -404,8 +404,8 @@ No serious fault was found. The others:
    * - E3
      - The fix logic's header says that the equivalence proof of the ECO's
        netlist against a synthesis of the 1.2 RTL checks that they agree.
-       The run in the 1.2 build ends INCONCLUSIVE ("no relation between the
-       registers was found"), and the count of fours of each heap in the
+       The project's run of the equivalence tool on the 1.2 build ends
+       without a proof, and the count of fours of each heap in the
        synthesis has no partner among the spare flops that hold it.
      - moderate
      - The header names the proof that sign-off's ``equiv`` check makes,

@@ -293,7 +293,8 @@ which never uses the heap, so the drop flag is always 0. Each search starts
 with the flag clear, whatever its context's last search did. A core reset
 clears the flag of every context along with the searches, and a search that
 a core reset ends sends no decision. ``ID`` reads the same value in releases
-1.0 and 1.1, so software cannot tell from the block whether bit 29 is there.
+1.0, 1.1 and 1.2, so software cannot tell from the block whether bit 29 is
+there, or whether ``DROPS`` counts past seven owed drops.
 
 Registers
 ---------
