@@ -155,19 +155,16 @@ check-power-sources: $(FLOW_DIR)/power_sources.toml
 
 # the whole sign-off, outside CI: every stage to GDS, the 1.1 ECO on the 1.0
 # database and the 1.2 ECO on the 1.1 database, the hand-off views of all
-# three, the sign-off command on each configuration and the project's own
-# checks. The current release runs first on SIGNOFF_CORES; the two earlier
-# ones then run side by side on half as many each, since one whole run at
-# 8 cores takes about 30 GB, and three would not fit this machine's memory.
-SIDE_CORES = $(shell echo $$(( $(SIGNOFF_CORES) / 2 > 0 ? $(SIGNOFF_CORES) / 2 : 1 )))
+# three, the sign-off command on each configuration (the current release
+# first) and the project's own checks. The runs go one at a time: the 1.1
+# and 1.0 runs side by side on 4 cores each took this machine's 47 GB, and
+# the 1.1 run was killed (runs/eco2.rst).
 signoff: $(FLOW_DIR)/final.gds handoff check-power-sources eco1-handoff eco2-handoff
 	signoff run signoff/kohuhu_sd_eco2.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	$(MAKE) eco2-checks
-	signoff run signoff/kohuhu_sd_eco1.toml -j $(SIDE_CORES) $(SIGNOFF_FLAGS) > build/signoff_eco1.log 2>&1 & first=$$!; \
-	signoff run signoff/kohuhu_sd.toml -j $(SIDE_CORES) $(SIGNOFF_FLAGS) > build/signoff_1.0.log 2>&1; second=$$?; \
-	wait $$first; first=$$?; cat build/signoff_eco1.log build/signoff_1.0.log; \
-	test $$first -eq 0 && test $$second -eq 0
+	signoff run signoff/kohuhu_sd_eco1.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	$(MAKE) eco1-checks
+	signoff run signoff/kohuhu_sd.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	$(MAKE) check-floorplan check-gds check-scan check-reset check-vt equiv
 
 # what every landing runs: the README's test command

@@ -31,3 +31,19 @@ kohuhu_sd_eco1,setup_slack_ns,0.019023
 kohuhu_sd_eco1,synth_cells,103759
 kohuhu_sd_eco1,timed_endpoints,140112
 kohuhu_sd_eco1,wire_length_um,910604
+kohuhu_sd_eco2,bench_cycles_per_vector,5.76
+kohuhu_sd_eco2,bench_latency_cycles,197
+kohuhu_sd_eco2,cell_area_um2,22602.9
+kohuhu_sd_eco2,core_area_um2,42719.4
+kohuhu_sd_eco2,die_area_um2,44096.9
+kohuhu_sd_eco2,die_aspect,1.49074
+kohuhu_sd_eco2,excepted_endpoints,500
+kohuhu_sd_eco2,exceptions,10
+kohuhu_sd_eco2,hold_slack_ns,0.00323
+kohuhu_sd_eco2,max_delays_ns,13.37
+kohuhu_sd_eco2,period_ns,0.87
+kohuhu_sd_eco2,power_mw,118.977
+kohuhu_sd_eco2,setup_slack_ns,0.018452
+kohuhu_sd_eco2,synth_cells,103489
+kohuhu_sd_eco2,timed_endpoints,140200
+kohuhu_sd_eco2,wire_length_um,918652
