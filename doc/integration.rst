@@ -38,8 +38,10 @@ Release 1.2 makes ``DROPS`` count every drop (*Kohuhu-SD specification*,
 every cell of 1.1, fill included, keeps its master, place and orientation,
 and the change rewires spare cells of 1.1 in metal and vias. For the chip:
 
-* Nothing changes at the pins. The outline, every pin shape and the
-  abstract's blockages are those of 1.1, and the port budgets are the same.
+* Nothing changes at the pins. The outline and every pin shape are those
+  of 1.1 (``kohuhu_sd_pins.txt`` is the same), and the port budgets are the
+  same. The abstract's blockages on the routing layers follow the rerouted
+  wires, so they differ from 1.1's in small places.
 * The masks that change are M2 to M7 and V1 to V6. No base layer (active,
   gate, fin, diffusion, implants, wells, gate cut, local interconnect, V0) and
   no M1 shape differs from 1.1, and every placed cell is the same

@@ -133,8 +133,8 @@ equal the entries dropped and that nothing is still owed. The runs use
 .. code-block:: text
 
    cd tests/unit/heap
-   make drops-owed RTL=<rtl folder> BUILD=/var/cache/kohuhu-eco2/helperA/heap
-   make drops-owed-check BUILD=/var/cache/kohuhu-eco2/helperA/heap
+   make drops-owed RTL=<rtl folder>
+   make drops-owed-check
 
 ``drops-owed-check`` makes the 1.1 and 1.2 sources from the committed
 patches (or takes ``ECO1_RTL`` and ``ECO2_RTL``), runs the test on both, and
