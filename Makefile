@@ -15,8 +15,8 @@ export FLOW_HOME THREADS PLATFORM_DIR FLOW_DIR
 
 include tools/tools.mk
 
-.PHONY: all ci signoff check-power-sources platform synth floorplan place cts route eco final gds check-gds test-check-gds handoff equiv ci-flow check-floorplan test-check-floorplan early picture picture-routed picture-floorplan clean-flow FORCE
-all: place
+.PHONY: all ci signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-2.0 check-power-sources platform synth floorplan place cts route eco final gds check-gds test-check-gds handoff equiv ci-flow check-floorplan test-check-floorplan early picture picture-routed picture-floorplan clean-flow FORCE
+all: final eco2 r2
 
 # content stamps
 # A stage is redone when the content of an input changes, not its date: each
@@ -48,14 +48,35 @@ $(PLATFORM_DIR)/reduction.txt: $(call stamps,scripts/make_platform.py)
 	python3 scripts/make_platform.py --out $(PLATFORM_DIR)
 $(PLATFORM_FILES): $(PLATFORM_DIR)/reduction.txt
 
+# speed grade
+# Releases 1.0 to 1.2 are the 1.15 GHz grade, the default. Release 2.0's
+# rules (mk/release2.mk) run this Makefile again with GRADE=1250, its own
+# FLOW_DIR and RTL_DIR, the folder of its patched sources. The grade's
+# settings are a stamp of their own, so a stage is redone when they change.
+GRADE ?= 1150
+CORE_PERIOD_1150 := 870
+CORE_PERIOD_1250 := 800
+CORE_PERIOD := $(CORE_PERIOD_$(GRADE))
+ifeq ($(CORE_PERIOD),)
+$(error no speed grade $(GRADE))
+endif
+export GRADE CORE_PERIOD
+GRADE_STAMP := $(if $(filter 1150,$(GRADE)),,$(HASH)/grade.txt)
+$(HASH)/grade.txt: FORCE
+	@mkdir -p $(dir $@)
+	@echo "GRADE=$(GRADE) CORE_PERIOD=$(CORE_PERIOD)" | cmp -s - $@ 2>/dev/null \
+	  || echo "GRADE=$(GRADE) CORE_PERIOD=$(CORE_PERIOD)" > $@
+
 # synthesis
+RTL_DIR ?=
 RTL_FILES := $(shell python3 scripts/rtl_files.py 2>/dev/null)
+RTL_SOURCES := $(addprefix $(RTL_DIR),$(RTL_FILES))
 SDC := constraints/kohuhu_sd.sdc
 synth: $(FLOW_DIR)/synth.v
-$(FLOW_DIR)/synth.v: $(call stamps,$(RTL_FILES) $(SDC) $(SYNTH_SCRIPT) scripts/synth_summary.py \
-    $(PLATFORM_DIR)/asap7_tech_7m.lef $(PLATFORM_DIR)/setRC.tcl) $(HASH)/tools.versions
+$(FLOW_DIR)/synth.v: $(call stamps,$(RTL_SOURCES) $(SDC) $(SYNTH_SCRIPT) scripts/synth_summary.py \
+    $(PLATFORM_DIR)/asap7_tech_7m.lef $(PLATFORM_DIR)/setRC.tcl) $(HASH)/tools.versions $(GRADE_STAMP)
 	@mkdir -p $(FLOW_DIR)
-	python3 scripts/rtl_files.py > $(FLOW_DIR)/rtl_files.txt
+	python3 scripts/rtl_files.py | sed 's|^|$(RTL_DIR)|' > $(FLOW_DIR)/rtl_files.txt
 	$(call run_stage,synth,$(SYNTHESIZE) $(FLOW_DIR)/rtl_files.txt $(FLOW_DIR) $(PLATFORM_DIR))
 	python3 scripts/synth_summary.py $@ --max-slvt 35 --out $(REPORTS)/synth_summary.txt
 
@@ -63,7 +84,7 @@ $(FLOW_DIR)/synth.v: $(call stamps,$(RTL_FILES) $(SDC) $(SYNTH_SCRIPT) scripts/s
 # Each stage reads the database of the one before and writes its own.
 LAYOUT_COMMON := flow/libraries.tcl $(PLATFORM_FILES)
 define layout_stage
-$(FLOW_DIR)/$(1): $(call stamps,flow/$(2).tcl $(LAYOUT_COMMON) $(3)) $(HASH)/tools.versions
+$(FLOW_DIR)/$(1): $(call stamps,flow/$(2).tcl $(LAYOUT_COMMON) $(3)) $(HASH)/tools.versions $(GRADE_STAMP)
 	$$(call run_stage,$(2),$(LAYOUT) flow/$(2).tcl)
 endef
 $(eval $(call layout_stage,1_floorplan.odb,floorplan,$(FLOW_DIR)/synth.v $(SDC)))
@@ -154,18 +175,27 @@ check-power-sources: $(FLOW_DIR)/power_sources.toml
 	@cmp -s $< signoff/kohuhu_sd.power.toml || { echo "signoff/kohuhu_sd.power.toml differs from $<: copy it"; exit 1; }
 
 # the whole sign-off, outside CI: every stage to GDS, the 1.1 ECO on the 1.0
-# database and the 1.2 ECO on the 1.1 database, the hand-off views of all
-# three, the sign-off command on each configuration (the current release
-# first) and the project's own checks. The runs go one at a time: the 1.1
-# and 1.0 runs side by side on 4 cores each took this machine's 47 GB, and
-# the 1.1 run was killed (runs/eco2.rst).
-signoff: $(FLOW_DIR)/final.gds handoff check-power-sources eco1-handoff eco2-handoff
-	signoff run signoff/kohuhu_sd_eco2.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
-	$(MAKE) eco2-checks
-	signoff run signoff/kohuhu_sd_eco1.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
-	$(MAKE) eco1-checks
-	signoff run signoff/kohuhu_sd.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+# database, the 1.2 ECO on the 1.1 database and the 2.0 flow, the hand-off
+# views of each, the sign-off command on each configuration (the newest
+# release first) and the project's own checks. The runs go one at a time:
+# the 1.1 and 1.0 runs side by side on 4 cores each took this machine's
+# 47 GB, and the 1.1 run was killed (runs/eco2.rst). Each configuration also
+# has a target of its own, since the four runs take longer than a working
+# session (README).
+SIGNOFF_RUN = signoff run -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+signoff: signoff-2.0 signoff-1.2 signoff-1.1 signoff-1.0
+signoff-1.0: $(FLOW_DIR)/final.gds $(HANDOFF)/manifest.sha256 check-power-sources
+	$(SIGNOFF_RUN) signoff/kohuhu_sd.toml
 	$(MAKE) check-floorplan check-gds check-scan check-reset check-vt equiv
+signoff-1.1: eco1-handoff check-power-sources
+	$(SIGNOFF_RUN) signoff/kohuhu_sd_eco1.toml
+	$(MAKE) eco1-checks
+signoff-1.2: eco2-handoff check-power-sources
+	$(SIGNOFF_RUN) signoff/kohuhu_sd_eco2.toml
+	$(MAKE) eco2-checks
+signoff-2.0: r2-handoff eco2 check-power-sources
+	$(SIGNOFF_RUN) signoff/kohuhu_sd_1250.toml
+	$(MAKE) r2-checks
 
 # what every landing runs: the README's test command
 ci:
@@ -227,4 +257,5 @@ include mk/handoff.mk
 ifeq ($(FLOW_DIR),build/flow)
 include mk/eco1.mk
 include mk/eco2.mk
+include mk/release2.mk
 endif

@@ -14,12 +14,27 @@ if {$mode ni {func shift flow}} {
   error "kohuhu_sd.sdc: unknown mode $mode"
 }
 
+# speed grade
+# The core clock's period in ps: 870 for releases 1.0 to 1.2, the default,
+# and 800 for the 1.25 GHz grade of release 2.0, which sets CORE_PERIOD
+# (sign-off's mode variable, or the environment in synthesis and layout).
+if {[info exists ::CORE_PERIOD]} {
+  set grade_period $::CORE_PERIOD
+} elseif {[info exists ::env(CORE_PERIOD)]} {
+  set grade_period $::env(CORE_PERIOD)
+} else {
+  set grade_period 870
+}
+if {$grade_period ni {870 800}} {
+  error "kohuhu_sd.sdc: no speed grade with a core period of $grade_period ps"
+}
+
 # clocks
 if {$mode eq "shift"} {
   set core_period 10000
   set fab_period 10000
 } else {
-  set core_period 870
+  set core_period $grade_period
   set fab_period 2500
 }
 create_clock -name core_clk -period $core_period [get_ports core_clk]

@@ -25,14 +25,24 @@ foreach {corner tag} {slow SS fast FF} {
   read_liberty -corner $corner $nldm/fakeregfile_64x64.lib
 }
 
+# speed grade
+# 1150 for releases 1.0 to 1.2, 1250 for release 2.0
+set ::grade [expr {[info exists ::env(GRADE)] ? $::env(GRADE) : 1150}]
+
 # cells the steps may add or resize to
-# As in synthesis: thin cells stay out for routing, SLVT gives no flops or
-# clock gates, and RVT is only there for the constraints' port driver.
-set_dont_use {
+# As in synthesis: thin cells stay out for routing, SLVT gives no clock
+# gates, and RVT is only there for the constraints' port driver. The
+# 1.15 GHz grade keeps SLVT off the flops too, for hold margin; at 1.25 GHz
+# repair may take SLVT flops where hold allows.
+set dont_use {
   *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_*
   DFFHQx4_* DFFLQx4_* DHL* DLL*
-  *DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL
+  ICG*_ASAP7_75t_SL
   *_ASAP7_75t_R
 }
+if {$::grade ne "1250"} {
+  lappend dont_use *DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL
+}
+set_dont_use $dont_use
 source $platform/setRC.tcl
 set_extraction_rules_file $platform/rcx_patterns.rules
