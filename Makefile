@@ -93,7 +93,7 @@ $(eval $(call layout_stage,3_grid.odb,grid,$(FLOW_DIR)/2_macros.odb))
 $(eval $(call layout_stage,4_scan.odb,scan_swap,$(FLOW_DIR)/3_grid.odb))
 $(eval $(call layout_stage,5_global.odb,global_place,$(FLOW_DIR)/4_scan.odb $(SDC)))
 $(eval $(call layout_stage,5_stitched.odb,scan_stitch,$(FLOW_DIR)/5_global.odb))
-$(eval $(call layout_stage,6_placed.odb,detail_place,$(FLOW_DIR)/5_stitched.odb $(SDC)))
+$(eval $(call layout_stage,6_placed.odb,detail_place,$(FLOW_DIR)/5_stitched.odb $(SDC) flow/spares.tcl flow/eco1_spares.tcl))
 $(eval $(call layout_stage,7_cts.odb,cts,$(FLOW_DIR)/6_placed.odb $(SDC) flow/timing_setup.tcl $(LAYOUT_HOOKS)))
 $(eval $(call layout_stage,8_groute.odb,global_route,$(FLOW_DIR)/7_cts.odb $(SDC) flow/timing_setup.tcl flow/route_layers.tcl))
 $(eval $(call layout_stage,9_route.odb,detail_route,$(FLOW_DIR)/8_groute.odb $(REPORTS)/groute_check.txt $(SDC) \

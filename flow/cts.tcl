@@ -222,7 +222,10 @@ proc clock_port {net} {
   }
   return ""
 }
-proc is_scan_flop {inst} { regexp {^SDF[HL]} [[$inst getMaster] getName] }
+# Spare flops stay out of the chains, with their shift enable tied low.
+proc is_scan_flop {inst} {
+  expr {[regexp {^SDF[HL]} [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]}
+}
 proc fast_arrival {net} {
   set term [net_driver $net]
   if {$term eq ""} { return 0.0 }

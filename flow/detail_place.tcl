@@ -20,6 +20,13 @@ detailed_placement
 improve_placement
 check_placement -verbose
 
+# spare clusters
+# Release 2.0 places its spares here, before the tree and the routes, so
+# that a later metal-only fix finds them on the clock tree and the grid.
+if {$::grade eq "1250"} {
+  source flow/spares.tcl
+}
+
 # reports
 estimate_parasitics -placement
 report_worst_slack -max > $reports/place_slack.txt
