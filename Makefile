@@ -117,8 +117,13 @@ $(REPORTS)/stages.txt: $(call stamps,flow/report_stages.tcl $(LAYOUT_COMMON) $(F
     $(HASH)/tools.versions
 	$(call run_stage,report_stages,$(LAYOUT) flow/report_stages.tcl)
 
+# every path class into or out of a register file
+$(REPORTS)/register_file_paths.txt: $(call stamps,flow/report_register_file_paths.tcl flow/report_stages.tcl \
+    $(LAYOUT_COMMON) $(FLOW_DIR)/6_placed.odb $(SDC)) $(HASH)/tools.versions
+	$(call run_stage,report_register_file_paths,$(LAYOUT) flow/report_register_file_paths.tcl)
+
 floorplan: $(FLOW_DIR)/3_grid.odb
-place: $(FLOW_DIR)/6_placed.odb $(REPORTS)/stages.txt
+place: $(FLOW_DIR)/6_placed.odb $(REPORTS)/stages.txt $(REPORTS)/register_file_paths.txt
 
 # skew and insertion of each clock, registers and register files apart
 define clock_report
