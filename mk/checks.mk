@@ -11,7 +11,7 @@ checks: check-vt check-scan check-reset
 # threshold flavours
 check-vt:
 	@mkdir -p $(CHECKS_DIR)
-	python3 scripts/check_vt.py --netlist $(FLOW_DIR)/final.v --max-slvt 35 --out $(CHECKS_DIR)/vt.txt
+	python3 scripts/check_vt.py --netlist $(FLOW_DIR)/final.v --max-slvt 35 --out $(CHECKS_DIR)/vt.txt $(VT_FLAGS)
 test-check-vt:
 	python3 scripts/test_check_vt.py $(FLOW_DIR)/final.v
 

@@ -6,7 +6,8 @@ R2_DIR := build/r2
 R2_PATCHES := $(ECO2_PATCHES) release2/rtl.patch
 R2_CHECKS := build/checks_r2
 R2_MAKE = $(MAKE) FLOW_DIR=$(R2_DIR) GRADE=1250 RTL_DIR=$(R2_DIR)/ CHECKS_DIR=$(R2_CHECKS) \
-  SCAN_SHIFT_FLAGS="--spares 'spare_*'" SCAN_TABLE_FLAGS="--spares 'spare_*'" -o $(PLATFORM_DIR)/reduction.txt
+  SCAN_SHIFT_FLAGS="--spares 'spare_*'" SCAN_TABLE_FLAGS="--spares 'spare_*'" VT_FLAGS=--slvt-flops \
+  -o $(PLATFORM_DIR)/reduction.txt
 
 .PHONY: r2 r2-sources r2-synth r2-place r2-ci-flow r2-checks r2-equiv r2-early r2-function r2-handoff picture-r2
 

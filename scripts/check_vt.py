@@ -49,6 +49,8 @@ def main():
     parser.add_argument("--clocks", nargs="+", default=["core_clk", "fab_clk"])
     parser.add_argument("--max-slvt", type=float, default=35.0,
                         help="SLVT share of all instances in percent (the specification's limit)")
+    parser.add_argument("--slvt-flops", action="store_true",
+                        help="allow SLVT flops, as the 1.25 GHz grade does where hold allows")
     parser.add_argument("--out", help="write the report here as well")
     args = parser.parse_args()
 
@@ -72,6 +74,16 @@ def main():
     tree_kinds = Counter(re.sub(r"_ASAP7_75t_\w+$", "", netlist.masters[name]) for name in tree_cells)
     total = sum(every.values())
     share = 100.0 * every["SLVT"] / total
+    macro_drivers = Counter()
+    for name, master in netlist.masters.items():
+        if not master.startswith("fakeregfile"):
+            continue
+        for pin, net in netlist.pins[name].items():
+            if pin in ("rclk", "wclk") or "_out" in pin:
+                continue
+            for driver, _ in netlist.drivers.get(net, []):
+                macro_drivers[driver] = flavour(netlist.masters[driver]) or "none"
+    into_macros = Counter(macro_drivers.values())
 
     lines = [
         f"netlist          {args.netlist}",
@@ -80,6 +92,7 @@ def main():
         table("flops", flops),
         table("clock tree", tree),
         f"                  {', '.join(f'{n} {m}' for m, n in sorted(tree_kinds.items()))}; {len(sinks)} clock pins reached",
+        table("into macros", into_macros),
         f"SLVT share       {share:.2f} % of all instances (limit {args.max_slvt:g} %)",
     ]
     report = "\n".join(lines) + "\n"
@@ -92,8 +105,9 @@ def main():
     faults = []
     if share > args.max_slvt:
         faults.append(f"SLVT {share:.2f} % over {args.max_slvt:g} %")
-    if set(flops) - {"LVT"}:
-        faults.append(f"flops not all LVT ({dict(flops)})")
+    if set(flops) - ({"LVT", "SLVT"} if args.slvt_flops else {"LVT"}):
+        faults.append(f"flops not all LVT ({dict(flops)})" if not args.slvt_flops
+                      else f"flops neither LVT nor SLVT ({dict(flops)})")
     if set(tree) - {"LVT"}:
         faults.append(f"clock tree cells not all LVT ({dict(tree)})")
     unclocked = [name for name, master in netlist.masters.items() if FLOP.match(master) and name not in sinks]
@@ -102,8 +116,10 @@ def main():
     if faults:
         print(f"check-vt: FAIL, {'; '.join(faults)}")
         return 1
+    flop_text = (f"{sum(flops.values())} flops ({flops['SLVT']} SLVT), {len(tree_cells)} clock tree cells all LVT"
+                 if args.slvt_flops else f"{sum(flops.values())} flops and {len(tree_cells)} clock tree cells all LVT")
     print(f"check-vt: PASS, SLVT {every['SLVT']} of {total} instances ({share:.2f} %, limit {args.max_slvt:g} %), "
-          f"{sum(flops.values())} flops and {len(tree_cells)} clock tree cells all LVT")
+          f"{flop_text}")
     return 0
 
 

@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
-"""The threshold check must fail on a tight limit and on an SLVT flop."""
+"""The threshold check must fail on a tight limit, on an SLVT flop and on an SLVT clock buffer."""
 
 import os
+import re
 import subprocess
 import sys
 import tempfile
@@ -42,6 +43,22 @@ def main():
             print("error: the check passed an SLVT flop")
             failures += 1
 
+    # SLVT flops allowed, one clock tree buffer in SLVT
+    with tempfile.TemporaryDirectory() as folder:
+        text = open(netlist).read()
+        patched = re.sub(r"\bBUFx24_ASAP7_75t_L(\s+clkbuf_0_core_clk\b)", r"BUFx24_ASAP7_75t_SL\1", text, count=1)
+        if patched == text:
+            print("error: no clkbuf_0_core_clk to patch")
+            return 1
+        copy = os.path.join(folder, "final.v")
+        with open(copy, "w") as out:
+            out.write(patched)
+        code, summary = run("--netlist", copy, "--slvt-flops")
+        print(f"SLVT flops allowed, one SLVT clock buffer: exit {code}: {summary}")
+        if code == 0 or "clock tree cells not all LVT" not in summary:
+            print("error: the check passed an SLVT clock buffer")
+            failures += 1
+
     # a netlist that is not there
     code, summary = run("--netlist", os.path.join(tempfile.gettempdir(), "no_such_netlist.v"))
     print(f"missing netlist: exit {code}: {summary}")
@@ -49,7 +66,7 @@ def main():
         print("error: the check passed without a netlist")
         failures += 1
 
-    print(f"test-check-vt: {3 - failures} passed, {failures} failed")
+    print(f"test-check-vt: {4 - failures} passed, {failures} failed")
     return 1 if failures else 0
 
 
