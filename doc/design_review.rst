@@ -415,3 +415,101 @@ No serious fault was found. The others:
        RTL still ends without a proof and is listed as open.
      - sign-off ``equiv`` (run record *Release 1.2: the metal-only fix of
        the owed drop count*)
+
+Release 2.0: 1.25 GHz speed grade
+---------------------------------
+
+The plan for release 2.0 was read by one reviewer, who had the
+requirements, the plan with its speed-grade section and the 1.25 GHz limits.
+The reviewer looked for failure in ordinary operation, at limits and mode
+changes, and against the budgets. These were checked and found sound: the
+handshakes and the snapshot window at a 25:8 clock ratio, throughput and
+latency in cycles, the scaled register-file power, the IR estimate, SLVT
+headroom, scan chain lengths, the bench's period taken from the sign-off
+command, and the room that the port budgets leave inside the block. The
+specification gives the grade with its fixes in *Speed grade 1.25 GHz
+(release 2.0)*. The findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - G1
+     - The plan gave a stage that starts at a register file
+       800 - 26 - 218 = 556 ps. The register files have a typical view only,
+       so their clock-to-output carries the 10% derate (240 ps) and the logic
+       carries 5%. That leaves about 509 ps, 47 ps less. The S0 path from the
+       slot counter to the node store's read address was level with the
+       block's worst path in 1.0. Its input keeps 55 ps of setup and 50 ps of
+       hold, and its nets carry hold buffers that SLVT would bring back.
+     - serious
+     - These stages are budgeted at about 509 ps (specification, *Stage
+       budgets at 800 ps*). Before a lever is chosen, every register-file
+       input and output path is listed with its 1.2 slack and hold-buffer
+       delay. SLVT stays off the short branches into register-file inputs.
+     - the baseline placement at 800 ps, reported by loop stage and by
+       register-file path (run record ``runs/release2_baseline.rst``)
+   * - G2
+     - Sign-off allows 1.5 times the locked 164,000 cells. The machine signs
+       off about 110,000 cells in one level and 1.2 has 103,489, so the
+       ceiling would pass a 2.0 netlist that the machine cannot sign off.
+       Three configurations in one ``make signoff`` already lost one run to
+       memory.
+     - serious
+     - A trial synthesis of the 1.2 RTL at 800 ps is counted before any RTL
+       change, every RTL change states its cells, and each configuration is
+       signed off alone. The ceiling stays as locked for every level.
+     - the trial synthesis of the 1.2 RTL at 800 ps, 105,393 cells (the
+       release 2.0 baseline run, build folder ``build/r2base``); the cells
+       of every RTL change in its run record; ``make signoff``, which signs
+       off the configurations one at a time
+   * - G3
+     - ``core_rst_n`` clears both flops of ``u_sync_core_reset``, a
+       synchronizer clocked by ``fab_clk`` whose output feeds several
+       fabric-side next-state terms. With a snapshot read waiting, a fall of
+       ``core_rst_n`` just before a fabric edge can send the wait flop to its
+       reset branch while the error flop keeps its old branch. ``hreadyout``
+       then stays low, and nothing raises it again until ``fab_rst_n``. The
+       crossing's reason ("clears only its own synchronizer chain") is not
+       true.
+     - serious (releases 1.0 to 1.2)
+     - In 2.0 the pin clears only the catch flop ``core_open_caught``, and
+       its output passes two ``fab_clk`` flops, cleared by ``fab_rst_n``,
+       before any fabric logic reads it (``release2/rtl.patch``;
+       specification, *Core reset seen from the fabric side*; interface,
+       *Resets*). The crossing's reason is corrected. The two fabric edges
+       of delay let a read whose snapshot was acknowledged just before the
+       fall load a snapshot that the core reset had cleared (OKAY with 0),
+       so in 2.0 the core reset neither clears nor takes the snapshot. The
+       integration notes of 1.0 to 1.2 state the hazard and the chip's
+       workaround.
+     - sign-off's crossing check of the new synchronizer on the 2.0
+       configuration; the register bank's unit testbench, which sweeps the
+       fall of ``core_rst_n`` across counter and ``STATUS`` reads
+       (``make -C tests/unit/regs core-reset-read-check``); the written
+       answer on a metal-only fix for 1.2 in the integration notes, *Core
+       reset during a register read*
+   * - G4
+     - The integration notes give the block 2.5% from the landings and the
+       chip 0.5%, but the limit was 3%. A 2.7% build would pass, and the
+       chip's total would reach 3.2%.
+     - minor
+     - The 2.0 limits hold 2.5% a rail, and the integration notes give the
+       landing currents at 1.25 GHz.
+     - sign-off's ``ir`` check at 2.5% with the 2.0 limits; the landing
+       currents at 1.25 GHz in the integration notes
+   * - G5
+     - Nothing locked held the outline. The area and aspect goals also pass a
+       die of 257.0 by 171.6 um.
+     - minor
+     - The 2.0 limits lock the die width and height to the nanometre
+       (256.392 by 171.990 um). The project's configuration compares the
+       outline and the pins with the 1.2 DEF in sign-off's ``[frozen]``
+       table (``keep = ["outline", "pins"]``).
+     - sign-off's goals (``die_width_um``, ``die_height_um``) and frozen
+       checks (outline and pins kept from the 1.2 DEF)

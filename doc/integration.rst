@@ -208,12 +208,14 @@ Clocks and resets
 
 ``core_clk`` has a period of 870 ps and ``fab_clk`` of 2.5 ns, and they are
 asynchronous to each other. Every crossing between them lies inside the block.
-Both resets are active low and may be asserted at any time, in any order. Each
-is caught by a synchronizer with an asynchronous clear, so a pulse shorter
-than a clock period is seen. The internal resets are synchronous, so each
-clock must run while its reset is low and for 20 cycles after it rises. A
-core reset closes ``fct_tready``, ``vec_tready`` and ``dec_tvalid`` from the
-third core edge after ``core_rst_n`` falls.
+Both resets are active low and may be asserted in any order. ``fab_rst_n``
+may be asserted at any time, but in releases 1.0 to 1.2 ``core_rst_n`` must be
+asserted only while the block's AHB port is idle (*Core reset during a
+register read*, below). Each is caught by a synchronizer with an asynchronous
+clear, so a pulse shorter than a clock period is seen. The internal resets
+are synchronous, so each clock must run while its reset is low and for 20
+cycles after it rises. A core reset closes ``fct_tready``, ``vec_tready`` and
+``dec_tvalid`` from the third core edge after ``core_rst_n`` falls.
 
 A start from power-up goes in this order:
 
@@ -227,6 +229,122 @@ A start from power-up goes in this order:
 
 After a later reset of either domain, the fabric side sends the three
 registers again, and the inputs stay closed until they have arrived.
+
+Core reset during a register read
+---------------------------------
+
+In releases 1.0 to 1.2, ``core_rst_n`` clears both flops of the fabric-side
+synchronizer ``u_regs.u_sync_core_reset`` directly. Its output, inverted, is
+the fabric's ``CORE_RESET``, and the fabric logic reads it at once in the next
+state of the snapshot wait, ``hreadyout``, the response and the read data. The
+fall of ``core_rst_n`` is asynchronous to ``fab_clk``, so when it comes close
+to a fabric edge, some of these flops can take their reset branch at that edge
+while others keep their old one. Release 2.0 removes the race in the RTL. The
+pin clears only a catch flop there, and two more ``fab_clk`` flops, cleared by
+``fab_rst_n``, stand between it and the fabric logic.
+
+At the AHB port, only a read of ``STATUS`` or a counter (0x10 to 0x24) is
+exposed, when it is in its address phase or waits for its snapshot at the
+first ``fab_clk`` edge after ``core_rst_n`` falls. Instead of the outcome
+given in *Kohuhu-SD interface*, *Resets*, the port can show one of these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - At the racing edge
+     - At the AHB port
+   * - The wait ends, but no ERROR starts (for ``STATUS``, ready is not set)
+     - ``hreadyout`` stays low, and nothing raises it again until
+       ``fab_rst_n``. The bus layer of the block hangs.
+   * - The ERROR starts (for ``STATUS``, ready is set), but the wait goes on
+     - The read completes, and the wait ends once more at a later edge. The
+       next one or two transfers get an ERROR of a single cycle, which
+       AHB-Lite does not allow, or wrong read data.
+
+The register update reads the same bit. A ``CTRL``, ``CAP`` or ``SCALE``
+update still pending at that edge can reach the core as the word before it,
+which holds until the new word follows a few fabric cycles later.
+
+We derived the workarounds from the RTL:
+
+* Asserting ``core_rst_n`` only while no transfer to the block is in progress
+  avoids the race. With no read of ``STATUS`` or a counter under way, no
+  fabric flop's next state at that edge depends on ``CORE_RESET`` except the
+  update handshake's.
+* Synchronizing the fall of ``core_rst_n`` to ``fab_clk`` at the chip would
+  avoid it only if the path from the pin through the synchronizer's clear
+  into the fabric flops were timed against ``fab_clk``. The block bounds the
+  pin only up to its synchronizers, with no hold check, and the timing models
+  give ``core_rst_n`` a ``fab_clk`` check on its rise alone, so the chip
+  cannot close that path.
+* ``fab_rst_n`` frees a hung port, because the closed port drives
+  ``hreadyout`` high, but it avoids nothing. The chip needs a bus timeout to
+  see the hang, the read is lost, the fabric registers return to their reset
+  values (which closes the stream inputs), and a single-cycle ERROR or a wrong
+  read goes unseen.
+
+The chip should use the first. Before it asserts ``core_rst_n``, it holds
+back new transfers to the block and waits until the last one has completed
+(``hreadyout`` high). It keeps ``hsel`` low until two ``fab_clk`` rising edges
+after ``core_rst_n`` has fallen, when ``CORE_RESET`` is set and steady. When
+software asks for the core reset, it should first wait for
+``STATUS.UPDATE_PENDING`` to read 0, to avoid the stale update word as well.
+``fab_rst_n`` with a bus timeout remains the recovery if the rule is broken.
+
+A metal-only fix in the 1.2 spares cannot take the 2.0 form, because that
+needs a new flop with an asynchronous clear, and the clusters hold only
+``SDFHx1`` scan flops, which have none, with ``AO22x1``, ``NAND2x1``,
+``NOR2x1``, ``INVx1``, ``BUFx2`` and ties. A fix of the same effect needs no
+cleared spare. The two cleared flops of the synchronizer stay as the catch,
+two spare flops follow them on ``fab_clk``, and the six fabric pins on the
+synchronizer's output (net ``_033031_``) move to the second spare. Both
+stages invert, so no gate is needed. The spares keep ``SE`` and ``SI`` tied
+low and stay off the chains like every other synchronizer, so scan does not
+change. Their clock pins must move in metal from their ``core_clk`` leaves to
+a ``fab_clk`` leaf. Unlike the 2.0 pair they have no clear, but ``fab_clk``
+runs through the fabric reset, so they carry the catch's value within two
+edges, long before the fabric logic leaves reset. Such a fix would need RTL
+of its own to pass the register check, and ``CORE_RESET`` would clear 4
+fabric edges after the core leaves reset instead of 2.
+
+1.2 took 24 of the 410 spare flops (run record *Release 1.2: the metal-only
+fix of the owed drop count*, *Spares*), and in the routed 1.2 DEF
+(``build/eco2/final.def``) the other 386 still have only their ties and
+their clock. The nearest clusters with free flops to the synchronizer's
+second flop (centre at 136.46, 50.36 um) are these, with Manhattan distances
+between cell centres:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cluster
+     - Free flops
+     - Distance from the synchronizer
+     - Nearest ``fab_clk`` leaf buffer
+     - Other free cells
+   * - ``spare_r3_c10``
+     - 2
+     - 8.1, 8.9 um
+     - ``clkbuf_leaf_12_fab_clk``, 5.2, 5.0 um
+     - ``BUFx2``, one ``INVx1``
+   * - ``spare_r3_c9``
+     - 2
+     - 11.7, 12.6 um
+     - ``clkbuf_leaf_12_fab_clk``, 8.7, 10.0 um
+     - all nine gates
+   * - ``spare_r4_c10``
+     - 1
+     - 14.5 um
+     - ``clkbuf_leaf_13_fab_clk``, 13.9 um
+     - ``BUFx2``
+   * - ``spare_r4_c9``
+     - 2
+     - 16.4, 19.1 um
+     - ``clkbuf_leaf_13_fab_clk``, 14.8, 17.6 um
+     - ``BUFx2``, two ``NAND2x1``
+
+Both flops of ``spare_r3_c10`` would serve. No such fix was made, routed or
+timed, and whether its wiring could leave M1 untouched was not checked.
 
 Supply
 ------
@@ -372,3 +490,7 @@ The sign-off verdict of the released build is given in the README, under
    * - Register files
      - Typical timing view only, and the specification's assumed power, so
        figures through them are estimates.
+   * - Core reset during a register read
+     - Releases 1.0 to 1.2 can hang or break the AHB port if ``core_rst_n``
+       falls during a read of ``STATUS`` or a counter. The chip must keep the
+       port idle around the fall. Release 2.0 fixes it in the RTL.

@@ -404,11 +404,17 @@ Resets
      - OKAY, with ``IDLE`` and ``BUNDLE_VALID`` read as 0
    * - AHB write while the core domain is in reset
      - Taken on the fabric side and sent to the core once its reset ends
-   * - ``CORE_RESET`` timing
+   * - ``CORE_RESET`` timing, releases 1.0 to 1.2
      - Set within 3 fabric cycles after ``core_rst_n`` falls (a pulse of any
        length is caught), and cleared 2 fabric edges after the core logic
        leaves reset. An AHB access in the first fabric cycle after
        ``core_rst_n`` rises therefore always sees it set.
+   * - ``CORE_RESET`` timing, release 2.0
+     - Set two fabric edges after ``core_rst_n`` falls (three if the fall
+       comes too close to the first edge), so still within 3 fabric cycles (a
+       pulse of any length is caught), and cleared 3 fabric edges after the
+       core logic leaves reset. An AHB access in the first fabric cycle
+       after ``core_rst_n`` rises still sees it set.
    * - After a core reset ends
      - The fabric side sends ``CTRL``, ``CAP`` and ``SCALE`` again, all three
        together. ``UPDATE_PENDING`` is set until they arrive; the inputs stay
@@ -425,5 +431,35 @@ Resets
        until they arrive. An access in the first fabric cycle after the reset
        ends is served normally.
    * - Core reset while a counter read waits for its snapshot
-     - The read completes with ERROR once ``CORE_RESET`` is set; a waiting
-       ``STATUS`` read completes with OKAY and the core fields as 0.
+     - The read completes with ERROR once ``CORE_RESET`` is set (in release
+       2.0, once it is seen); a waiting ``STATUS`` read completes with OKAY
+       and the core fields as 0. In releases 1.0 to 1.2 a fall of
+       ``core_rst_n`` close to a fabric edge can break this (below).
+
+In releases 1.0 to 1.2 ``core_rst_n`` clears the fabric side's synchronizer
+of ``CORE_RESET`` directly, so the bit changes at any time against
+``fab_clk``. Several fabric flops read it at once: the snapshot wait,
+``hreadyout``, the response and the read data. If ``core_rst_n`` falls close
+to a fabric edge during a read of ``STATUS`` or a counter, those flops can
+take different values at that edge. A read that waits for its snapshot can
+then hold ``hreadyout`` low until ``fab_rst_n``. The integration notes give
+the cases and the chip's workaround (*Core reset during a register read*).
+
+In release 2.0 ``core_rst_n`` clears only a catch flop on ``fab_clk``. Its
+output passes two more ``fab_clk`` flops, cleared only by ``fab_rst_n``,
+before any fabric logic reads it, so every fabric flop sees the same
+``CORE_RESET`` at each edge and no read hangs. This is why the bit is set two
+fabric edges after the pin falls, where 1.x set it at once, and clears one
+edge later than in 1.x. A counter read waiting for its snapshot when
+``core_rst_n`` falls ends with ERROR once ``CORE_RESET`` is seen, or with
+the count if the core acknowledged its snapshot just before the fall. The
+core reset neither clears nor takes the snapshot in 2.0, so that word is the
+count from before the fall.
+
+In every release, a ``core_rst_n`` pulse shorter than about three core
+cycles ends before the core's port gate has closed. The fabric side then
+takes the still-open gate once more, so ``CORE_RESET`` can read clear for
+one fabric cycle before it is set for the rest of the core reset. A counter
+read that starts in that cycle waits and ends with ERROR one cycle later. The
+register bank's unit testbench shows the gap after a 300 ps pulse and does
+not assert on it.

@@ -492,7 +492,7 @@ decision register is still full, the context repeats the same final pass
 eight cycles later, which does not count against the cap.
 
 Only a pass that makes a child uses the factor row, so the factor store is
-read at S1 of exactly those passes, and never for a hand-out pass (the one
+read at S1 (at S0 in release 2.0) of exactly those passes, and never for a hand-out pass (the one
 that extracts the leaf) or an idle slot. In the same way a context's diagonal
 cache is written at S2 only by a pass that makes a child in a running search,
 never while the context is idle.
@@ -712,3 +712,274 @@ The RTL is frozen at commit ``9306069``. The outline of the frozen design,
 24 macros, is 253.2 um by 168.8 um of core and 256.4 um by 172.0 um of die.
 A later change to the RTL needs a reason from a report, a review or a
 failing test, named in its commit.
+
+Speed grade 1.25 GHz (release 2.0)
+----------------------------------
+
+Release 2.0 is the block for the chip's 1.25 GHz part. It has the function of
+release 1.2 (drop flag, ``DROPS`` exact), the same ports, and the same die of
+256.392 by 171.990 um with every pin shape of 1.2, so the chip's floorplan
+takes either grade unchanged. It is built again from synthesis for an 800 ps
+``core_clk``, from the 1.2 RTL with ``release2/rtl.patch``, and signed off as
+level ``kohuhu_sd_1250`` against the locked
+``signoff/kohuhu_sd_1250.limits.toml``. ``fab_clk`` stays at 2.5 ns and scan
+shift at 10 ns. The rest of this page holds for releases 1.0 to 1.2 as it
+stands, and for 2.0 except where this section says otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Releases 1.0 to 1.2
+     - Release 2.0
+   * - ``core_clk``
+     - 870 ps (1.15 GHz)
+     - 800 ps (1.25 GHz)
+   * - Clock uncertainty
+     - 26 ps setup, 8 ps hold
+     - the same
+   * - On-chip variation
+     - 5% on cells and wires, 10% on the register files
+     - the same
+   * - ``fab_clk``, scan shift
+     - 2.5 ns, 10 ns
+     - the same
+   * - Clock ratio, fabric to core
+     - 2500:870
+     - 25:8
+   * - Register-file power for IR
+     - 3 mW (128x64), 2 mW (64x64)
+     - 3.3 mW and 2.2 mW, scaled with the clock and rounded up
+   * - IR drop
+     - 3% a rail, of which the integration notes give the block 2.5%
+     - 2.5% a rail, the block's share of the 3%
+   * - Die and pins
+     - 256.392 by 171.990 um, from the RTL freeze of 1.0
+     - the same to the nanometre, and the pins of the 1.2 DEF
+   * - Threshold flavours
+     - SLVT within 35% of instances, flops and clock buffers in LVT
+     - SLVT within 35% of instances; a flop may be SLVT where hold at FF
+       allows
+   * - Stream port budgets
+     - 350 ps in, 390 ps out, so 520 ps and 480 ps inside the block
+     - 350 ps in, 390 ps out, so 450 ps and 410 ps inside the block
+   * - AHB port budgets
+     - 1.25 ns in and out
+     - the same
+   * - Cell ceiling
+     - 164,000
+     - the same
+
+The port budgets stay in picoseconds, because the neighbours' delays do not
+shrink with the block's clock. The grid of 1.2 stays unless the IR check
+says otherwise.
+
+Stage budgets at 800 ps
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every stage is timed at SS with the uncertainty and derates of 1.x. After the
+26 ps of setup uncertainty, a cycle leaves 800 - 26 = 774 ps, against 844 ps
+at 870 ps. A stage between flops fits into it the launching flop's
+clock-to-output, the logic and the wire, each 5% late, and the capturing
+flop's setup. Release 1.2 meets 870 ps with +18.5 ps at SS, so its worst
+stage takes about 826 ps of the 844 ps. At 800 ps the worst stages need about
+52 ps (6%) each, and so does every stage within 52 ps of the worst.
+
+A stage that starts at a register file has less. The register files have a
+typical view only, so their 218 ps from clock to data carries the 10% derate:
+218 x 1.10 = 240 ps. That leaves 774 - 240 = 534 ps. The logic and the wire
+run 5% late, so the stage has 534 / 1.05 = about 509 ps of logic and wire,
+and the capturing flop's setup comes out of that. At 870 ps the same stage
+had (844 - 240) / 1.05 = about 575 ps. The plan's first figure,
+800 - 26 - 218 = 556 ps, left out both derates and was 47 ps too high
+(design review, G1).
+
+A stage that ends at a register file keeps the input's timing of 1.x: the
+view's 50 ps of setup, derated to 55 ps, and 50 ps of hold at every corner.
+It has 774 - 55 = 719 ps for the launching flop's clock-to-output, the logic
+and the wire, about 685 ps before their 5% derate. The register-file input
+nets carry hold buffers, and in 1.0 the S0 path from the slot counter to the
+node store's read address had the slack of the block's worst path. So before
+a lever is chosen, every path into or out of a register file is listed with
+its 1.2 slack and hold-buffer delay: the node store's read address at S0 and
+its record write at S4, the factor store's read address at S1 and its
+broadcast writes, the pair-word addresses at S8 and S9 and the pair writes at
+S11, and the paths from every register file's read data. SLVT stays off the
+short branches into register-file inputs, where it would only bring the hold
+buffers back.
+
+The levers come in this order. First the loop is rebalanced in the RTL: it
+stays exactly eight cycles with the root's three-way compare in one cycle,
+work moves into stages that have slack, each move is named from a path
+report, and no stage is made multicycle. Then SLVT goes on the critical
+cones, flops included where hold at FF is met. Hold at FF was +3.2 ps in 1.2
+and faster flops shrink it, so the hold plan is part of the flow. Placement
+comes last.
+
+The figures of each stage at 800 ps, and of each register-file path, come
+from the baseline placement at 800 ps (run record
+``runs/release2_baseline.rst``). A trial synthesis of the 1.2 RTL at 800 ps
+gave 105,393 cells (build folder ``build/r2base``), against 103,489 in 1.2
+and the machine's limit of about 110,000 in one level. Every RTL change of
+2.0 states its cells in its run record, and each configuration is signed off
+alone.
+
+Rules of the core period and the clock ratio
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A rule given in cycles stays in cycles in 2.0, and its time follows the
+period. A rule given by a period takes the new one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Releases 1.0 to 1.2
+     - Release 2.0
+   * - Throughput at the cap, four engines: one vector every 6 cycles
+     - 192 million vectors a second
+     - 208 million vectors a second
+   * - Latency, at most 216 cycles (204 without contention, *Throughput and
+       latency*)
+     - 188 ns (177 ns)
+     - 173 ns (163 ns)
+   * - Crossings: the spread of each word bounded to the shorter period
+     - 870 ps
+     - 800 ps
+   * - Reset pins: the catch bounded to one period of the domain
+     - 870 ps for ``core_rst_n``, 2.5 ns for ``fab_rst_n``
+     - 800 ps for ``core_rst_n``, also to the fabric-side catch flop of the
+       core reset (below); 2.5 ns for ``fab_rst_n``
+   * - Scan ports in ``func``: 30% of the core period outside the block,
+       against both clocks
+     - 261 ps
+     - 240 ps; 3 ns in ``shift`` as before
+   * - Core reset: ports closed from the third core edge after
+       ``core_rst_n`` falls
+     - at most 2.61 ns after the fall
+     - at most 2.4 ns after the fall
+   * - Core reset held at least 16 core cycles, and ended on the 20th core
+       edge after ``core_rst_n`` rises
+     - 13.9 ns; at most 17.4 ns after the rise
+     - 12.8 ns; at most 16 ns after the rise
+   * - ``DROPS`` counts a drop within 186 core cycles (within 2 with nothing
+       owed)
+     - 162 ns (1.74 ns)
+     - 149 ns (1.6 ns)
+
+Handshakes. Both crossings are four-phase handshakes through two-flop
+synchronizers, so their order holds at any ratio. The core takes the
+configuration word two core cycles after its first synchronizer flop takes
+the request, at least 1.6 ns after the request arrives (1.74 ns at 870 ps),
+and the word's spread is at most 800 ps. The fabric side loads the snapshot
+two fabric edges after its synchronizer takes the acknowledge, more than 5 ns
+after the core took it, against the same 800 ps. A counter read still counts
+every beat from before its address phase and none from the last three fabric
+cycles of the transfer. The core takes the snapshot more than two core cycles
+after the address phase ends, and it counts every beat from three core cycles
+or more before the capture, which holds for any core period up to the fabric
+period. A core-domain read still waits a few fabric cycles. The testbench is
+that of 1.2, locked before work starts, with its periods taken from the
+sign-off command.
+
+An AHB access in the first fabric cycle after ``core_rst_n`` rises still
+sees ``CORE_RESET`` set. The core leaves reset only on the 20th core edge
+after the rise, at least 15.2 ns later, which is more than six fabric cycles.
+
+Release 2.0 RTL
+~~~~~~~~~~~~~~~
+
+The 2.0 sources are the 1.2 sources with four changes, kept as one patch
+(``release2/rtl.patch``). The loop stays exactly eight cycles from extract
+to reinsertion, the root's three-way compare stays in one cycle, and every
+register keeps its stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Change
+     - Reason
+   * - ``sd_regs``
+     - ``core_rst_n`` clears only the catch flop of ``CORE_RESET``, and two
+       ``fab_clk`` flops follow it (below)
+     - design review, G3
+   * - ``sd_enumerate``
+     - The slicer forms ``f_m = |b| - (2m + 1) R`` for m = 0 to 7 beside the
+       thresholds and selects ``f_count`` after the count, complemented for
+       negative ``b``. The odd multiples 9R to 15R are registered at S4 with
+       R, 3R, 5R and 7R.
+     - S4 missed by 37 ps in the baseline at 800 ps, because the residual
+       ``e = d - R`` (``R + ~d`` for negative ``b``) added a carry chain
+       after the count's mux
+   * - ``sd_regs_core``
+     - The core reset neither clears nor takes the snapshot
+     - the case opened by the first change (below)
+   * - ``sd_engine``
+     - The factor row of the child level is read at S0, with the node
+       store, and registered at S2 (128 flops an engine), so S2 starts
+       from flops. The read comes from the entry that S0 chooses, for
+       exactly the passes that make a child, from the waiting vector's
+       bundle on a load.
+     - S2 starts at the factor store's read data, with about 509 ps, and
+       was the worst stage at 800 ps in every run (engine 3's cancellation,
+       placed beside the register files it reads); its read address at S1
+       had over 120 ps of slack
+
+With the factor row read a cycle earlier, S0 reads both the node store and
+the factor store, S1 brings both rows out, and S2 works on the registered
+row. The stages of the table in *Engine pipeline* otherwise keep their work.
+A bundle is never rewritten while a search uses it (*Resource rules*), and a
+vector reaches S0 at least one cycle after its bundle's last row can be
+read, so the earlier read returns the same row.
+
+The slicer's result is unchanged. For ``b >= 0``, ``e = |b| - 2 count R - R
+= f_count``, and for ``b < 0``, ``e = R + ~(|b| - 2 count R) = ~f_count``,
+with ``|b|`` formed as ``~b`` as before. For example, with ``R = 100`` and
+``b = 350``, the count is 1 and ``f_1 = 350 - 300 = 50``, the residual that
+``d - R = 150 - 100`` gave.
+
+Core reset seen from the fabric side
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In releases 1.0 to 1.2 ``core_rst_n`` clears both flops of the ``fab_clk``
+synchronizer ``u_sync_core_reset``. Its output, inverted, is ``CORE_RESET``,
+and several fabric-side next-state terms read it at once: the snapshot wait,
+``hreadyout``, the response and the read data. The clear is asynchronous to
+``fab_clk``, so one edge of ``core_rst_n`` can reach two fabric flops with
+different values. A read that waits for its snapshot can then hold
+``hreadyout`` low until ``fab_rst_n``. The written reason of the crossing,
+that the core reset pin clears only its own synchronizer chain and those of
+the core side, is not true of this synchronizer. The integration notes of
+1.0 to 1.2 give the hazard and the chip's workaround (*Core reset during a
+register read*).
+
+In release 2.0 (``release2/rtl.patch``, ``sd_regs.sv``) ``core_rst_n`` clears
+only a catch flop, ``core_open_caught``. It is clocked by ``fab_clk`` and
+takes the core's port gate ``core_ports_open`` as its D. Its output passes the
+two flops of ``u_sync_core_reset``, now cleared by ``fab_rst_n``, before any
+fabric logic reads it, so every fabric flop sees the same ``CORE_RESET`` at
+each edge. Like the other synchronizer flops, the catch flop keeps its
+asynchronous clear and is on no scan chain. The crossing gets its corrected
+reason in the 2.0 sign-off configuration. Seen from the ports:
+
+* ``CORE_RESET`` is set two fabric edges after ``core_rst_n`` falls. That is
+  still within the 3 fabric cycles that the interface gives, and a pulse of
+  any length is caught.
+* It clears three fabric edges after the core leaves reset, where 1.x took
+  two.
+* A counter read still waiting for its snapshot when ``CORE_RESET`` is seen
+  ends with ERROR. A ``STATUS`` read ends with OKAY and the core fields as 0.
+  No read hangs.
+
+The delay opened one case, which a third change closes (``sd_regs_core.sv``).
+If the core acknowledged a snapshot just before ``core_rst_n`` fell, the read
+can complete with OKAY in the two fabric edges before ``CORE_RESET`` is seen,
+and with only the first change the core reset had by then cleared the
+snapshot that the read loads, so the read ended with OKAY and 0. In 2.0 the
+core reset neither clears nor takes the snapshot, so such a read ends with
+the count taken before the fall, as a read whose snapshot wins the race does
+in 1.x. A read after the reset takes a new snapshot, so the held word is
+never read again. The unit testbench of the register bank sweeps the fall of
+``core_rst_n`` across counter and ``STATUS`` reads
+(``make -C tests/unit/regs core-reset-read-check``).
