@@ -88,7 +88,7 @@ $(FLOW_DIR)/$(1): $(call stamps,flow/$(2).tcl $(LAYOUT_COMMON) $(3)) $(HASH)/too
 	$$(call run_stage,$(2),$(LAYOUT) flow/$(2).tcl)
 endef
 $(eval $(call layout_stage,1_floorplan.odb,floorplan,$(FLOW_DIR)/synth.v $(SDC)))
-$(eval $(call layout_stage,2_macros.odb,macros,$(FLOW_DIR)/1_floorplan.odb))
+$(eval $(call layout_stage,2_macros.odb,macros,$(FLOW_DIR)/1_floorplan.odb release2/pins.txt))
 $(eval $(call layout_stage,3_grid.odb,grid,$(FLOW_DIR)/2_macros.odb))
 $(eval $(call layout_stage,4_scan.odb,scan_swap,$(FLOW_DIR)/3_grid.odb))
 $(eval $(call layout_stage,5_global.odb,global_place,$(FLOW_DIR)/4_scan.odb $(SDC)))

@@ -193,27 +193,48 @@ proc ports {pattern} {
   lsort -dictionary $names
 }
 
-set macro_128 [microns [[$macro(0,u_sram_lo) getMaster] getHeight]]
-set middle [expr {($core_ly + $core_uy) / 2}]
-spread [ports fct_*] west M4 [expr {$middle + 1}] [expr {$core_uy - $macro_128 - 2}]
-spread [ports vec_*] west M4 [expr {$core_ly + $macro_128 + 2}] [expr {$middle - 1}]
-spread [ports dec_*] east M4 [expr {$core_ly + $macro_128 + 2}] [expr {min($middle + 10, $keepout_ly - 2)}]
+# The 1.25 GHz grade takes every pin shape of 1.2 from the table of the 1.2
+# DEF, so that the chip takes either grade in one place. Spread afresh, the
+# east edge would shift by the drop flag's pin, which 1.1 added later.
+if {$::grade eq "1250"} {
+  set table [open release2/pins.txt]
+  set placed 0
+  while {[gets $table line] >= 0} {
+    if {[string match "#*" $line]} continue
+    lassign $line name layer x1 y1 x2 y2
+    place_pin -pin_name $name -layer $layer -location [list [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]] \
+      -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
+    incr placed
+  }
+  close $table
+  set signals [llength [lsearch -all -not -regexp [lmap term [$block getBTerms] { $term getName }] {^(VDD|VSS)$}]]
+  if {$placed != $signals} {
+    error "macros: release2/pins.txt places $placed pins of $signals"
+  }
+} else {
 
-set centre [expr {$die_width / 2}]
-set ahb [concat [ports h*] [ports fab_*]]
-spread $ahb south M5 [expr {$centre - 20}] [expr {$centre + 8}]
-spread [list core_rst_n core_clk] south M5 [expr {$centre + 9}] [expr {$centre + 11}]
+  set macro_128 [microns [[$macro(0,u_sram_lo) getMaster] getHeight]]
+  set middle [expr {($core_ly + $core_uy) / 2}]
+  spread [ports fct_*] west M4 [expr {$middle + 1}] [expr {$core_uy - $macro_128 - 2}]
+  spread [ports vec_*] west M4 [expr {$core_ly + $macro_128 + 2}] [expr {$middle - 1}]
+  spread [ports dec_*] east M4 [expr {$core_ly + $macro_128 + 2}] [expr {min($middle + 10, $keepout_ly - 2)}]
 
-set scan {}
-foreach name [ports scan_in*] {
-  regexp {\[(\d+)\]} $name -> index
-  lappend scan [list $index $name scan_out\[$index\]]
+  set centre [expr {$die_width / 2}]
+  set ahb [concat [ports h*] [ports fab_*]]
+  spread $ahb south M5 [expr {$centre - 20}] [expr {$centre + 8}]
+  spread [list core_rst_n core_clk] south M5 [expr {$centre + 9}] [expr {$centre + 11}]
+
+  set scan {}
+  foreach name [ports scan_in*] {
+    regexp {\[(\d+)\]} $name -> index
+    lappend scan [list $index $name scan_out\[$index\]]
+  }
+  set scan_names {}
+  foreach pair [lsort -integer -index 0 $scan] {
+    lappend scan_names [lindex $pair 1] [lindex $pair 2]
+  }
+  spread $scan_names north M5 [expr {$core_lx + 2}] [expr {$keepout_lx - 2}]
+  spread [list scan_en test_mode] north M5 [expr {$centre - 1}] [expr {$centre + 1}]
 }
-set scan_names {}
-foreach pair [lsort -integer -index 0 $scan] {
-  lappend scan_names [lindex $pair 1] [lindex $pair 2]
-}
-spread $scan_names north M5 [expr {$core_lx + 2}] [expr {$keepout_lx - 2}]
-spread [list scan_en test_mode] north M5 [expr {$centre - 1}] [expr {$centre + 1}]
 
 write_db $flow_dir/2_macros.odb

@@ -52,3 +52,24 @@ r2-early: $(R2_DIR)/6_placed.odb
 r2-handoff: r2
 	$(R2_MAKE) handoff -o $(R2_DIR)/final.odb
 handoff: r2-handoff
+
+# routed layout of 2.0, drawn by openroad from its DEF
+R2_PICTURE := doc/kohuhu_sd_1250_routed.png
+picture-r2: $(R2_PICTURE)
+$(R2_PICTURE): $(call stamps,$(R2_DIR)/final.def flow/picture_routed.tcl)
+	@mkdir -p $(R2_DIR)/logs
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(R2_DIR)/final.def PICTURE_PNG=$@ \
+	  openroad -exit -no_init -threads $(THREADS) flow/picture_routed.tcl > $(R2_DIR)/logs/picture_routed.log 2>&1 \
+	  || { tail -20 $(R2_DIR)/logs/picture_routed.log; exit 1; }
+
+# The 2.0 floorplan places its pins from release2/pins.txt, which must be the
+# table of the routed 1.2 DEF as it is built now.
+.PHONY: r2-pins r2-pins-check
+r2-pins: $(ECO2_DIR)/final.odb
+	python3 scripts/pin_table.py $(ECO2_DIR)/final.def --out release2/pins.txt \
+	  --source "the routed 1.2 DEF (build/eco2/final.def)"
+r2-pins-check: $(ECO2_DIR)/final.odb
+	@mkdir -p $(R2_DIR)
+	python3 scripts/pin_table.py $(ECO2_DIR)/final.def --out $(R2_DIR)/pins_1.2.txt \
+	  --source "the routed 1.2 DEF (build/eco2/final.def)"
+	diff release2/pins.txt $(R2_DIR)/pins_1.2.txt && echo "r2-pins-check: PASS, release2/pins.txt is the table of the 1.2 DEF"
