@@ -13,14 +13,78 @@ foreach corner {slow fast} {
   read_spef -corner $corner $flow_dir/droute_$corner.spef
 }
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0}]
+
+# register-file inputs in LVT
+# In the 1.25 GHz grade, SLVT on the last cell before a register-file input
+# only shortens a path that must keep the view's 50 ps of hold, and so
+# brings hold buffers back. Each such cell goes back to its LVT twin while
+# its setup keeps 5 ps and the slew and load limits hold. The twins share footprint
+# and pins, so no wire changes; in the repair, after which the touched nets
+# are routed again, a buffer may also take a larger LVT size.
+proc lvt_into_register_files {resize} {
+  set block [ord::get_db_block]
+  set drivers {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach term [$inst getITerms] {
+      if {![$term isInputSignal] || [$term getNet] eq "NULL"} continue
+      if {[[$term getMTerm] getName] in {rclk wclk}} continue
+      foreach driver [[$term getNet] getITerms] {
+        if {[$driver isOutputSignal]} { dict set drivers [[$driver getInst] getName] [[$driver getMTerm] getName] }
+      }
+    }
+  }
+
+  # LVT twin, or a larger LVT buffer where the twin misses a slew limit
+  set swapped 0
+  set kept 0
+  dict for {name pin} $drivers {
+    set master [[[$block findInst $name] getMaster] getName]
+    if {![regsub {_ASAP7_75t_SL$} $master {_ASAP7_75t_L} twin]} continue
+    set choices [list $twin]
+    if {$resize && [regexp {^BUFx(\d+)} $master]} {
+      foreach size {BUFx3 BUFx4 BUFx6f BUFx8} {
+        lappend choices ${size}_ASAP7_75t_L
+      }
+    }
+    set done 0
+    foreach choice $choices {
+      if {$choice ne $twin && [[ord::get_db] findMaster $choice] eq "NULL"} continue
+      replace_cell $name $choice
+      set output [get_pins $name/$pin]
+      with_output_to_variable limits { report_check_types -max_slew -max_capacitance -violators }
+      if {[get_property $output slack_max] >= 5 && [string first "$name/$pin " $limits] < 0} {
+        set done 1
+        break
+      }
+    }
+    if {$done} {
+      incr swapped
+    } else {
+      replace_cell $name $master
+      incr kept
+    }
+  }
+  set ::lvt_record [format "%d cells drive register-file inputs, %d taken from SLVT to LVT, %d kept in SLVT for setup or slew" \
+    [dict size $drivers] $swapped $kept]
+  puts "eco: $::lvt_record"
+  return $swapped
+}
+set swapped 0
+if {$::grade eq "1250"} {
+  set swapped [lvt_into_register_files 0]
+}
 set setup_before [worst_slack -max]
 set hold_before [worst_slack -min]
 with_output_to_variable limits { report_check_types -max_slew -max_capacitance -violators }
 set limit_misses [regexp -all {VIOLATED} $limits]
 set record [open $reports/eco.txt w]
+if {$::grade eq "1250"} {
+  puts $record "register-file inputs: $::lvt_record"
+}
 puts $record [format "before: setup %.2f ps, hold %.2f ps, %d slew or load misses" $setup_before $hold_before $limit_misses]
 
-if {$setup_before >= 0 && $hold_before >= $hold_margin && $limit_misses == 0} {
+if {$setup_before >= 0 && $hold_before >= $hold_margin && $limit_misses == 0 && $swapped == 0} {
   puts $record "nothing to repair; the routed database is kept"
   close $record
   write_db $flow_dir/10_eco.odb
@@ -64,6 +128,10 @@ if {$setup_before >= 0 && $hold_before >= $hold_margin && $limit_misses == 0} {
   repair_timing -setup
   repair_timing -hold -hold_margin $hold_margin
   repair_design
+  if {$::grade eq "1250"} {
+    lvt_into_register_files 1
+    puts $record "register-file inputs after the repair: $::lvt_record"
+  }
   detailed_placement
   filler_placement $fill_cells
   add_global_connection -net VDD -pin_pattern {^VDD$} -power
