@@ -525,7 +525,7 @@ report_tns -min >> $reports/cts_slack_before.txt
 # meets narrowly on placement estimates, and the margin for routed wires is
 # kept at global route, which times the routes themselves.
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin $::setup_margin
 detailed_placement
 estimate_parasitics -placement
 balance_register_files $register_file_buffers

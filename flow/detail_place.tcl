@@ -15,7 +15,7 @@ detailed_placement
 # Setup only. Hold is left to the tree stage, since under ideal clocks the
 # repair pads links that the tree's skew and common path later decide.
 estimate_parasitics -placement
-repair_timing -setup
+repair_timing -setup -setup_margin $::setup_margin
 detailed_placement
 improve_placement
 check_placement -verbose

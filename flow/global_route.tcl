@@ -25,7 +25,7 @@ report_worst_slack -min >> $reports/groute_slack_before.txt
 report_tns -min >> $reports/groute_slack_before.txt
 
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin $::setup_margin
 repair_timing -hold -hold_margin 5
 detailed_placement
 check_placement -verbose

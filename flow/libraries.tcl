@@ -29,6 +29,12 @@ foreach {corner tag} {slow SS fast FF} {
 # 1150 for releases 1.0 to 1.2, 1250 for release 2.0
 set ::grade [expr {[info exists ::env(GRADE)] ? $::env(GRADE) : 1150}]
 
+# setup margin of the repairs before routing
+# At 1.25 GHz placements drawn anew spread by about 15 ps at global route,
+# so the repairs behind placement, the tree and the global route aim 10 ps
+# past the period. The 1.15 GHz grade aims at the period itself.
+set ::setup_margin [expr {$::grade eq "1250" ? 10 : 0}]
+
 # cells the steps may add or resize to
 # As in synthesis: thin cells stay out for routing, SLVT gives no clock
 # gates, and RVT is only there for the constraints' port driver. The

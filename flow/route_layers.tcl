@@ -8,9 +8,22 @@
 # 0.3 left 25 edges over and 0.25 left 17; 0.4 on M2 left one after repair,
 # 0.05 on M6 left two over the south-east row once the hold buffers were
 # in, and 0.3 on M5 one in the pin channel of the south-west row.
-set_global_routing_layer_adjustment M2 0.3
+# At 1.25 GHz the last overflowed edges sat on M2 in the strip under the
+# south macro rows, where the pin channels' wires turn, while M2 is used to
+# about 25% over the die.
+if {$::grade eq "1250"} {
+  set_global_routing_layer_adjustment M2 0.25
+} else {
+  set_global_routing_layer_adjustment M2 0.3
+}
 set_global_routing_layer_adjustment M3 0.25
-set_global_routing_layer_adjustment M4 0.15
+# At 1.25 GHz M4 carries about 40% of its capacity against 36% in 1.x, and
+# the last overflowed edge sat on M4, so it keeps less back.
+if {$::grade eq "1250"} {
+  set_global_routing_layer_adjustment M4 0.10
+} else {
+  set_global_routing_layer_adjustment M4 0.15
+}
 set_global_routing_layer_adjustment M5 0.2
 set_global_routing_layer_adjustment M6 0.0
 set_global_routing_layer_adjustment M7 0.35
