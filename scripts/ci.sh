@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # The checks that every landing runs, in parallel lanes: the function checks
-# of sign-off for releases 1.0, 1.1 and 1.2 beside the full-size layout flow,
-# then the ECOs of releases 1.1 and 1.2 and the checks that need the layouts.
+# of sign-off for releases 1.0, 1.1, 1.2 and 2.0 beside the full-size layout
+# flows of 1.0 and 2.0, then the ECOs of releases 1.1 and 1.2 beside the rest
+# of the 2.0 flow, and the checks that need the layouts.
 # Each check's log is in build/ci/; a check that cannot run counts as failed.
 set -u
 cd "$(dirname "$0")/.."
@@ -65,30 +66,62 @@ layout_lane() {
   step thresholds_test make test-check-vt
 }
 
-# the generated platform, which both lanes read
+# lane 5: release 2.0's sources and sign-off's function checks on them
+r2_function_lane() {
+  step r2_sources make r2-sources
+  step r2_signoff_function make r2-function
+}
+
+# lane 6: the 2.0 flow at full size through detailed routing and the timing
+# ECO's route
+r2_layout_lane() {
+  step r2_flow make r2-ci-flow
+}
+
+# the generated platform, which every lane reads
 step platform make platform
 
 function_lane &
 eco_function_lane &
 eco2_function_lane &
 layout_lane &
+r2_function_lane &
+r2_layout_lane &
 wait
 
-# release 1.1: the ECO on the routed 1.0 database, and its checks
-step eco1_flow make eco1
-step eco1_checks make eco1-checks
+# releases 1.1 and 1.2: the ECOs on the routed 1.0 and 1.1 databases, their
+# checks, the mask comparison's own test, the three released DEFs, and the
+# checks of 1.0 that need the layout
+release1_lane() {
+  step eco1_flow make eco1
+  step eco1_checks make eco1-checks
+  step eco2_flow make eco2
+  step eco2_checks make eco2-checks
+  step eco2_masks_test make test-eco2-masks
+  step release_defs python3 scripts/check_release_defs.py
+  step signoff_early make early
+  step eco1_signoff_early make eco1-early
+  step eco2_signoff_early make eco2-early
+  step equivalence make equiv
+}
 
-# release 1.2: the metal-only ECO on the routed 1.1 database, its checks and
-# the mask comparison's own test
-step eco2_flow make eco2
-step eco2_checks make eco2-checks
-step eco2_masks_test make test-eco2-masks
+# release 2.0: the final database and GDS, the checks of its layout and
+# netlist with the equivalence proof, and the register bank's unit bench on
+# the 1.2 and 2.0 sources
+release2_lane() {
+  step r2_final make r2
+  step r2_checks make r2-checks
+  step regs_core_reset_read make -C tests/unit/regs core-reset-read-check
+}
 
-# checks that need the layout
-step signoff_early make early
-step eco1_signoff_early make eco1-early
-step eco2_signoff_early make eco2-early
-step equivalence make equiv
+release1_lane &
+release2_lane &
+wait
+
+# the 2.0 pins against the 1.2 DEF, and sign-off's early check of 2.0, whose
+# configuration reads that DEF
+step r2_pins make r2-pins-check
+step r2_signoff_early make r2-early
 
 passed=$(grep -l '^pass' "$out"/*.status 2>/dev/null | wc -l)
 failed=$(grep -l '^fail' "$out"/*.status 2>/dev/null | wc -l)
