@@ -74,6 +74,26 @@ set swapped 0
 if {$::grade eq "1250"} {
   set swapped [lvt_into_register_files 0]
 }
+
+# a buffer at each port
+# With the 1.25 GHz grade's setup margin, repair can rebuild a port's buffer
+# into the logic behind it, so a port that meets logic gets a new buffer.
+proc bare_ports {} {
+  set block [ord::get_db_block]
+  set bare {}
+  foreach term [$block getBTerms] {
+    set net [$term getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    foreach pin [$net getITerms] {
+      if {![regexp {^(BUF|HB)} [[[$pin getInst] getMaster] getName]]} {
+        lappend bare [$term getName]
+        break
+      }
+    }
+  }
+  return $bare
+}
+set bare [expr {$::grade eq "1250" ? [bare_ports] : {}}]
 set setup_before [worst_slack -max]
 set hold_before [worst_slack -min]
 with_output_to_variable limits { report_check_types -max_slew -max_capacitance -violators }
@@ -84,7 +104,7 @@ if {$::grade eq "1250"} {
 }
 puts $record [format "before: setup %.2f ps, hold %.2f ps, %d slew or load misses" $setup_before $hold_before $limit_misses]
 
-if {$setup_before >= 0 && $hold_before >= $hold_margin && $limit_misses == 0 && $swapped == 0} {
+if {$setup_before >= 0 && $hold_before >= $hold_margin && $limit_misses == 0 && $swapped == 0 && [llength $bare] == 0} {
   puts $record "nothing to repair; the routed database is kept"
   close $record
   write_db $flow_dir/10_eco.odb
@@ -122,6 +142,13 @@ if {$setup_before >= 0 && $hold_before >= $hold_margin && $limit_misses == 0 && 
   }
   remove_fillers
   global_route -start_incremental
+  foreach port $bare {
+    set buffer [insert_buffer -net $port -buffer_cell BUFx4_ASAP7_75t_L -buffer_name port_buffer -net_name port_buffer]
+    puts "eco: port $port buffered by $buffer"
+  }
+  if {[llength $bare] > 0} {
+    puts $record "ports given a buffer: [join $bare {, }]"
+  }
   # Hold repair also sizes cells down, which can bring back a slew miss on the
   # heavy register file mask nets, so the limits are repaired once more last.
   repair_design
