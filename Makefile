@@ -195,7 +195,7 @@ signoff-1.0: $(FLOW_DIR)/final.gds $(HANDOFF)/manifest.sha256 check-power-source
 signoff-1.1: eco1-handoff check-power-sources
 	$(SIGNOFF_RUN) signoff/kohuhu_sd_eco1.toml
 	$(MAKE) eco1-checks
-signoff-1.2: eco2-handoff check-power-sources
+signoff-1.2: eco2-handoff eco1 check-power-sources
 	$(SIGNOFF_RUN) signoff/kohuhu_sd_eco2.toml
 	$(MAKE) eco2-checks
 signoff-2.0: r2-handoff eco2 check-power-sources
