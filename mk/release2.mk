@@ -19,13 +19,13 @@ $(R2_DIR)/sources.done: $(call stamps,$(R2_PATCHES) scripts/eco_sources.sh desig
 	touch $@
 
 # the main flow at 800 ps
-r2-synth: r2-sources
+r2-synth: r2-sources platform
 	$(R2_MAKE) synth
-r2-place: r2-sources
+r2-place: r2-sources platform
 	$(R2_MAKE) place
-r2-ci-flow: r2-sources
+r2-ci-flow: r2-sources platform
 	$(R2_MAKE) ci-flow
-r2: r2-sources
+r2: r2-sources platform
 	$(R2_MAKE) final
 
 # checks of the layout and the final netlist
