@@ -54,7 +54,7 @@ proc stage_of {pin} {
     set write [regexp {^w} $port]
     switch $role {
       u_sram_path - u_sram_resid { return [expr {$write ? "S4" : "S0"}] }
-      u_sram_lo - u_sram_hi { return [expr {$write ? "" : "S1"}] }
+      u_sram_lo - u_sram_hi { return [expr {$write ? "" : ($::grade eq "1250" ? "S0" : "S1")}] }
       u_sram_l4 { return [expr {$write ? "S11" : "S8"}] }
       u_sram_l5 { return [expr {$write ? "S11" : "S9"}] }
     }
