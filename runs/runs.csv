@@ -25,3 +25,10 @@ time_utc,commit,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc_markers
 2026-12-21 16:21,uncommitted,eco2,-10.90,-10.90,4.92,,,,68,"release 1.2 fix, third try: budget of 300 ps in the right unit, reset 200 ps late (69 gates a heap, 13 levels); misses on drops_owed_q[2] to a count-of-fours flop on an early leaf"
 2026-12-21 16:23,uncommitted,eco2,12.55,0.00,3.99,,0,,68,"release 1.2 fix with a budget of 240 ps, reset 160 ps late (73 gates a heap, 8 levels); 317 spares, no cell added or moved, no router marker; kept (runs/eco2.rst)"
 2026-12-21 18:45,0b3f79c,eco2,12.55,0.00,4.11,,0,,68,"release 1.2 fix as it stands: the third flop of each heap's last owed count tied low at the nearest cluster; make eco2 in a clean checkout by make signoff (run close12), DEF identical to the working build; final.def SHA-256 77cdfde5752f1eb54681bdcb58746f4271b89ad5b28bac614180ad4ddf92a85f; the 1.0 and 1.1 DEFs have the SHA-256 of their releases (fe65a414..., 78b3d2aa...); input of close12"
+2026-12-21 23:25,fbcd617,r2,20.91,0.00,7.60,0,0,29945,70,"release 2.0 run 1 (runs/release2_closure.rst): catch flop and S4 slicer, spares, SLVT flops in repair; uncommitted RTL without the snapshot change; sign-off's timing +26.1 ps setup, +7.7 ps hold"
+2026-12-21 23:35,adec01a,r2,2.41,0.00,6.75,0,0,29845,70,"release 2.0 run 2: snapshot kept across a core reset, register-file inputs in LVT; worst path engine 3 factor store to u_cancel.middle_q"
+2026-12-21 23:40,adec01a,r2,9.87,0.00,8.35,0,0,29870,70,"release 2.0 run 3: factor stores clocked 40 ps early; routed -8.2 ps before the ECO"
+2026-12-21 23:48,fdad817,r2,9.01,0.00,7.36,0,0,30229,71,"release 2.0 run 4: factor row read at S0; three slew misses after the ECO's swap to LVT"
+2026-12-21 23:53,b885bc5,r2,1.01,0.00,7.36,0,0,30229,71,"release 2.0 run 4b: swap only where slew and load hold, then 0 ps of setup kept"
+2026-12-22 00:18,4bba16b,r2,10.55,0.00,7.04,0,0,30426,71,"release 2.0 run 9: repairs aim 10 ps past the period, pins of the 1.2 DEF; sign-off's timing +24.5 ps setup, +6.4 ps hold, fct_tvalid without a port buffer"
+2026-12-22 00:35,3d8a883,r2,10.55,0.00,7.04,0,0,30426,71,"release 2.0 run 9b, the released layout: a buffer again at each port; make r2 in a clean checkout of cbf3bda gave the same DEF, final.def SHA-256 f475515c35c300660c5a991a361f7181301857f7b34892716f860ec0319d56ae"

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""The routed DEFs of releases 1.0 to 1.2 must be the released ones, byte for byte."""
+"""The routed DEFs of releases 1.0 to 2.0 must be the released ones, byte for byte."""
 
 import argparse
 import csv
@@ -8,7 +8,7 @@ import re
 import sys
 
 RELEASES = [("1.0", "final", "build/flow/final.def"), ("1.1", "eco1", "build/eco1/final.def"),
-            ("1.2", "eco2", "build/eco2/final.def")]
+            ("1.2", "eco2", "build/eco2/final.def"), ("2.0", "r2", "build/r2/final.def")]
 
 
 def recorded(path):

@@ -90,15 +90,14 @@ r2_layout_lane &
 wait
 
 # releases 1.1 and 1.2: the ECOs on the routed 1.0 and 1.1 databases, their
-# checks, the mask comparison's own test, the three released DEFs, and the
-# checks of 1.0 that need the layout
+# checks, the mask comparison's own test, and the checks of 1.0 that need
+# the layout
 release1_lane() {
   step eco1_flow make eco1
   step eco1_checks make eco1-checks
   step eco2_flow make eco2
   step eco2_checks make eco2-checks
   step eco2_masks_test make test-eco2-masks
-  step release_defs python3 scripts/check_release_defs.py
   step signoff_early make early
   step eco1_signoff_early make eco1-early
   step eco2_signoff_early make eco2-early
@@ -118,8 +117,9 @@ release1_lane &
 release2_lane &
 wait
 
-# the 2.0 pins against the 1.2 DEF, and sign-off's early check of 2.0, whose
-# configuration reads that DEF
+# the four released DEFs, the 2.0 pins against the 1.2 DEF, and sign-off's
+# early check of 2.0, whose configuration reads that DEF
+step release_defs python3 scripts/check_release_defs.py
 step r2_pins make r2-pins-check
 step r2_signoff_early make r2-early
 
