@@ -330,3 +330,17 @@ flops have a spare within 3.3 to 6.1 um), but one that needs more AO22 than a
 tile holds draws from clusters up to five pitches away. The added delay did
 not matter for that fix, which reads only registers: its worst path kept 91.9
 ps of setup slack.
+
+Release 2.0 places its clusters in the main flow, after detailed placement
+and before the clock tree (``flow/spares.tcl``), on the same 13.5 um tiles.
+A cluster holds two ``SDFHx1``, three ``AO22x1``, four ``NAND2x1``, four
+``NOR2x1``, six ``INVx1``, a ``BUFx2`` and the two ties (22 cells,
+2.245 um2), so that a fix of the 1.2 fix's size and mix for one heap (6 flops,
+12 AO22, 17 NAND2, 19 NOR2 and 25 inverters) fits in five neighbouring
+clusters. The pitch stays, because the 1.2 record traces its long reaches to
+the one AO22 of a 1.1 cluster and not to the pitch. The spare flops hang on
+``core_clk`` before the tree is built, so the tree takes them as sinks, and
+the tree stage leaves them out of the scan chains. 206 clusters (4,532 cells,
+462.5 um2, 1.1% of the core) were placed in the 2.0 layout, with no tile too
+crowded.
+
