@@ -15,6 +15,22 @@ kohuhu_sd,setup_slack_ns,0.018423
 kohuhu_sd,synth_cells,103678
 kohuhu_sd,timed_endpoints,139910
 kohuhu_sd,wire_length_um,902072
+kohuhu_sd_1250,bench_cycles_per_vector,5.76
+kohuhu_sd_1250,bench_latency_cycles,197
+kohuhu_sd_1250,cell_area_um2,23859.3
+kohuhu_sd_1250,core_area_um2,42719.4
+kohuhu_sd_1250,die_area_um2,44096.9
+kohuhu_sd_1250,die_aspect,1.49074
+kohuhu_sd_1250,excepted_endpoints,504
+kohuhu_sd_1250,exceptions,10
+kohuhu_sd_1250,hold_slack_ns,0.006442
+kohuhu_sd_1250,max_delays_ns,13.3
+kohuhu_sd_1250,period_ns,0.8
+kohuhu_sd_1250,power_mw,133.833
+kohuhu_sd_1250,setup_slack_ns,0.024497
+kohuhu_sd_1250,synth_cells,111200
+kohuhu_sd_1250,timed_endpoints,143444
+kohuhu_sd_1250,wire_length_um,943785
 kohuhu_sd_eco1,bench_cycles_per_vector,5.76
 kohuhu_sd_eco1,bench_latency_cycles,197
 kohuhu_sd_eco1,cell_area_um2,22602.9
