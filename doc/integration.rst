@@ -4,7 +4,8 @@ Kohuhu-SD integration notes
 Kohuhu-SD is a hard macro for the modem SoC, which carries two copies, one per
 carrier group. The block is one flat partition of 256.392 by 171.990 um in
 ASAP7 on a seven-metal stack, with 24 register files inside, and runs on two
-asynchronous clocks (``core_clk`` at 1.15 GHz and ``fab_clk`` at 400 MHz).
+asynchronous clocks (``core_clk`` at 1.15 GHz, 1.25 GHz in release 2.0, and
+``fab_clk`` at 400 MHz).
 This page gives what the chip needs to place, feed, clock, time and test it.
 Ports and registers are described in *Kohuhu-SD interface*, and the floorplan
 and grid in *Kohuhu-SD floorplan and power*.
@@ -56,16 +57,56 @@ and the change rewires spare cells of 1.1 in metal and vias. For the chip:
   register-to-register paths inside the block, so no port's timing arc
   changes beyond the parasitics of rerouted nets.
 
+Release 2.0
+-----------
+
+Release 2.0 is the block for the chip's 1.25 GHz part, built again from
+synthesis for an 800 ps ``core_clk`` (*Kohuhu-SD specification*, *Speed
+grade 1.25 GHz (release 2.0)*). The chip takes it in the place of 1.2
+unchanged:
+
+* Nothing changes at the pins or the outline. The die is 256.392 by
+  171.990 um and every pin has the shape and place of 1.2
+  (``kohuhu_sd_pins.txt`` is the same, and sign-off's frozen check compares
+  the outline and the pins with the 1.2 DEF). The port budgets are the same
+  in picoseconds.
+* ``core_clk`` runs at 800 ps, ``fab_clk`` at 2.5 ns and the scan shift at
+  10 ns, as before. The clock tree's insertion and the timing views are
+  those of the 2.0 layout.
+* ``core_rst_n`` may be asserted at any time, also during an AHB read: the
+  rule of *Core reset during a register read* is for 1.0 to 1.2 only.
+  ``CORE_RESET`` is seen two fabric edges after the fall and clears three
+  fabric edges after the core leaves reset (*Kohuhu-SD interface*,
+  *Resets*).
+* The workload draws 133.8 mW at the typical corner with the
+  specification's 3.3 mW for each 128x64 and 2.2 mW for each 64x64 register
+  file, 191 mA on each rail at 0.7 V, so about 6.8 mA a VDD
+  landing and 8.0 mA a VSS landing, with the landings of 1.x.
+  The block's static drop from the landings is 2.24% (15.6 mV) on VDD and
+  2.19% (15.3 mV) on VSS against its share of 2.5% (sign-off run
+  ``close20``), so the chip keeps 0.5% from its bumps to the landings, as
+  for 1.x.
+* The scan chains are 32 as before, of 1,094 and 1,095 flops on
+  ``core_clk`` and 80 on ``fab_clk`` (34,010 in all), and the 412 spare
+  flops are on no chain. ``kohuhu_sd_scan_chains.txt`` gives each chain's
+  length and polarity.
+* 206 clusters of spare cells stand in the layout for a later metal-only fix
+  (*Kohuhu-SD floorplan and power*, *Spare cells*).
+
 Views
 -----
 
 ``make handoff`` builds every view of release 1.0 into ``build/flow/handoff/``,
-of release 1.1 into ``build/eco1/handoff/`` and of release 1.2 into
-``build/eco2/handoff/``, each from the routed database that its sign-off run
-judges (``final.odb``, with its DEF, GDS, netlist and parasitics; the ECOs'
-are ``build/eco1/final.odb`` and ``build/eco2/final.odb``). From a clean
-checkout the command runs the whole flow and both ECOs first. Given a
-routed database, the views take a few minutes.
+of release 1.1 into ``build/eco1/handoff/``, of release 1.2 into
+``build/eco2/handoff/`` and of release 2.0 into ``build/r2/handoff/``
+(``make r2-handoff`` alone), each from the routed database that its sign-off
+run judges (``final.odb``, with its DEF, GDS, netlist and parasitics; the ECOs'
+are ``build/eco1/final.odb`` and ``build/eco2/final.odb``, and 2.0's
+``build/r2/final.odb``). From a clean checkout the command runs both flows
+and both ECOs first. Given a routed database, the views take a few minutes.
+Every set names the cell ``kohuhu_sd`` and its files alike, so the folder
+tells the grade: the 2.0 views are the only ones timed at 800 ps, and only
+their constraints create ``core_clk`` with that period.
 
 .. list-table::
    :header-rows: 1
