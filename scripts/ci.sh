@@ -66,9 +66,8 @@ layout_lane() {
   step thresholds_test make test-check-vt
 }
 
-# lane 5: release 2.0's sources and sign-off's function checks on them
+# lane 5: sign-off's function checks on release 2.0's sources
 r2_function_lane() {
-  step r2_sources make r2-sources
   step r2_signoff_function make r2-function
 }
 
@@ -78,8 +77,10 @@ r2_layout_lane() {
   step r2_flow make r2-ci-flow
 }
 
-# the generated platform, which every lane reads
+# the generated platform, which every lane reads, and the 2.0 sources, which
+# two lanes read
 step platform make platform
+step r2_sources make r2-sources
 
 function_lane &
 eco_function_lane &
