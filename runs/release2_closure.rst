@@ -211,3 +211,22 @@ What the grade changes in the flow
 Not run: no placement was drawn with another seed, and no run left the
 flow's stages in another order. Runs 5 to 8 were stopped at global route by
 the overflow check.
+
+Releases 1.0 to 1.2 in this work
+--------------------------------
+
+The grade is a setting of the shared scripts, so the earlier releases were
+rebuilt from clean checkouts after the changes. ``make signoff-1.2`` in a
+clean checkout of ``ea2cb63`` (run ``recheck12``) rebuilt the 1.0 flow and
+both ECOs with the DEF SHA-256 of their releases and ended SIGNOFF PASS
+kohuhu_sd_eco2 with 30 checks passed, its 16 rows of ``runs/signoff.csv``
+rewritten unchanged. Its ``make eco2-checks`` failed once at the mask
+comparison, which found no 1.1 GDS: the split target ran before the 1.1 one,
+and ``make signoff-1.2`` now builds the 1.1 GDS first. Run again on that
+build, the comparison passed (only the 12 routing layers of M2 to M7 and V1
+to V6 differ). A CI run in a clean checkout of ``a2ee18a`` rebuilt all four
+DEFs byte for byte (``scripts/check_release_defs.py``). ``make signoff-1.1``
+in a clean checkout of ``e34788f`` (run ``recheck11``, 53 minutes at
+``-j 8``) ended SIGNOFF PASS kohuhu_sd_eco1 with 30 checks passed, its rows
+unchanged, and ``make eco1-checks`` passed with the equivalence proved.
+``make signoff-1.0`` was not run again in this work.

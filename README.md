@@ -7,38 +7,144 @@ real tree in one of four search engines (eight interleaved contexts each,
 one node expansion a cycle, at most 24 expansions a vector), and returns four
 symbol indices, the final metric and a cap flag on an AXI4-Stream output.
 Software sets the cap and the metric scaling over AHB-Lite on a separate
-fabric clock. It is one flat block in ASAP7 at 1.15 GHz on a seven-metal
-stack (no M8 or M9), with 24 register-file macros.
+fabric clock. It is one flat block in ASAP7 on a seven-metal stack (no M8 or
+M9), with 24 register-file macros, in two speed grades: 1.15 GHz (releases
+1.0 to 1.2) and 1.25 GHz (release 2.0).
 
 Release 1.1 added a drop flag to each decision (`dec_tuser[29]`), as a
 functional ECO on the routed 1.0 database, and placed spare cells in the free
-sites. Release 1.2 makes `DROPS` count every dropped heap entry, whatever
-the traffic. It is a metal-only ECO on the routed 1.1 database: every cell,
-fill included, stays as 1.1 has it, and the fix is made of 1.1's spare cells
-by rewiring them, so only the M2 to M7 and V1 to V6 masks change.
+sites. Release 1.2 makes `DROPS` count every dropped heap entry, as a
+metal-only ECO on the routed 1.1 database. Release 2.0 is the 1.25 GHz grade:
+the function of 1.2, built again from synthesis for an 800 ps `core_clk` on
+the same die and with every pin shape of 1.2, so that the chip takes either
+grade in one place.
 
-![Floorplan of releases 1.1 and 1.2](doc/kohuhu_sd_floorplan.png)
+![Routed layout of release 2.0](doc/kohuhu_sd_1250_routed.png)
 
-The floorplan of releases 1.1 and 1.2 (whose cells are the same), drawn from
-the 1.1 DEF by `make picture-floorplan`: the 24 register files, the pin
-groups on each edge, the keep-out in the north-east corner, and the
-placement density as a heat map. The routed 1.0 layout is beside it in
-[doc/kohuhu_sd_routed.png](doc/kohuhu_sd_routed.png)
-(`make picture-routed`), and the 1.2 fix, with the spare cells that it took
-and the wires of its nets, in [doc/kohuhu_sd_eco2.png](doc/kohuhu_sd_eco2.png)
-(`make picture-eco2`).
+The routed 2.0 layout, drawn from its DEF by `make picture-r2` (the build of
+the release run, whose DEF is that of run 9b in `runs/release2_closure.rst`):
+the register-file rows along the north and south edges, the signal wiring
+over the cells, the keep-out in the north-east corner. The floorplan of 1.1
+and 1.2 is in [doc/kohuhu_sd_floorplan.png](doc/kohuhu_sd_floorplan.png)
+(`make picture-floorplan`), the routed 1.0 layout in
+[doc/kohuhu_sd_routed.png](doc/kohuhu_sd_routed.png) and the 1.2 fix in
+[doc/kohuhu_sd_eco2.png](doc/kohuhu_sd_eco2.png).
 
-**Status: release 1.2 signed off.** The release run `release12` (`signoff
-run signoff/kohuhu_sd_eco2.toml --release`, at commit `5ac816c`) ended
-SIGNOFF PASS kohuhu_sd_eco2: 31 passed, with nothing to judge in antenna,
-rebuilt and levels (`runs/eco2.rst`). In the whole run `close12` (`make
-signoff` in a clean checkout, which ran to the end at `0b3f79c`) the 1.2
-configuration ended SIGNOFF PASS with 30 checks passed and the 1.0
-configuration with 28; the 1.1 run, killed there most likely for memory, was
-made again alone on the same build and ended SIGNOFF PASS kohuhu_sd_eco1
-with 30 checks passed and its rows of `runs/signoff.csv` unchanged. The
-project's own checks passed on all three builds. The weaknesses that stay
-open are listed under *Open items and weaknesses*.
+**Status: release 2.0 signed off.** The release run `release20` (`signoff
+run signoff/kohuhu_sd_1250.toml --release`, at commit `6eba72f`) ended
+SIGNOFF PASS kohuhu_sd_1250: 31 passed, with nothing to judge in antenna,
+rebuilt and levels, and its figures equal to the rows of `runs/signoff.csv`
+that the whole run `close20` wrote (`make signoff-2.0` in a clean checkout
+of `cbf3bda`, SIGNOFF PASS with 30 checks passed, and the project's checks
+of the 2.0 build passed). Of the earlier configurations, 1.2 and 1.1 were
+signed off again in this work: `make signoff-1.2` in a clean checkout of `ea2cb63`
+(run `recheck12`) ended SIGNOFF PASS kohuhu_sd_eco2 with 30 checks passed and
+its rows of `runs/signoff.csv` unchanged, after the flows of 1.0, 1.1 and
+1.2 had rebuilt their DEFs byte for byte, and `make signoff-1.1` in a clean
+checkout of `e34788f` (run `recheck11`) ended SIGNOFF PASS kohuhu_sd_eco1
+with 30 checks passed, its rows unchanged and `make eco1-checks` passed
+(equivalence proved). Release 1.0 was not signed off again: the four whole
+runs take longer than one session, and its DEF is the released one byte for
+byte (checked by CI); its last whole run is `close12`. The weaknesses that
+stay open are listed under *Open items and weaknesses*.
+
+## Targets and results of release 2.0
+
+Figures come from the whole sign-off run `close20` of the 2.0 configuration
+(`signoff/kohuhu_sd_1250.toml`), made by `make signoff-2.0` in a clean
+checkout of commit `cbf3bda` and recorded in `runs/signoff.csv` (run record
+`runs/release2_closure.rst`), and from the project's own checks on that
+build (`make r2-checks`). The limits are the specification's for the grade,
+in `signoff/kohuhu_sd_1250.limits.toml`.
+
+| Target (specification) | Limit | Result | From |
+|---|---|---|---|
+| Core clock, setup in both modes | 800 ps, 26 ps uncertainty, 5% OCV | worst slack +24.5 ps (func, SS) | sign-off `slack` |
+| Hold in both modes, SS and FF | >= 0, 8 ps uncertainty | worst slack +6.4 ps at FF (1.2: +3.2) | sign-off `slack` |
+| Port budgets | 350 ps in, 390 ps out; AHB 1.25 ns | from the mean clock arrival; `sdc`, `constrained`, `clocks` pass | sign-off |
+| Static IR drop, each rail | <= 2.5% | VDD 2.24% (15.6 mV), VSS 2.19% (15.3 mV) | sign-off `ir` |
+| Power of the workload | (input to IR) | 133.8 mW at TT, with 3.3 mW and 2.2 mW a register file | sign-off `power` |
+| SLVT share | <= 35% of instances | 14.98% (20,243 of 135,127); 249 SLVT flops; clock tree and register-file input drivers all LVT | `make r2-checks` (check-vt) |
+| GDS above M7 | no shape on M8, M9, V7, V8 | none | `make r2-checks` (check-gds) |
+| Throughput at the cap | <= 6.0 cycles a vector | 5.76 (208 million vectors a second) | bench `+test=workload` |
+| Latency without contention | <= 216 cycles | 197 (158 ns) | bench `+test=latency` |
+| Synthesized cells | <= 164,000 (locked ceiling) | 111,200 and 24 macros | sign-off `size` |
+| Die width and height | 256.391 to 256.393 um, 171.989 to 171.991 um | 256.392 um by 171.990 um | sign-off `goals` |
+| Outline and pins of 1.2 | unchanged | unchanged against the 1.2 DEF | sign-off `frozen` |
+| Utilization after routing | (floorplan budget) | 71.2% of the core | `make r2-checks` (check-floorplan) |
+| Router DRC | 0 | 0; sign-off's router check passes | flow, sign-off `routing` |
+| DRC and LVS | no marker beyond a stock block's | `drc` and `lvs` pass | sign-off |
+| Final netlist against the 2.0 RTL | proof | proved by the equivalence tool (`make r2-equiv`) and sign-off `equiv`; sign-off `rtl` leaves 214 of 105,662 points to random cycles | `make r2-checks`, sign-off |
+| Core reset across AHB reads | no hang, ERROR or the count | 4,203 reads swept over the fall, all pass; the crossing check passes the new synchronizer | unit bench, sign-off `crossings` |
+| Drop flag, `DROPS` | as 1.2 | the 1.2 bench passes (16 of 16), six planted faults caught | sign-off `bench`, `faults` |
+
+## Release 2.0: the 1.25 GHz grade
+
+The 2.0 sources are the 1.2 copies with one patch, `release2/rtl.patch`,
+applied in `build/r2` by `make r2-sources`; the 1.0 to 1.2 sources, patches
+and scripts stay as they were, and `make` still builds every earlier
+release (their DEFs are byte for byte the released ones, which CI checks).
+The patch holds four changes (*Kohuhu-SD specification*, *Release 2.0 RTL*),
+each committed with the path report that asked for it and its cells:
+
+| Change | Reason | Cells after synthesis |
+|---|---|---|
+| `core_rst_n` clears only a catch flop of `CORE_RESET`, followed by two `fab_clk` flops | design review G3: fabric flops could read one asynchronous edge differently and hang the AHB port | one flop more, synthesized with the next change |
+| The S4 slicer forms the child residual from odd multiples of `R` beside the thresholds | S4 missed by 37.0 ps in the 800 ps baseline placement | 105,973 with the catch flop (+580 on the baseline's 105,393, 304 of them flops) |
+| The core reset neither clears nor takes the snapshot | with the catch flop alone, a read acknowledged just before a core reset ended OKAY with 0 (unit bench: 337 of 4,203 reads) | 105,977 (+4) |
+| The factor row is read at S0 and registered at S2 | engine 3's factor store read data into S2 was the worst path of every run (-34.5 ps at global route, -8.2 ps routed) | 111,200 (+5,223, 512 of them flops) |
+
+The loop stays exactly eight cycles and the root's three-way compare stays
+in one cycle. The 1.2 testbench, locked before this work, passes on the 2.0
+sources at 800 ps, and so do coverage and the mutation run (five survivors, listed under *Open items and weaknesses*).
+**The 2.0 RTL is frozen at commit `b885bc5`** (the four changes above); a
+later change needs a reason from a report, a review or a failing test.
+
+The flow is the 1.x flow with `GRADE=1250` (`make r2`, in `build/r2`):
+
+- The constraints take `CORE_PERIOD=800` (sign-off's mode variable in
+  `signoff/kohuhu_sd_1250.toml`, the environment in synthesis and layout).
+- The pins are placed from `release2/pins.txt`, the pin table of the 1.2
+  DEF (`scripts/pin_table.py`); `make r2-pins-check` compares it with the
+  1.2 DEF as built, and sign-off's `frozen` check compares outline and pins.
+- 206 spare clusters go in after detailed placement, with three AO22, four
+  NAND2, four NOR2 and six inverters each, so that a fix of the 1.2 fix's
+  size fits in five clusters (`flow/spares.tcl`).
+- Repair may take SLVT flops, aims 10 ps past the period before routing,
+  and the ECO gives every cell that drives a register-file input its LVT
+  twin where setup keeps 5 ps (G1), and a buffer to any port that lost one.
+- Global route keeps 0.25 of M2 and 0.10 of M4 back (0.3 and 0.15 in 1.x).
+
+The baseline of the 1.2 RTL at 800 ps, by loop stage and by register-file
+path, is `runs/release2_baseline.rst`; the runs that closed 2.0, with the
+hold plan, the SLVT share, IR and power, are `runs/release2_closure.rst`.
+
+Worst paths of the 2.0 sign-off (`close20`, the same in `release20`),
+from sign-off's timing reports in the functional mode:
+
+```text
+setup, SS: g_engine[1] S2, stage register into the cancellation's carry-save tree
+  0.3058 ^ g_engine[1].u_engine.g_stage[2].pass_q[62]$_DFF_P_/CLK (SDFHx4_ASAP7_75t_SL)
+  0.3629 ^ .../QN                     0.4488 v rebuffer775/Y (BUFx10, fanout 64)
+  0.5160 v _140182_/Y (AO221x2)       0.6070 v _151216_/SN (FAx1_SL)
+  0.7044 v _176507_/SN (FAx1_SL)      0.8195 v _176511_/SN (FAx1)
+  0.9303 v _176515_/SN (FAx1)         0.9852 ^ u_cancel.middle_q[67]$_DFF_P_/D
+  required 1.0097 (capture clock 1.0536, uncertainty -0.026, CRPR +0.0133, setup -0.0312)
+  slack 0.0245 (MET)
+
+hold, FF: g_engine[2] heap, a scan link from node_q[22] of context 5 to node_q[24] of context 0
+  0.1558 ^ ...g_context[5].g_node[6].node_q[22]$_DFF_P_/CLK
+  0.1849 v ...g_context[0].g_node[6].node_q[24]$_DFF_P_/SI
+  required 0.1784 (capture clock 0.1856, uncertainty +0.008, CRPR -0.022, hold +0.0068)
+  slack 0.0064 (MET)
+```
+
+With the factor row read at S0, S2 now starts from the stage register
+and spends its time in five levels of `FAx1`, the kit's only full adder
+(about 0.1 ns each at SS); the factor store's read data keeps over 440 ps.
+The worst hold path is a scan link between two heap registers behind
+different clock gates. In the functional mode the shift enable is held at
+0, but the hold check at the scan input stays.
 
 ## Targets and results of release 1.2
 
@@ -223,8 +329,34 @@ The targets of release 1.0 against its whole run `close1` are in
 
 ## Open items and weaknesses
 
-`signoff/pending` is empty for all three configurations. What the sign-off
-does not cover, or covers only in part:
+`signoff/pending` is empty for all four configurations. What the sign-off
+does not cover, or covers only in part, for release 2.0:
+
+- `make signoff-1.0` was not run again after the grade became a setting of
+  the shared scripts; the 1.0 DEF rebuilds byte for byte (CI), and its last
+  whole run is `close12`.
+
+- The 2.0 synthesis has 111,200 cells, above the about 110,000 that this
+  machine is known to sign off in one level (design review G2): the
+  factor-row change added 5,223, of which only 512 are its flops, because
+  synthesis mapped the engines' logic again. The whole run `close20` at 6 cores fitted in the machine's 47 GB; its peak memory was not measured.
+- The margin is that of one placement draw. Small changes moved the worst
+  global-route slack between -35 and +8 ps (`runs/release2_closure.rst`),
+  and the repairs aim 10 ps past the period for that reason; no other seed
+  was drawn.
+- Mutants 0, 3, 17, 97 and 99 survive the 2.0 mutation run, which passes
+  its bar. They are the same mutations as 1.x's 0, 3, 16, 97 and 99; 16
+  (here 17) and 97 are proved equivalent by `make prove-mutants` on the
+  unchanged modules, and 0, 3 and 99 stay open as in 1.x.
+- In every release, a `core_rst_n` pulse shorter than about three core
+  cycles can leave `CORE_RESET` clear for one fabric cycle before it is set
+  for the rest of the reset (*Kohuhu-SD interface*, *Resets*). The register
+  bank's unit bench shows it and does not assert on it.
+- Releases 1.0 to 1.2 keep the core reset hazard of design review G3; the
+  integration notes give the chip's workaround and the spares a metal-only
+  fix would take, which was not made.
+
+For releases 1.0 to 1.2:
 
 - The spill store holds 4 entries a context, not the 12 that the reference
   model needs for zero drops over 0 to 35 dB at cap 24. 0.7% of cap-24
@@ -279,7 +411,8 @@ does not cover, or covers only in part:
 
 ## RTL freeze
 
-The RTL is frozen at commit `9306069`. The outline of the frozen design is
+The 2.0 RTL (the 1.2 sources with `release2/rtl.patch`) is frozen at commit
+`b885bc5`. The 1.0 RTL is frozen at commit `9306069`. The outline of the frozen design is
 253.152 um by 168.750 um of core (256.392 um by 171.990 um of die), 625 rows
 of 4,688 sites, fixed in `flow/floorplan.tcl`. A later RTL change needs a
 reason from a report, a review or a failing test, named in its commit.
@@ -291,10 +424,12 @@ reason from a report, a review or a failing test, named in its commit.
 | 1.0 | `57c053b` | `release1`: `signoff run signoff/kohuhu_sd.toml --release` on the build of run `close1` | SIGNOFF PASS: 29 checks passed (`record` within 2% of `runs/signoff.csv`), five with nothing to judge; nothing open |
 | 1.1 | `daa98b5` | `release11`: `signoff run signoff/kohuhu_sd_eco1.toml --release` on the build of run `close11` | SIGNOFF PASS: 31 checks passed (`record` equal to the `close11` rows of `runs/signoff.csv`), three with nothing to judge; open items listed above |
 | 1.2 | `5ac816c` | `release12`: `signoff run signoff/kohuhu_sd_eco2.toml --release` on the build of run `close12` | SIGNOFF PASS: 31 checks passed (`record` equal to the `close12` rows of `runs/signoff.csv`), three with nothing to judge; open items listed above |
+| 2.0 | `6eba72f` | `release20`: `signoff run signoff/kohuhu_sd_1250.toml --release` on the build of run `close20` | SIGNOFF PASS: 31 checks passed (`record` equal to the `close20` rows of `runs/signoff.csv`), three with nothing to judge; open items listed above |
 
 Release 1.0's build is that of run `close1`, release 1.1's that of run
-`close11`, and release 1.2's that of run `close12` (each `make signoff` in
-a clean checkout, which builds every release before it too). The hand-off
+`close11`, release 1.2's that of run `close12` (each `make signoff` in
+a clean checkout, which builds every release before it too) and release
+2.0's that of run `close20` (`make signoff-2.0` in a clean checkout). The hand-off
 views of each come from its build with `make handoff`
 (`doc/integration.rst`). The weaknesses listed above stand in the releases
 they name.
@@ -305,30 +440,50 @@ The test command, which CI runs on every landing, is
 
     make ci
 
-It runs, in four parallel lanes, the model's tests and case check, the
+It runs, in six parallel lanes, the model's tests and case check, the
 reset check, the proofs of mutants 16 and 97 with their failing inputs
 (`make prove-mutants`), sign-off's function checks of each configuration
 (`signoff run signoff/kohuhu_sd.toml --only lock,design,bench,coverage,mutants`,
-and the same on `signoff/kohuhu_sd_eco1.toml` and
-`signoff/kohuhu_sd_eco2.toml` with their patched sources), the heap's
-owed-drop test, which must fail on 1.1 and pass on 1.2, and the 1.0 flow at
-full size through detailed routing and the ECO with its feed-point,
-floorplan, GDS-layer, scan-shift and threshold checks. Then it runs the 1.1
-ECO on that database and the 1.2 ECO on the 1.1 database, each with its
+the same on `signoff/kohuhu_sd_eco1.toml` and `signoff/kohuhu_sd_eco2.toml`
+with their patched sources, and `--only lock,design,bench` on
+`signoff/kohuhu_sd_1250.toml` with the 2.0 sources), the heap's owed-drop
+test, which must fail on 1.1 and pass on 1.2, the 1.0 flow at full size
+through detailed routing and the ECO with its feed-point, floorplan,
+GDS-layer, scan-shift and threshold checks, and the 2.0 flow at full size
+through detailed routing and the ECO. Then, in two lanes, it runs the 1.1
+ECO on the 1.0 database and the 1.2 ECO on the 1.1 database, each with its
 checks (for 1.2 also the mask comparison and its test), `signoff run
---early` on the placed 1.0 design and on both ECOs' DEFs, and the
-equivalence proof of the 1.0 netlist against the RTL. It ends with a line
-`N passed, N failed`. Its last run on this machine, before the 1.2 steps
-were added, took 29 minutes.
+--early` on the placed 1.0 design and on both ECOs' DEFs and the
+equivalence proof of the 1.0 netlist, beside the 2.0 final database with its
+GDS-layer, scan-shift, threshold, floorplan and reset checks, the
+equivalence proof of its final netlist against the 2.0 RTL and the register
+bank's unit bench on the 1.2 and 2.0 sources. Last it checks that the four
+released DEFs are byte for byte those that `runs/runs.csv` records, that
+`release2/pins.txt` is the pin table of the 1.2 DEF, and runs `signoff run
+--early` on the placed 2.0 design. It ends with a line `N passed, N
+failed`. Its last full run on this
+machine, a clean checkout of `a2ee18a` run as CI runs it (`.ci/run` with an
+empty HOME), took 37 minutes (2,245 s), over the aim of 30, and ended 39
+passed, 1 failed: two lanes made the 2.0 sources side by side and one failed
+on the other's folder. From `e34788f` the sources are made once before the
+lanes start; that change was not timed again. The longest serial part is
+the lane of the 1.x ECOs, whose three early sign-off checks take about 4.5
+minutes each.
 
-`make signoff` rebuilds everything from a clean checkout to GDS, makes both
-ECOs and the hand-off views of all three releases, and runs the whole
-sign-off of each configuration with `--record`, one at a time (1.2, 1.1,
-1.0), each followed by the project's checks of its build (`make
-eco2-checks`, `make eco1-checks`, then the 1.0 checks); it runs outside CI.
-Two whole runs side by side, even on 4 cores each, took all of this
-machine's 47 GB (`runs/eco2.rst`). The release run of 1.2 is `signoff run
-signoff/kohuhu_sd_eco2.toml --release` on the same build.
+`make signoff` rebuilds everything from a clean checkout to GDS (the 1.0
+flow, both ECOs and the 2.0 flow), makes the hand-off views of all four
+releases, and runs the whole sign-off of each configuration with
+`--record`, one at a time (2.0, 1.2, 1.1, 1.0), each followed by the
+project's checks of its build (`make r2-checks`, `eco2-checks`,
+`eco1-checks`, then the 1.0 checks); it runs outside CI. The four whole runs
+take longer than a working session (each 45 to 75 minutes on this machine),
+so each configuration has a target of its own (`make signoff-2.0`,
+`signoff-1.2`, `signoff-1.1`, `signoff-1.0`), which builds what that
+configuration reads. Two whole runs side by side, even on 4 cores each,
+took all of this machine's 47 GB (`runs/eco2.rst`). The release run of 2.0
+is `signoff run signoff/kohuhu_sd_1250.toml --release` on the build of a
+clean-checkout `make signoff-2.0`, once that run's figures are committed
+(sign-off refuses to record in a release run).
 
 Required tools: the sign-off command `signoff` (the project's sign-off;
 only SIGNOFF PASS signs the block off), the synthesis, layout, simulation and
@@ -343,8 +498,11 @@ Debian.
 | `make synth`, `place`, `cts`, `route`, `eco`, `final`, `gds` | the 1.0 flow, one stage a script in `flow/`, each saving a database |
 | `make eco1` | release 1.1: the patched sources (`eco1-sources`), their synthesis (`eco1-synth`), the ECO on the routed 1.0 database and its GDS, in `build/eco1/` |
 | `make eco2` | release 1.2: the patched sources (`eco2-sources`), their synthesis (`eco2-synth`), the fix in spare cell types, the metal-only ECO on the routed 1.1 database and its GDS, in `build/eco2/` |
-| `make handoff` | every view for chip integration, of 1.0 in `build/flow/handoff/`, of 1.1 in `build/eco1/handoff/` and of 1.2 in `build/eco2/handoff/` (see `doc/integration.rst`) |
-| `make signoff` | the whole sign-off of all three configurations and the project's own checks |
+| `make r2` | release 2.0: the patched sources (`r2-sources`), the main flow with `GRADE=1250` to the final database and GDS in `build/r2/` (`r2-synth`, `r2-place`, `r2-ci-flow` stop earlier) |
+| `make handoff` | every view for chip integration, of 1.0 in `build/flow/handoff/`, of 1.1 in `build/eco1/handoff/`, of 1.2 in `build/eco2/handoff/` and of 2.0 in `build/r2/handoff/` (`r2-handoff`; see `doc/integration.rst`) |
+| `make signoff` | the whole sign-off of all four configurations and the project's own checks; `signoff-2.0`, `signoff-1.2`, `signoff-1.1`, `signoff-1.0` one each |
+| `make r2-checks`, `r2-equiv`, `r2-early`, `r2-function`, `r2-pins-check` | the project's checks on the 2.0 layout and netlist with its equivalence proof, sign-off's early and function checks on 2.0, and the pin table against the 1.2 DEF |
+| `make -C tests/unit/regs core-reset-read-check` | the register bank's unit bench: a core reset swept across counter and `STATUS` reads, on the 1.2 and 2.0 sources |
 | `make check-floorplan`, `check-gds`, `check-scan`, `check-reset`, `check-vt` | the project's own checks, each with a `test-` target that shows it failing on a bad input |
 | `make eco1-checks`, `eco2-checks` | the same checks on each ECO's layout (untouched spare cells apart), with `eco1-equiv` for 1.1 and the mask comparison (`eco2-masks`) for 1.2 |
 | `make equiv`, `eco1-equiv`, `eco2-equiv` | equivalence of each final netlist with its RTL (the last ends without a proof, see above) |
@@ -352,7 +510,7 @@ Debian.
 | `make -C tests/unit/heap drops-owed-check` | the owed-drop test at the heap's unit bench, failing on 1.1 and passing on 1.2 |
 | `make eco2-spare-table` | `runs/eco2_spares.csv`, the spares that the 1.2 fix took |
 | `make prove-mutants` | the equivalence proofs of mutants 16 and 97 |
-| `make picture-floorplan`, `picture-routed`, `picture-eco2` | the layout pictures in `doc/` |
+| `make picture-floorplan`, `picture-routed`, `picture-eco2`, `picture-r2` | the layout pictures in `doc/` |
 
 ## Repository
 
@@ -364,5 +522,6 @@ Debian.
 | `tb/`, `tests/` | the top-level testbench, unit benches, the scan and reset checks, and the mutant proofs |
 | `constraints/`, `flow/`, `scripts/`, `tools/` | constraints by mode, the layout flow, project scripts, and the tool-specific commands |
 | `eco/` | releases 1.1 and 1.2: the RTL and testbench patches, the patched design descriptions, and the 1.2 fix logic of one heap |
-| `signoff/` | sign-off configurations of the three releases, the locked limits and the pending list |
+| `release2/` | release 2.0: the RTL patch over the 1.2 sources, the design description and the pin table of the 1.2 DEF |
+| `signoff/` | sign-off configurations of the four releases, the locked limits of both grades and the pending list |
 | `runs/` | the table of runs and a record of each run that decided something |
