@@ -189,7 +189,9 @@ check-power-sources: $(FLOW_DIR)/power_sources.toml
 # session (README).
 SIGNOFF_RUN = signoff run -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 signoff: signoff-2.0 signoff-1.2 signoff-1.1 signoff-1.0
-signoff-1.0: $(FLOW_DIR)/final.gds $(HANDOFF)/manifest.sha256 check-power-sources
+# The hand-off folder is named in full here: mk/handoff.mk, which sets
+# HANDOFF, is read after these rules.
+signoff-1.0: $(FLOW_DIR)/final.gds $(FLOW_DIR)/handoff/manifest.sha256 check-power-sources
 	$(SIGNOFF_RUN) signoff/kohuhu_sd.toml
 	$(MAKE) check-floorplan check-gds check-scan check-reset check-vt equiv
 signoff-1.1: eco1-handoff check-power-sources

@@ -25,10 +25,11 @@ LOGS = {
     "final": PLACED + ["detail_route", "eco", "final"],
     "eco1": ["eco1"],
     "eco2": ["eco2"],
+    "eco3": ["eco3"],
 }
-# The ECOs of releases 1.1 and 1.2 run as one stage each on the routed
+# The ECOs of releases 1.1 to 1.3 run as one stage each on the routed
 # database before them and write the final reports.
-REPORTS_OF = {"eco1": "final", "eco2": "final"}
+REPORTS_OF = {"eco1": "final", "eco2": "final", "eco3": "final"}
 
 UNMATCHED = re.compile(r"\[WARNING STA-\d+\] .*(not found|does nothing)")
 
@@ -151,7 +152,7 @@ def main():
     # The ECO's incremental global route prints no congestion table, so its
     # overflow is not judged here; its nets are held to the router's rule
     # check and the unrouted count below.
-    if args.stage in ("eco1", "eco2"):
+    if args.stage in REPORTS_OF:
         print(f"NOTE {prefix}:overflow: not judged for the incremental global route of the ECO")
     else:
         try:
