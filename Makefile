@@ -15,8 +15,8 @@ export FLOW_HOME THREADS PLATFORM_DIR FLOW_DIR
 
 include tools/tools.mk
 
-.PHONY: all ci signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-2.0 check-power-sources platform synth floorplan place cts route eco final gds check-gds test-check-gds handoff equiv ci-flow check-floorplan test-check-floorplan early picture picture-routed picture-floorplan clean-flow FORCE
-all: final eco2 r2
+.PHONY: all ci signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-2.0 check-power-sources platform synth floorplan place cts route eco final gds check-gds test-check-gds handoff equiv ci-flow check-floorplan test-check-floorplan early picture picture-routed picture-floorplan clean-flow FORCE
+all: final eco2 eco3 r2
 
 # content stamps
 # A stage is redone when the content of an input changes, not its date: each
@@ -188,7 +188,7 @@ check-power-sources: $(FLOW_DIR)/power_sources.toml
 # has a target of its own, since the four runs take longer than a working
 # session (README).
 SIGNOFF_RUN = signoff run -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
-signoff: signoff-2.0 signoff-1.2 signoff-1.1 signoff-1.0
+signoff: signoff-2.0 signoff-1.3 signoff-1.2 signoff-1.1 signoff-1.0
 # The hand-off folder is named in full here: mk/handoff.mk, which sets
 # HANDOFF, is read after these rules.
 signoff-1.0: $(FLOW_DIR)/final.gds $(FLOW_DIR)/handoff/manifest.sha256 check-power-sources
@@ -200,6 +200,9 @@ signoff-1.1: eco1-handoff check-power-sources
 signoff-1.2: eco2-handoff eco1 check-power-sources
 	$(SIGNOFF_RUN) signoff/kohuhu_sd_eco2.toml
 	$(MAKE) eco2-checks
+signoff-1.3: eco3-handoff eco2 check-power-sources
+	$(SIGNOFF_RUN) signoff/kohuhu_sd_eco3.toml
+	$(MAKE) eco3-checks
 signoff-2.0: r2-handoff eco2 check-power-sources
 	$(SIGNOFF_RUN) signoff/kohuhu_sd_1250.toml
 	$(MAKE) r2-checks
@@ -264,5 +267,6 @@ include mk/handoff.mk
 ifeq ($(FLOW_DIR),build/flow)
 include mk/eco1.mk
 include mk/eco2.mk
+include mk/eco3.mk
 include mk/release2.mk
 endif
