@@ -513,3 +513,75 @@ specification gives the grade with its fixes in *Speed grade 1.25 GHz
        table (``keep = ["outline", "pins"]``).
      - sign-off's goals (``die_width_um``, ``die_height_um``) and frozen
        checks (outline and pins kept from the 1.2 DEF)
+
+Release 1.3: core reset fixed in metal
+--------------------------------------
+
+Release 1.3 removes the hazard of G3 from the 1.15 GHz grade as a metal-only
+ECO on the routed 1.2 database (specification, *Core reset fixed in metal
+(release 1.3)*). One reviewer, given the requirements and the plan with its
+release 1.3 section, read for failure at limits, errors and mode changes and
+against the budgets. These were checked and found sound: the polarity through
+the two inverting spare outputs, the spares without a clear at power-up and
+after a fabric reset alone, ``CORE_RESET`` lasting at least one fabric cycle
+for a pulse of any length, an acknowledge changed by the reset never reaching
+the fabric side before ``CORE_RESET`` does, the snapshot gating for a read
+acknowledged just before the fall, during the reset and first after it,
+writes acknowledged before the fall being sent again after the reset, and the
+spares staying off the scan chains in shift. The hold of the two new
+flop-to-flop paths at FF was left to the ECO's timing, which the run record
+*Release 1.3: the core reset fixed in metal* gives. The findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - H1
+     - The plan read as if the rise of ``core_rst_n`` released the catch.
+       After a short pulse, or with ``core_clk`` stopped at the rise, the
+       fabric side would then clear ``CORE_RESET`` while the core was still
+       in reset, and a counter read would wait for a snapshot instead of
+       ending with ERROR.
+     - serious (in the plan, not in the design)
+     - No change to the design. The catch takes the port gate
+       ``core_ports_open``, which opens only on the core edge that ends the
+       core's own reset, at least 16 core cycles after it asserts, so the
+       rise passes nothing down the chain. The plan and the specification
+       now say so, with the short-pulse gap of every release as the one
+       exception.
+     - the register bank's unit testbench on the 1.3 sources
+       (``make -C tests/unit/regs core-reset-read-check``), with pulses of
+       300 ps, 5 and 40 core cycles and a case with ``core_clk`` stopped at
+       the rise of ``core_rst_n``; it asserts ERROR for every counter access
+       while the core is in reset
+   * - H2
+     - The plan let the spares take any ``fab_clk`` leaf near them. A leaf
+       below a clock gate does not clock them during a core reset without
+       register writes, so ``CORE_RESET`` would stay clear through such a
+       reset.
+     - serious
+     - The spares' clock pins move to ``clknet_leaf_13_fab_clk``, the
+       catch's own leaf, which is driven from the ``fab_clk`` port through
+       ``clkbuf_0_fab_clk``, ``clkbuf_2_2__f_fab_clk`` and
+       ``clkbuf_leaf_13_fab_clk`` alone.
+     - the clock paths of both spares from the ``fab_clk`` root in the run
+       record; the gate-level testbench of the routed 1.3 netlist through a
+       core reset alone with no register writes
+       (``make -C tests/netlist core-reset-netlist-check``), which passes on
+       the 1.3 netlist and fails with the spares moved below a clock gate.
+       The 1.2 layout has no clock gate on ``fab_clk``, so the failing copy
+       puts one on the spares' clock that only a register write opens.
+   * - H3
+     - The plan gave ``CORE_RESET`` clearing 4 fabric edges after the port
+       gate opens. When the gate opens close to a fabric edge, the first
+       catch flop settles at the old value, and the clear comes one edge
+       later.
+     - minor
+     - The specification gives 4 edges, or 5.
+     - the unit testbench's sweep of the release in 25 ps steps, which
+       accepts 4 or 5 edges and fails on any other count

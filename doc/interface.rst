@@ -415,6 +415,13 @@ Resets
        pulse of any length is caught), and cleared 3 fabric edges after the
        core logic leaves reset. An AHB access in the first fabric cycle
        after ``core_rst_n`` rises still sees it set.
+   * - ``CORE_RESET`` timing, release 1.3
+     - Set as in 2.0, two fabric edges after ``core_rst_n`` falls (three if
+       the fall comes close to an edge), and cleared 4 fabric edges after
+       the core logic leaves reset (5 if that core edge comes close to a
+       fabric edge). It never clears while the core logic is in reset, also
+       when ``core_clk`` is stopped, except in the one-cycle gap after a
+       short pulse (below).
    * - After a core reset ends
      - The fabric side sends ``CTRL``, ``CAP`` and ``SCALE`` again, all three
        together. ``UPDATE_PENDING`` is set until they arrive; the inputs stay
@@ -431,9 +438,9 @@ Resets
        until they arrive. An access in the first fabric cycle after the reset
        ends is served normally.
    * - Core reset while a counter read waits for its snapshot
-     - The read completes with ERROR once ``CORE_RESET`` is set (in release
-       2.0, once it is seen); a waiting ``STATUS`` read completes with OKAY
-       and the core fields as 0. In releases 1.0 to 1.2 a fall of
+     - The read completes with ERROR once ``CORE_RESET`` is set (in releases
+       1.3 and 2.0, once it is seen); a waiting ``STATUS`` read completes
+       with OKAY and the core fields as 0. In releases 1.0 to 1.2 a fall of
        ``core_rst_n`` close to a fabric edge can break this (below).
 
 In releases 1.0 to 1.2 ``core_rst_n`` clears the fabric side's synchronizer
@@ -449,12 +456,23 @@ In release 2.0 ``core_rst_n`` clears only a catch flop on ``fab_clk``. Its
 output passes two more ``fab_clk`` flops, cleared only by ``fab_rst_n``,
 before any fabric logic reads it, so every fabric flop sees the same
 ``CORE_RESET`` at each edge and no read hangs. This is why the bit is set two
-fabric edges after the pin falls, where 1.x set it at once, and clears one
-edge later than in 1.x. A counter read waiting for its snapshot when
-``core_rst_n`` falls ends with ERROR once ``CORE_RESET`` is seen, or with
+fabric edges after the pin falls, where 1.0 to 1.2 set it at once, and clears
+one edge later than in 1.0 to 1.2. A counter read waiting for its snapshot
+when ``core_rst_n`` falls ends with ERROR once ``CORE_RESET`` is seen, or with
 the count if the core acknowledged its snapshot just before the fall. The
 core reset neither clears nor takes the snapshot in 2.0, so that word is the
 count from before the fall.
+
+Release 1.3 brings the 2.0 behaviour to the 1.15 GHz grade as a metal
+change. There ``core_rst_n`` still clears the two flops of the 1.2
+synchronizer, which now serve as the catch, and two ``fab_clk`` flops without
+a clear stand between them and the fabric logic. Reads during a core reset
+end as in 2.0, and the core reset neither clears nor takes the snapshot.
+``CORE_RESET`` clears two or three edges later than in 1.0 to 1.2, and only
+after the core logic has left reset. The chip's rule of keeping the AHB port
+idle around a core reset is needed for releases 1.0 to 1.2 only. ``ID`` reads
+the same value in 1.2 and 1.3, so software cannot tell the two apart from the
+block.
 
 In every release, a ``core_rst_n`` pulse shorter than about three core
 cycles ends before the core's port gate has closed. The fabric side then

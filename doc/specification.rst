@@ -724,13 +724,14 @@ takes either grade unchanged. It is built again from synthesis for an 800 ps
 level ``kohuhu_sd_1250`` against the locked
 ``signoff/kohuhu_sd_1250.limits.toml``. ``fab_clk`` stays at 2.5 ns and scan
 shift at 10 ns. The rest of this page holds for releases 1.0 to 1.2 as it
-stands, and for 2.0 except where this section says otherwise.
+stands, for 1.3 with the register bank of *Core reset fixed in metal
+(release 1.3)*, and for 2.0 except where this section says otherwise.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Releases 1.0 to 1.2
+     - Releases 1.0 to 1.3
      - Release 2.0
    * - ``core_clk``
      - 870 ps (1.15 GHz)
@@ -834,7 +835,7 @@ period. A rule given by a period takes the new one.
    :header-rows: 1
 
    * - Rule
-     - Releases 1.0 to 1.2
+     - Releases 1.0 to 1.3
      - Release 2.0
    * - Throughput at the cap, four engines: one vector every 6 cycles
      - 192 million vectors a second
@@ -966,8 +967,8 @@ reason in the 2.0 sign-off configuration. Seen from the ports:
 * ``CORE_RESET`` is set two fabric edges after ``core_rst_n`` falls. That is
   still within the 3 fabric cycles that the interface gives, and a pulse of
   any length is caught.
-* It clears three fabric edges after the core leaves reset, where 1.x took
-  two.
+* It clears three fabric edges after the core leaves reset, where 1.0 to
+  1.2 took two.
 * A counter read still waiting for its snapshot when ``CORE_RESET`` is seen
   ends with ERROR. A ``STATUS`` read ends with OKAY and the core fields as 0.
   No read hangs.
@@ -979,7 +980,105 @@ and with only the first change the core reset had by then cleared the
 snapshot that the read loads, so the read ended with OKAY and 0. In 2.0 the
 core reset neither clears nor takes the snapshot, so such a read ends with
 the count taken before the fall, as a read whose snapshot wins the race does
-in 1.x. A read after the reset takes a new snapshot, so the held word is
-never read again. The unit testbench of the register bank sweeps the fall of
-``core_rst_n`` across counter and ``STATUS`` reads
+in 1.0 to 1.2. A read after the reset takes a new snapshot, so the held word
+is never read again. The unit testbench of the register bank sweeps the fall
+of ``core_rst_n`` across counter and ``STATUS`` reads
 (``make -C tests/unit/regs core-reset-read-check``).
+
+Release 1.3 fixes the same hazard for the 1.15 GHz grade in metal, with the
+catch in the two flops of the 1.2 synchronizer and the same rule for the
+snapshot (*Core reset fixed in metal (release 1.3)*).
+
+Core reset fixed in metal (release 1.3)
+---------------------------------------
+
+Release 1.3 is the 1.15 GHz block of release 1.2 with the core reset hazard
+of *Core reset seen from the fabric side* removed. It is made as a
+metal-only ECO on the routed 1.2 database, so that a metal revision of the
+chip can take it. Every cell of 1.2, fill included, keeps its master, place
+and orientation, no cell is added or removed, and only the metal and via
+masks change. The function is that of 1.2 with the two changes of 2.0 to the
+register bank that concern the reset. The sources are the 1.2 sources with
+``eco/eco3_rtl.patch``, and nothing else changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Change
+     - Reason
+   * - ``sd_regs``
+     - The two flops of ``u_sync_core_reset``, still cleared by
+       ``core_rst_n`` and still taking the port gate ``core_ports_open``,
+       become the catch (``core_open_caught``). Two ``fab_clk`` flops
+       without a clear follow them (``u_sync_core_reset_hold``), and the
+       fabric logic reads only their output.
+     - design review, G3
+   * - ``sd_sync``
+     - New module ``sd_sync_plain``, two flops without a clear. Its first
+       stage holds the inverted value.
+     - the spare flops have no clear and take their D from the inverted
+       output of the flop before
+   * - ``sd_regs_core``
+     - The snapshot's clock gate opens on ``snapshot_request &&
+       !snapshot_ack && !rst`` instead of ``(snapshot_request &&
+       !snapshot_ack) || rst``, so the core reset neither clears nor takes
+       the snapshot
+     - the case that the two edges of delay open, as in 2.0
+
+The fabric side now sees ``CORE_RESET`` two edges late. Without the second
+change, a counter read whose snapshot was acknowledged just before the fall
+could load the snapshot after the core reset had cleared it, and end with
+OKAY and 0. With the clock gated off during the reset, the snapshot's reset
+branch is never taken. It stays in the RTL so that the layout's gates on the
+data pins stay where they are. The snapshot register then holds no reset
+value, and no read returns it before a new snapshot is taken.
+
+In the layout the new pair takes the two free spare flops of cluster
+``spare_r3_c10``, 8.1 and 8.9 um from the catch. Both stages take the
+inverted output of the flop before, so no gate is added. Their clock pins
+move from their ``core_clk`` leaf, a leaf of the snapshot's gated clock, to
+the catch's leaf ``clknet_leaf_13_fab_clk``, which is driven from the
+``fab_clk`` port through ``clkbuf_0_fab_clk``, ``clkbuf_2_2__f_fab_clk`` and
+``clkbuf_leaf_13_fab_clk`` alone. A leaf below a clock gate would not clock
+them during a core reset without register writes (design review, H2). The
+spares keep ``SE`` and ``SI`` tied low and stay off the scan chains like
+every synchronizer, so the chains do not change. The enable takes one spare
+NOR2 (``spare_r1_c10_nor1``, 12.5 um from the AO21 that forms the gate's
+enable). It takes the request flop's inverted output and the core reset, and
+gives request and not reset to the AO21's A2 input. The AO21's B input, which
+was the reset, is tied low. The timing, the rerouted nets and the masks are
+in the run record *Release 1.3: the core reset fixed in metal*.
+
+The two spare flops have no clear, so they hold an unknown value at
+power-up. ``fab_clk`` runs through the fabric reset, and the fabric logic
+leaves reset only on the 20th fabric edge after ``fab_rst_n`` rises, so the
+pair carries the catch's value long before any fabric flop that reads it
+leaves reset. A fabric reset alone does not touch them.
+
+Seen from the ports:
+
+* ``CORE_RESET`` is set two fabric edges after ``core_rst_n`` falls, or three
+  if the fall comes close to an edge, so within the 3 fabric cycles that the
+  interface gives, and a pulse of any length is caught.
+* It clears four fabric edges after the core's port gate opens, or five if
+  the gate opens close to an edge and the first catch flop settles at the
+  old value (design review, H3).
+* Reads during the reset behave as in 2.0. A counter read still waiting for
+  its snapshot when ``CORE_RESET`` is seen ends with ERROR, or with the
+  count taken before the fall if the core acknowledged just before it. A
+  ``STATUS`` read ends with OKAY and the core fields as 0. No read hangs.
+
+The port gate opens only on the core edge that ends the core's own reset, at
+least 16 core cycles after it asserts. The rise of ``core_rst_n`` therefore
+passes nothing down the chain, and ``CORE_RESET`` clears only once the core
+is out of reset, also after a short pulse or with ``core_clk`` stopped at the
+rise (design review, H1). The one exception is the short-pulse gap of every
+release: a pulse shorter than about three core cycles ends before the port
+gate has closed, the catch takes the open gate once more, and ``CORE_RESET``
+can read clear for one fabric cycle before it is set for the rest of the core
+reset (*Kohuhu-SD interface*, *Resets*).
+
+With 1.3 the chip no longer needs to keep the AHB port idle around a core
+reset. Releases 1.0 to 1.2 still need that rule (integration notes, *Core
+reset during a register read*), and 2.0 is unchanged.
