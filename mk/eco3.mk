@@ -53,9 +53,13 @@ $(ECO3_REPORTS)/eco3_plan.txt: $(call eco3_stamps,flow/eco3.tcl $(ECO2_DIR)/fina
 	cat $@
 
 # the metal-only ECO on the routed 1.2 database
+# The fix's flops stay off the chains, so the chains are those of 1.2, and
+# the scan shift check reads their table from there.
 $(ECO3_DIR)/final.odb: $(call eco3_stamps,flow/eco3.tcl $(ECO2_DIR)/final.odb $(ECO2_DIR)/final_slow.spef \
-    $(ECO2_DIR)/final_fast.spef $(LAYOUT_COMMON) $(SDC) flow/timing_setup.tcl flow/route_checks.tcl) $(HASH)/tools.versions
+    $(ECO2_DIR)/final_fast.spef $(ECO2_REPORTS)/scan_chains.txt $(LAYOUT_COMMON) $(SDC) flow/timing_setup.tcl flow/route_checks.tcl) $(HASH)/tools.versions
 	cp $(ECO2_DIR)/floorplan.json $(ECO3_DIR)/floorplan.json
+	@mkdir -p $(ECO3_REPORTS)
+	cp $(ECO2_REPORTS)/scan_chains.txt $(ECO3_REPORTS)/scan_chains.txt
 	$(call eco3_stage,eco3,ECO_START=$(ECO2_DIR)/final.odb FLOW_DIR=$(ECO3_DIR) $(LAYOUT) flow/eco3.tcl)
 	python3 scripts/check_flow.py --flow $(ECO3_DIR) --stage eco3 --pending signoff/pending
 $(ECO3_DIR)/final.def $(ECO3_DIR)/final.v $(ECO3_DIR)/final_slow.spef $(ECO3_DIR)/final_fast.spef: $(ECO3_DIR)/final.odb
