@@ -57,6 +57,37 @@ and the change rewires spare cells of 1.1 in metal and vias. For the chip:
   register-to-register paths inside the block, so no port's timing arc
   changes beyond the parasitics of rerouted nets.
 
+Release 1.3
+-----------
+
+Release 1.3 is the 1.15 GHz block of 1.2 with the core reset hazard of
+*Core reset during a register read* removed (*Kohuhu-SD specification*,
+*Core reset fixed in metal (release 1.3)*). It was made as a metal-only ECO
+on the routed 1.2 database, so a metal revision of a chip that carries 1.2
+can take it. For the chip:
+
+* Nothing changes at the pins, the outline or the port timing. The outline
+  and every pin shape are those of 1.2 (sign-off's frozen check compares
+  them with the 1.2 DEF), and the port budgets are the same. The fix sits on
+  paths inside the block, so no port's timing arc changes beyond the
+  parasitics of rerouted nets.
+* The masks that change are M2 to M7 and V1 to V6. No base layer and no M1
+  shape differs from 1.2, and every placed cell, fill included, is the same
+  (``make eco3-masks``, run record *Release 1.3: the core reset fixed in
+  metal*).
+* ``CORE_RESET`` is set two fabric edges after ``core_rst_n`` falls (three
+  if the fall comes close to an edge) and clears four fabric edges after the
+  core leaves reset (five if its port gate opens close to an edge), where 1.2
+  set it at the fall and cleared it after two (*Kohuhu-SD interface*,
+  *Resets*).
+* ``core_rst_n`` may be asserted at any time, also during an AHB read, as in
+  2.0. The rule of *Core reset during a register read* holds for 1.0 to 1.2
+  only, so a chip that mixes releases keeps it for those.
+* The scan chains are those of 1.2 (``kohuhu_sd_scan_chains.txt`` is the
+  same). The two spare flops that the fix takes have ``SE`` and ``SI`` tied
+  low and are on no chain, like every synchronizer, so 384 spare flops stay
+  free.
+
 Release 2.0
 -----------
 
@@ -98,12 +129,13 @@ Views
 
 ``make handoff`` builds every view of release 1.0 into ``build/flow/handoff/``,
 of release 1.1 into ``build/eco1/handoff/``, of release 1.2 into
-``build/eco2/handoff/`` and of release 2.0 into ``build/r2/handoff/``
+``build/eco2/handoff/``, of release 1.3 into ``build/eco3/handoff/``
+(``make eco3-handoff`` alone) and of release 2.0 into ``build/r2/handoff/``
 (``make r2-handoff`` alone), each from the routed database that its sign-off
 run judges (``final.odb``, with its DEF, GDS, netlist and parasitics; the ECOs'
-are ``build/eco1/final.odb`` and ``build/eco2/final.odb``, and 2.0's
-``build/r2/final.odb``). From a clean checkout the command runs both flows
-and both ECOs first. Given a routed database, the views take a few minutes.
+are ``build/eco1/final.odb``, ``build/eco2/final.odb`` and
+``build/eco3/final.odb``, and 2.0's ``build/r2/final.odb``). From a clean
+checkout the command runs both flows and the three ECOs first. Given a routed database, the views take a few minutes.
 Every set names the cell ``kohuhu_sd`` and its files alike, so the folder
 tells the grade: the 2.0 views are the only ones timed at 800 ps, and only
 their constraints create ``core_clk`` with that period.
@@ -282,7 +314,9 @@ fall of ``core_rst_n`` is asynchronous to ``fab_clk``, so when it comes close
 to a fabric edge, some of these flops can take their reset branch at that edge
 while others keep their old one. Release 2.0 removes the race in the RTL. The
 pin clears only a catch flop there, and two more ``fab_clk`` flops, cleared by
-``fab_rst_n``, stand between it and the fabric logic.
+``fab_rst_n``, stand between it and the fabric logic. Release 1.3 removes it
+in metal. The two flops of ``u_sync_core_reset`` stay as the catch, and two
+spare flops without a clear stand between them and the fabric logic.
 
 At the AHB port, only a read of ``STATUS`` or a counter (0x10 to 0x24) is
 exposed, when it is in its address phase or waits for its snapshot at the
@@ -384,8 +418,11 @@ between cell centres:
      - ``clkbuf_leaf_13_fab_clk``, 14.8, 17.6 um
      - ``BUFx2``, two ``NAND2x1``
 
-Both flops of ``spare_r3_c10`` would serve. No such fix was made, routed or
-timed, and whether its wiring could leave M1 untouched was not checked.
+Both flops of ``spare_r3_c10`` would serve. Release 1.3 makes this fix
+(*Release 1.3* above). It takes the two flops of ``spare_r3_c10`` on the
+synchronizer's own leaf, ``clknet_leaf_13_fab_clk``, and one more spare
+``NOR2`` that holds the snapshot's clock gate off during the core reset, as
+2.0 does in its RTL. Its wiring leaves M1 untouched.
 
 Supply
 ------
@@ -534,4 +571,5 @@ The sign-off verdict of the released build is given in the README, under
    * - Core reset during a register read
      - Releases 1.0 to 1.2 can hang or break the AHB port if ``core_rst_n``
        falls during a read of ``STATUS`` or a counter. The chip must keep the
-       port idle around the fall. Release 2.0 fixes it in the RTL.
+       port idle around the fall. Release 1.3 fixes it in metal and release
+       2.0 in the RTL.
