@@ -8,7 +8,8 @@ import re
 import sys
 
 RELEASES = [("1.0", "final", "build/flow/final.def"), ("1.1", "eco1", "build/eco1/final.def"),
-            ("1.2", "eco2", "build/eco2/final.def"), ("2.0", "r2", "build/r2/final.def")]
+            ("1.2", "eco2", "build/eco2/final.def"), ("1.3", "eco3", "build/eco3/final.def"),
+            ("2.0", "r2", "build/r2/final.def")]
 
 
 def recorded(path):
