@@ -331,6 +331,12 @@ tile holds draws from clusters up to five pitches away. The added delay did
 not matter for that fix, which reads only registers: its worst path kept 91.9
 ps of setup slack.
 
+Release 1.3 took three more (run record *Release 1.3: the core reset fixed
+in metal*): the two flops of ``spare_r3_c10``, 8.1 and 8.9 um from the flop
+that they follow, and a NOR2 of ``spare_r1_c10``, 12.5 um from the gate that
+it drives. Each was the nearest free spare of its type, within the 13.5 um
+above, and 1,935 are left.
+
 Release 2.0 places its clusters in the main flow, after detailed placement
 and before the clock tree (``flow/spares.tcl``), on the same 13.5 um tiles.
 A cluster holds two ``SDFHx1``, three ``AO22x1``, four ``NAND2x1``, four
