@@ -63,3 +63,19 @@ kohuhu_sd_eco2,setup_slack_ns,0.018452
 kohuhu_sd_eco2,synth_cells,103489
 kohuhu_sd_eco2,timed_endpoints,140200
 kohuhu_sd_eco2,wire_length_um,918652
+kohuhu_sd_eco3,bench_cycles_per_vector,5.76
+kohuhu_sd_eco3,bench_latency_cycles,197
+kohuhu_sd_eco3,cell_area_um2,22602.9
+kohuhu_sd_eco3,core_area_um2,42719.4
+kohuhu_sd_eco3,die_area_um2,44096.9
+kohuhu_sd_eco3,die_aspect,1.49074
+kohuhu_sd_eco3,excepted_endpoints,500
+kohuhu_sd_eco3,exceptions,10
+kohuhu_sd_eco3,hold_slack_ns,0.00323
+kohuhu_sd_eco3,max_delays_ns,13.37
+kohuhu_sd_eco3,period_ns,0.87
+kohuhu_sd_eco3,power_mw,118.968
+kohuhu_sd_eco3,setup_slack_ns,0.018452
+kohuhu_sd_eco3,synth_cells,103179
+kohuhu_sd_eco3,timed_endpoints,140204
+kohuhu_sd_eco3,wire_length_um,918713
