@@ -314,6 +314,37 @@ snapshot change (``core-reset-read-no-snapshot-check``) 267 of its 8,406
 reads fail (128 counter reads and 139 ``STATUS`` reads ended OKAY with 0),
 and none hangs.
 
+The repeat ``close13b`` and the release run
+-------------------------------------------
+
+The build of ``close13`` was lost when the machine restarted before the
+release run. ``close13b`` repeated it: ``make SIGNOFF_CORES=6 THREADS=8
+signoff-1.3`` in a new clean checkout of ``3d23011`` (``/work/s13``, build
+folder empty at the start). Its 1.2 and 1.3 DEFs came out with the SHA-256
+of ``runs/runs.csv`` (``45585274...`` for 1.3); its sign-off ended SIGNOFF
+PASS kohuhu_sd_eco3 with 30 checks passed and left ``runs/signoff.csv``
+unchanged, and ``make eco3-checks`` passed with the figures above. The
+sign-off took longer than ``close13`` (its last check ended about 85
+minutes in, against 54); ``rtl`` left 514 of 103,217 compare points to
+random cycles, against 217 in ``close13``, on the same netlist.
+
+The release run ``release13`` is ``signoff run signoff/kohuhu_sd_eco3.toml
+--release -j 6`` on that build, at ``3d23011`` with a clean tree. It took
+99 minutes and ended (excerpt):
+
+.. code-block:: text
+
+   PASS  crossings    8 of 8 items passed, 651 s
+   PASS  frozen       6 of 6 items passed, 810 s
+   PASS  equiv        6 of 6 items passed, 1649 s
+   PASS  slack        42 of 42 items passed, 1657 s
+   PASS  rtl          7 of 7 items passed, 2338 s
+   PASS  ir           2 of 2 items passed, 3291 s
+   PASS  goals        11 of 11 items passed, 0 s
+   PASS  faults       5 of 5 items passed, 731 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS kohuhu_sd_eco3: 31 passed; not applicable: antenna, rebuilt, levels
+
 Masks
 -----
 
