@@ -9,7 +9,7 @@ symbol indices, the final metric and a cap flag on an AXI4-Stream output.
 Software sets the cap and the metric scaling over AHB-Lite on a separate
 fabric clock. It is one flat block in ASAP7 on a seven-metal stack (no M8 or
 M9), with 24 register-file macros, in two speed grades: 1.15 GHz (releases
-1.0 to 1.2) and 1.25 GHz (release 2.0).
+1.0 to 1.3) and 1.25 GHz (release 2.0).
 
 Release 1.1 added a drop flag to each decision (`dec_tuser[29]`), as a
 functional ECO on the routed 1.0 database, and placed spare cells in the free
@@ -17,7 +17,9 @@ sites. Release 1.2 makes `DROPS` count every dropped heap entry, as a
 metal-only ECO on the routed 1.1 database. Release 2.0 is the 1.25 GHz grade:
 the function of 1.2, built again from synthesis for an 800 ps `core_clk` on
 the same die and with every pin shape of 1.2, so that the chip takes either
-grade in one place.
+grade in one place. Release 1.3 removes the core reset hazard of 1.0 to 1.2
+from the 1.15 GHz grade as a metal-only ECO on the routed 1.2 database, with
+three spare cells, so that a metal revision of the chip can take it.
 
 ![Routed layout of release 2.0](doc/kohuhu_sd_1250_routed.png)
 
@@ -27,26 +29,133 @@ the register-file rows along the north and south edges, the signal wiring
 over the cells, the keep-out in the north-east corner. The floorplan of 1.1
 and 1.2 is in [doc/kohuhu_sd_floorplan.png](doc/kohuhu_sd_floorplan.png)
 (`make picture-floorplan`), the routed 1.0 layout in
-[doc/kohuhu_sd_routed.png](doc/kohuhu_sd_routed.png) and the 1.2 fix in
-[doc/kohuhu_sd_eco2.png](doc/kohuhu_sd_eco2.png).
+[doc/kohuhu_sd_routed.png](doc/kohuhu_sd_routed.png), the 1.2 fix in
+[doc/kohuhu_sd_eco2.png](doc/kohuhu_sd_eco2.png) and the 1.3 fix below.
 
-**Status: release 2.0 signed off.** The release run `release20` (`signoff
-run signoff/kohuhu_sd_1250.toml --release`, at commit `6eba72f`) ended
-SIGNOFF PASS kohuhu_sd_1250: 31 passed, with nothing to judge in antenna,
-rebuilt and levels, and its figures equal to the rows of `runs/signoff.csv`
-that the whole run `close20` wrote (`make signoff-2.0` in a clean checkout
-of `cbf3bda`, SIGNOFF PASS with 30 checks passed, and the project's checks
-of the 2.0 build passed). Of the earlier configurations, 1.2 and 1.1 were
-signed off again in this work: `make signoff-1.2` in a clean checkout of `ea2cb63`
-(run `recheck12`) ended SIGNOFF PASS kohuhu_sd_eco2 with 30 checks passed and
-its rows of `runs/signoff.csv` unchanged, after the flows of 1.0, 1.1 and
-1.2 had rebuilt their DEFs byte for byte, and `make signoff-1.1` in a clean
-checkout of `e34788f` (run `recheck11`) ended SIGNOFF PASS kohuhu_sd_eco1
-with 30 checks passed, its rows unchanged and `make eco1-checks` passed
-(equivalence proved). Release 1.0 was not signed off again: the four whole
-runs take longer than one session, and its DEF is the released one byte for
-byte (checked by CI); its last whole run is `close12`. The weaknesses that
-stay open are listed under *Open items and weaknesses*.
+**Status: release 1.3 signed off.** The release run `release13` (`signoff
+run signoff/kohuhu_sd_eco3.toml --release` on the build of run `close13b`)
+ended SIGNOFF PASS kohuhu_sd_eco3 with 31 checks passed, `record` among
+them, and nothing open. The whole run `close13` (`make signoff-1.3` in a
+clean checkout) ended SIGNOFF PASS kohuhu_sd_eco3 with 30 checks passed,
+and the project's checks of the 1.3 build passed. Its build was lost when
+the machine restarted before the release run, so `close13b` repeated it:
+`make SIGNOFF_CORES=6 THREADS=8 signoff-1.3` in a new clean checkout of
+`3d23011`, which gave the same DEFs (SHA-256 of `runs/runs.csv`), SIGNOFF
+PASS with 30 checks passed and the `close13` rows of `runs/signoff.csv`
+unchanged, and the project's checks passing. Release 1.0 was signed off again in this work: `make
+signoff-1.0` in a clean checkout of `3bde490` (run `recheck10`; the first
+try, at `58b75e9`, stopped before sign-off with no make rule for
+`/manifest.sha256`, which `3bde490` fixes) ended SIGNOFF PASS kohuhu_sd with 28
+checks passed and its rows of `runs/signoff.csv` unchanged, and its project
+checks (floorplan, GDS layers, scan shift, reset, thresholds, equivalence
+proved) passed. No file that the 1.1, 1.2 and 2.0 configurations read
+changed in this work (their sources, patches, constraints, benches,
+configurations and flow scripts are as released, and their DEFs rebuild
+byte for byte in CI), so they were not signed off again; their last whole
+runs are `recheck11`, `recheck12` and `close20`. The weaknesses that stay
+open are listed under *Open items and weaknesses*.
+
+## Targets and results of release 1.3
+
+Figures come from the whole sign-off run `close13` of the 1.3 configuration
+(`signoff/kohuhu_sd_eco3.toml`), made by `make signoff-1.3` in a clean
+checkout (built at `84aa644`, signed off at `f9aca01`, which changes no
+input of the build) and recorded in `runs/signoff.csv` (run record
+`runs/eco3.rst`), and from the project's own checks on that build (`make
+eco3-checks`). The limits are the specification's, the same for all
+releases of the 1.15 GHz grade.
+
+| Target (specification) | Limit | Result | From |
+|---|---|---|---|
+| Core clock, setup in both modes | 870 ps, 26 ps uncertainty, 5% OCV | worst slack +18.5 ps (func, SS), as in 1.2 | sign-off `slack` |
+| Hold in both modes, SS and FF | >= 0, 8 ps uncertainty | worst slack +3.2 ps at FF, as in 1.2 | sign-off `slack` |
+| Port budgets | 350 ps in, 390 ps out; AHB 1.25 ns | from the mean clock arrival; `sdc`, `constrained`, `clocks` pass | sign-off |
+| Static IR drop, each rail | <= 3% | VDD 1.99% (13.9 mV), VSS 1.81% (12.7 mV), as in 1.2 | sign-off `ir` |
+| Power of the workload | (input to IR) | 119.0 mW at TT, 64.6 mW of it the register files | sign-off `power` |
+| SLVT share | <= 35% of instances | 12.11% (15,220 of 125,721); flops and clock tree all LVT | `make eco3-checks` (check-vt) |
+| GDS above M7 | no shape on M8, M9, V7, V8 | none | `make eco3-checks` (check-gds) |
+| Throughput at the cap, latency | <= 6.0 cycles a vector; <= 216 cycles | 5.76; 197 | bench `+test=workload`, `+test=latency` |
+| Synthesized cells | <= 164,000 (locked ceiling) | 103,179 and 24 macros (1.3 RTL, the reference of `equiv`) | sign-off `size` |
+| DRC, LVS, router check | no marker beyond a stock block's | pass | sign-off `drc`, `lvs`, `routing` |
+| ECO netlist against the 1.3 synthesis | proof | every output, register, clock, reset and macro input proved | sign-off `equiv` |
+| RTL against the final netlist | proof, random cycles where open | 217 of 103,217 points on random cycles only in `close13`, 514 in `close13b` and `release13` (the count varies between runs of one netlist), no difference | sign-off `rtl` |
+| Core reset crossing | fabric logic reads `CORE_RESET` only after the catch and two more `fab_clk` flops | four-stage chain found; a reader moved back to the catch fails | sign-off `crossings`, `faults` |
+| `CORE_RESET` timing | set 2 (3) fabric edges after the fall, cleared 4 (5) after the port gate opens | 2 and 4 in all 100 phases of the unit bench | `core-reset-read-check` |
+| Counter reads in a core reset | ERROR, none hangs, also with `core_clk` stopped at the rise | 4,203 sweep trials and 36 stopped-clock cases pass; without the snapshot change 267 of 8,406 reads fail | `core-reset-read-check`, `core-reset-read-no-snapshot-check` |
+| Spares clocked in a core reset with no register write (H2) | `CORE_RESET` set, ERROR, no hang | gate-level bench passes on the 1.3 netlist and fails with the spares below a clock gate | `make eco3-netlist-check` |
+| Reset from an unknown state | no control output unknown after reset, the spares uncleared | 913 checks pass | `make eco3-reset` |
+
+The ECO's own targets, derived before routing in `runs/eco3.rst`, are goals
+of the 1.3 configuration:
+
+| ECO target | Bound | Result (close13) |
+|---|---|---|
+| Cells added, removed, moved, resized | 0 | 0, 0, 0, 0 |
+| Nets rerouted | <= 30 (11 changed nets and room for the router) | 11 |
+| Base layers, placement, outline, clock tree and pins of 1.2 | frozen, except the clock pins of the two spare flops | 0 changes (sign-off `frozen`) |
+| Masks changed | metal and vias only; M1 unchanged | M2 to M7 and V1 to V6 (`make eco3-masks`) |
+| Hold of the two new flop-to-flop paths at FF | met with no cell added | catch to first spare 21.2 ps, first to second 14.4 ps (flow, extracted) |
+| Spares taken | nearest free cells, an ungated `fab_clk` leaf | `spare_r3_c10_flop0` and `flop1` (8.1, 8.9 um) on `clknet_leaf_13_fab_clk`, `spare_r1_c10_nor1` (12.5 um) |
+
+![The 1.3 fix](doc/kohuhu_sd_eco3.png)
+
+The 1.3 fix, drawn from its DEF by `make picture-eco3` (the working build,
+whose DEF has the SHA-256 of the `close13` build): the two spare flops (labelled) beside the catch and its
+`fab_clk` leaf buffer, the spare NOR2 by the snapshot gate's enable AO21,
+the five fabric cells that read `CORE_RESET` (highlighted without labels)
+and the wires of the fix's nets. Standard cells stay drawn; the other nets'
+wires are left out.
+
+## Release 1.3: the core reset fixed in metal
+
+Releases 1.0 to 1.2 keep the core reset hazard of design review G3:
+`core_rst_n` clears the fabric side's `CORE_RESET` synchronizer directly,
+several fabric flops read its output at once, and a read waiting for its
+snapshot can hold `hreadyout` low until `fab_rst_n`, so the chip must keep
+the AHB port idle around every core reset. Release 2.0 fixed it in the RTL
+for the 1.25 GHz grade. Release 1.3 fixes it for the 1.15 GHz grade as a
+metal-only ECO on the routed 1.2 database, so that a metal revision of the
+chip can take it (*Kohuhu-SD specification*, *Core reset fixed in metal
+(release 1.3)*).
+
+The function is that of 1.2 with the two register-bank changes of 2.0 that
+concern the reset, in `eco/eco3_rtl.patch` over the 1.2 copies:
+
+| Change | Reason | In the layout |
+|---|---|---|
+| The two flops of `u_sync_core_reset` stay as the catch, and two `fab_clk` flops without a clear (`sd_sync_plain`) follow them; the fabric logic reads only their output | G3: fabric flops could read one asynchronous edge differently and hang the AHB port | the two free spare flops of `spare_r3_c10` (8.1 and 8.9 um from the catch), clock pins moved to the catch's own leaf `clknet_leaf_13_fab_clk`, each taking the inverted output of the flop before, `SE` and `SI` still tied low |
+| The snapshot's clock gate is enabled by request and not acknowledge and not reset | `CORE_RESET` is now seen two edges late; without it, 267 of 8,406 reads at the register bank's unit bench ended OKAY with 0 | spare NOR2 `spare_r1_c10_nor1` (12.5 um from the enable's AO21) makes request and not reset for the AO21's A2; the AO21's B (the reset) is tied low |
+
+`CORE_RESET` is now set 2 fabric edges after `core_rst_n` falls (3 if the
+fall comes close to an edge) and clears 4 edges after the core's port gate
+opens (5 if it opens close to an edge). The two spares hold no reset value;
+`fab_clk` runs through the fabric reset, so they carry the catch's value
+long before any fabric flop that reads them leaves reset.
+
+`flow/eco3.tcl` (`make eco3`) chooses the cells by query on the routed 1.2
+database: the catch's leaf traced back to the `fab_clk` port through buffers
+alone, the nearest free spare flops and NOR2, and the enable's AO21 with its
+three inputs traced to their flops. It rewires 17 pins, checks that every
+cell of 1.2, fill included, keeps its master, place and orientation, routes
+the 11 changed nets again and times the changed leaves' sinks and the new
+paths before and after. One run closed it; no repair and no spare buffer was
+needed (`runs/eco3.rst`).
+
+The covers of the review of the plan (`doc/design_review.rst`, H1 to H3):
+
+- H1, the core's reset seen through a short pulse or a stopped clock: the
+  register bank's unit bench runs on the 1.2, 1.3 and 2.0 sources with
+  pulses of 300 ps, 5 and 40 core cycles and a case with `core_clk` stopped
+  at the rise of `core_rst_n` (every counter read ends with ERROR, none
+  hangs), `make -C tests/unit/regs core-reset-read-check`, in CI.
+- H2, a gated leaf: both spares' clock paths from the `fab_clk` root are in
+  the run record, and the gate-level bench of the routed 1.3 netlist
+  through three core-only resets with no register writes passes, while a
+  copy with the spares below a write-only clock gate fails
+  (`make eco3-netlist-check`, in CI).
+- H3, the clear one edge later: the unit bench counts the edges over 100
+  phases 25 ps apart and accepts 4 or 5 for 1.3 (it sees 4 in every trial,
+  since a zero-delay simulation has no late settling).
 
 ## Targets and results of release 2.0
 
@@ -329,12 +438,60 @@ The targets of release 1.0 against its whole run `close1` are in
 
 ## Open items and weaknesses
 
-`signoff/pending` is empty for all four configurations. What the sign-off
-does not cover, or covers only in part, for release 2.0:
+`signoff/pending` is empty for all five configurations. What the sign-off
+does not cover, or covers only in part, for release 1.3:
 
-- `make signoff-1.0` was not run again after the grade became a setting of
-  the shared scripts; the 1.0 DEF rebuilds byte for byte (CI), and its last
-  whole run is `close12`.
+- The project's own run of the equivalence tool on the 1.3 netlist against
+  the 1.3 RTL (`make eco3-equiv`) ends without a proof after 17 minutes, as
+  it does for 1.2: 824 registers find no partner by name (818 for 1.2,
+  whose count-of-fours flops sit on spare flops of other names, and the 1.3
+  spares also carry names other than their RTL registers'), see
+  `tools/README.rst`. It is not among `make eco3-checks`. Sign-off's
+  `equiv` proves the netlist against the 1.3 synthesis, and its `rtl` check
+  against the 1.3 RTL leaves RTL_POINTS compare points to random cycles.
+- The register bank's unit bench accepts `CORE_RESET` set after 3 edges and
+  cleared after 5 (a fall or a port gate opening close to a fabric edge),
+  but a zero-delay simulation never settles a flop late, so every one of
+  its 100 trials saw 2 and 4; the one-edge-late cases are argued, not
+  simulated. The G3 race itself cannot be shown by simulation either.
+- The unit bench runs in Verilator, which has no unknown state, so the
+  spares' unknown power-up value is covered by the four-state reset check
+  on the RTL (`make eco3-reset`, both spares start unknown) and by the
+  gate-level bench (`make eco3-netlist-check`, four-state, from an unknown
+  netlist state); a one-off Verilator run with random initial values
+  (seeds 1 to 3) also passed.
+- The gate-level core reset bench runs without stream traffic: with no
+  register write, `CTRL.ENABLE` stays clear and the block refuses every
+  vector, so its counters read 0. It shows the spares clocked through a
+  core reset with no register write, which is what H2 asks, but not under
+  load.
+- The 1.2 layout has no clock gate on `fab_clk`, so the failing copy of the
+  gate-level check puts one on the spares' clock (opened only by register
+  writes) to show that the bench catches a gated leaf.
+- Mutants 0, 3, 98 and 99 survive the 1.3 mutation run, which passes its
+  bar, as they do for 1.2 (16 and 97 are proved equivalent by `make
+  prove-mutants`); they lie in the engines and the heap, which 1.3 does not
+  touch.
+- The enable's old A2 net (`_040412_`, an inverter's output) is left
+  without a load and the AO21's B input tied low; like the 1.1 gates left
+  by 1.2, they only draw leakage.
+- In every release, a `core_rst_n` pulse shorter than about three core
+  cycles can leave `CORE_RESET` clear for one fabric cycle before it is set
+  for the rest of the reset (*Kohuhu-SD interface*, *Resets*). The register
+  bank's unit bench shows it and does not assert on it.
+- Releases 1.0 to 1.2 keep the core reset hazard of design review G3; the
+  integration notes give the chip's workaround. A chip that takes 1.3 no
+  longer needs it.
+- CI takes 55 minutes (3,288 s at `3d23011`), over its aim of 30, against
+  37 at `a2ee18a` before release 1.3 joined. The lanes were not
+  rearranged and measured again in this work. The serial tail is the
+  largest single cost: the 2.0 early check (541 s) waits for all of the
+  second phase, although it needs only the 1.2 DEF; started right after
+  the 1.2 ECO, beside the 2.0 lane's 244 s, it would leave the second
+  phase about as long and save about nine minutes. The four function
+  sign-off runs at about 1,000 s each set the first phase.
+
+For release 2.0:
 
 - The 2.0 synthesis has 111,200 cells, above the about 110,000 that this
   machine is known to sign off in one level (design review G2): the
@@ -348,13 +505,6 @@ does not cover, or covers only in part, for release 2.0:
   its bar. They are the same mutations as 1.x's 0, 3, 16, 97 and 99; 16
   (here 17) and 97 are proved equivalent by `make prove-mutants` on the
   unchanged modules, and 0, 3 and 99 stay open as in 1.x.
-- In every release, a `core_rst_n` pulse shorter than about three core
-  cycles can leave `CORE_RESET` clear for one fabric cycle before it is set
-  for the rest of the reset (*Kohuhu-SD interface*, *Resets*). The register
-  bank's unit bench shows it and does not assert on it.
-- Releases 1.0 to 1.2 keep the core reset hazard of design review G3; the
-  integration notes give the chip's workaround and the spares a metal-only
-  fix would take, which was not made.
 
 For releases 1.0 to 1.2:
 
@@ -424,12 +574,15 @@ reason from a report, a review or a failing test, named in its commit.
 | 1.0 | `57c053b` | `release1`: `signoff run signoff/kohuhu_sd.toml --release` on the build of run `close1` | SIGNOFF PASS: 29 checks passed (`record` within 2% of `runs/signoff.csv`), five with nothing to judge; nothing open |
 | 1.1 | `daa98b5` | `release11`: `signoff run signoff/kohuhu_sd_eco1.toml --release` on the build of run `close11` | SIGNOFF PASS: 31 checks passed (`record` equal to the `close11` rows of `runs/signoff.csv`), three with nothing to judge; open items listed above |
 | 1.2 | `5ac816c` | `release12`: `signoff run signoff/kohuhu_sd_eco2.toml --release` on the build of run `close12` | SIGNOFF PASS: 31 checks passed (`record` equal to the `close12` rows of `runs/signoff.csv`), three with nothing to judge; open items listed above |
+| 1.3 | `3d23011` | `release13`: `signoff run signoff/kohuhu_sd_eco3.toml --release` on the build of run `close13` | SIGNOFF PASS: 31 checks passed (`record` equal to the `close13` rows of `runs/signoff.csv`), three with nothing to judge; open items listed above |
 | 2.0 | `6eba72f` | `release20`: `signoff run signoff/kohuhu_sd_1250.toml --release` on the build of run `close20` | SIGNOFF PASS: 31 checks passed (`record` equal to the `close20` rows of `runs/signoff.csv`), three with nothing to judge; open items listed above |
 
 Release 1.0's build is that of run `close1`, release 1.1's that of run
 `close11`, release 1.2's that of run `close12` (each `make signoff` in
-a clean checkout, which builds every release before it too) and release
-2.0's that of run `close20` (`make signoff-2.0` in a clean checkout). The hand-off
+a clean checkout, which builds every release before it too), release
+2.0's that of run `close20` (`make signoff-2.0` in a clean checkout) and
+release 1.3's that of run `close13b` (`make signoff-1.3` in a clean
+checkout of `3d23011`, repeating `close13`, whose build was lost). The hand-off
 views of each come from its build with `make handoff`
 (`doc/integration.rst`). The weaknesses listed above stand in the releases
 they name.
@@ -440,50 +593,54 @@ The test command, which CI runs on every landing, is
 
     make ci
 
-It runs, in six parallel lanes, the model's tests and case check, the
+It runs, in seven parallel lanes, the model's tests and case check, the
 reset check, the proofs of mutants 16 and 97 with their failing inputs
 (`make prove-mutants`), sign-off's function checks of each configuration
 (`signoff run signoff/kohuhu_sd.toml --only lock,design,bench,coverage,mutants`,
-the same on `signoff/kohuhu_sd_eco1.toml` and `signoff/kohuhu_sd_eco2.toml`
-with their patched sources, and `--only lock,design,bench` on
-`signoff/kohuhu_sd_1250.toml` with the 2.0 sources), the heap's owed-drop
-test, which must fail on 1.1 and pass on 1.2, the 1.0 flow at full size
-through detailed routing and the ECO with its feed-point, floorplan,
-GDS-layer, scan-shift and threshold checks, and the 2.0 flow at full size
-through detailed routing and the ECO. Then, in two lanes, it runs the 1.1
-ECO on the 1.0 database and the 1.2 ECO on the 1.1 database, each with its
-checks (for 1.2 also the mask comparison and its test), `signoff run
---early` on the placed 1.0 design and on both ECOs' DEFs and the
-equivalence proof of the 1.0 netlist, beside the 2.0 final database with its
-GDS-layer, scan-shift, threshold, floorplan and reset checks, the
-equivalence proof of its final netlist against the 2.0 RTL and the register
-bank's unit bench on the 1.2 and 2.0 sources. Last it checks that the four
+the same on `signoff/kohuhu_sd_eco1.toml`, `signoff/kohuhu_sd_eco2.toml` and
+`signoff/kohuhu_sd_eco3.toml` with their patched sources, and `--only
+lock,design,bench` on `signoff/kohuhu_sd_1250.toml` with the 2.0 sources),
+the heap's owed-drop test, which must fail on 1.1 and pass on 1.2, the 1.0
+flow at full size through detailed routing and the ECO with its feed-point,
+floorplan, GDS-layer, scan-shift and threshold checks, and the 2.0 flow at
+full size through detailed routing and the ECO. Then it builds the 1.1 ECO
+on the 1.0 database, the 1.2 ECO on the 1.1 database and the 1.3 ECO on the
+1.2 database, and checks the three side by side, each with `signoff run
+--early` on its DEF (for 1.2 and 1.3 also the mask comparison against the
+release before, for 1.3 the four-state reset check and the gate-level core
+reset bench). Beside them run `signoff run --early` on the placed 1.0
+design, the equivalence proof of the 1.0 netlist, the register bank's unit
+bench on the 1.2, 1.3 and 2.0 sources and its check that 1.3 without the
+snapshot change fails, and the 2.0 final database with its GDS-layer,
+scan-shift, threshold, floorplan and reset checks and the equivalence proof
+of its final netlist against the 2.0 RTL. Last it checks that the five
 released DEFs are byte for byte those that `runs/runs.csv` records, that
 `release2/pins.txt` is the pin table of the 1.2 DEF, and runs `signoff run
 --early` on the placed 2.0 design. It ends with a line `N passed, N
-failed`. Its last full run on this
-machine, a clean checkout of `a2ee18a` run as CI runs it (`.ci/run` with an
-empty HOME), took 37 minutes (2,245 s), over the aim of 30, and ended 39
-passed, 1 failed: two lanes made the 2.0 sources side by side and one failed
-on the other's folder. From `e34788f` the sources are made once before the
-lanes start; that change was not timed again. The longest serial part is
-the lane of the 1.x ECOs, whose three early sign-off checks take about 4.5
-minutes each.
+failed`. Measured in a clean checkout of `3d23011` as CI runs it (`.ci/run`
+with an empty HOME, nothing else running on the machine's 15 cores), it
+took 3,288 s (55 minutes) and ended `46 passed, 0 failed`: about 1,330 s
+for the first phase (the function checks at about 1,000 s each beside the
+two flows, then the 1.0 layout's checks), about 1,390 s for the second (the
+three ECOs one after another, then their checks and early runs, the
+longest lane 940 s) and 564 s for the last three steps, 541 s of them the
+2.0 early check. The limit is 180 minutes; the aim of 30 is missed (see
+*Open items and weaknesses*).
 
 `make signoff` rebuilds everything from a clean checkout to GDS (the 1.0
-flow, both ECOs and the 2.0 flow), makes the hand-off views of all four
+flow, the three ECOs and the 2.0 flow), makes the hand-off views of all five
 releases, and runs the whole sign-off of each configuration with
-`--record`, one at a time (2.0, 1.2, 1.1, 1.0), each followed by the
-project's checks of its build (`make r2-checks`, `eco2-checks`,
-`eco1-checks`, then the 1.0 checks); it runs outside CI. The four whole runs
-take longer than a working session (each 45 to 75 minutes on this machine),
-so each configuration has a target of its own (`make signoff-2.0`,
-`signoff-1.2`, `signoff-1.1`, `signoff-1.0`), which builds what that
-configuration reads. Two whole runs side by side, even on 4 cores each,
-took all of this machine's 47 GB (`runs/eco2.rst`). The release run of 2.0
-is `signoff run signoff/kohuhu_sd_1250.toml --release` on the build of a
-clean-checkout `make signoff-2.0`, once that run's figures are committed
-(sign-off refuses to record in a release run).
+`--record`, one at a time (2.0, 1.3, 1.2, 1.1, 1.0), each followed by the
+project's checks of its build (`make r2-checks`, `eco3-checks`,
+`eco2-checks`, `eco1-checks`, then the 1.0 checks); it runs outside CI. The
+five whole runs take longer than a working session (each 45 to 75 minutes
+on this machine), so each configuration has a target of its own (`make
+signoff-2.0`, `signoff-1.3`, `signoff-1.2`, `signoff-1.1`, `signoff-1.0`),
+which builds what that configuration reads. Two whole runs side by side,
+even on 4 cores each, took all of this machine's 47 GB (`runs/eco2.rst`).
+The release run of a release is `signoff run` of its configuration with
+`--release` on the build of a clean-checkout `make signoff-X.Y`, once that
+run's figures are committed (sign-off refuses to record in a release run).
 
 Required tools: the sign-off command `signoff` (the project's sign-off;
 only SIGNOFF PASS signs the block off), the synthesis, layout, simulation and
@@ -498,19 +655,21 @@ Debian.
 | `make synth`, `place`, `cts`, `route`, `eco`, `final`, `gds` | the 1.0 flow, one stage a script in `flow/`, each saving a database |
 | `make eco1` | release 1.1: the patched sources (`eco1-sources`), their synthesis (`eco1-synth`), the ECO on the routed 1.0 database and its GDS, in `build/eco1/` |
 | `make eco2` | release 1.2: the patched sources (`eco2-sources`), their synthesis (`eco2-synth`), the fix in spare cell types, the metal-only ECO on the routed 1.1 database and its GDS, in `build/eco2/` |
+| `make eco3` | release 1.3: the patched sources (`eco3-sources`), their synthesis (`eco3-synth`), the spares chosen by query (`eco3-plan`), the metal-only ECO on the routed 1.2 database and its GDS, in `build/eco3/` |
 | `make r2` | release 2.0: the patched sources (`r2-sources`), the main flow with `GRADE=1250` to the final database and GDS in `build/r2/` (`r2-synth`, `r2-place`, `r2-ci-flow` stop earlier) |
-| `make handoff` | every view for chip integration, of 1.0 in `build/flow/handoff/`, of 1.1 in `build/eco1/handoff/`, of 1.2 in `build/eco2/handoff/` and of 2.0 in `build/r2/handoff/` (`r2-handoff`; see `doc/integration.rst`) |
-| `make signoff` | the whole sign-off of all four configurations and the project's own checks; `signoff-2.0`, `signoff-1.2`, `signoff-1.1`, `signoff-1.0` one each |
+| `make handoff` | every view for chip integration, of 1.0 in `build/flow/handoff/`, of 1.1 in `build/eco1/handoff/`, of 1.2 in `build/eco2/handoff/`, of 1.3 in `build/eco3/handoff/` (`eco3-handoff`) and of 2.0 in `build/r2/handoff/` (`r2-handoff`; see `doc/integration.rst`) |
+| `make signoff` | the whole sign-off of all five configurations and the project's own checks; `signoff-2.0`, `signoff-1.3`, `signoff-1.2`, `signoff-1.1`, `signoff-1.0` one each |
 | `make r2-checks`, `r2-equiv`, `r2-early`, `r2-function`, `r2-pins-check` | the project's checks on the 2.0 layout and netlist with its equivalence proof, sign-off's early and function checks on 2.0, and the pin table against the 1.2 DEF |
-| `make -C tests/unit/regs core-reset-read-check` | the register bank's unit bench: a core reset swept across counter and `STATUS` reads, on the 1.2 and 2.0 sources |
+| `make -C tests/unit/regs core-reset-read-check` | the register bank's unit bench: a core reset swept across counter and `STATUS` reads, `core_clk` stopped at the rise of `core_rst_n`, and the `CORE_RESET` set and clear edges, on the 1.2, 1.3 and 2.0 sources; `core-reset-read-no-snapshot-check` needs it to fail on 1.3 without the snapshot change |
+| `make eco3-checks`, `eco3-netlist-check`, `eco3-reset`, `eco3-masks`, `eco3-early`, `eco3-function` | the project's checks on the 1.3 layout (layers, scan, thresholds, floorplan, four-state reset with the spares uncleared, the gate-level core reset bench, masks against 1.2), sign-off's early and function checks on 1.3 |
 | `make check-floorplan`, `check-gds`, `check-scan`, `check-reset`, `check-vt` | the project's own checks, each with a `test-` target that shows it failing on a bad input |
 | `make eco1-checks`, `eco2-checks` | the same checks on each ECO's layout (untouched spare cells apart), with `eco1-equiv` for 1.1 and the mask comparison (`eco2-masks`) for 1.2 |
-| `make equiv`, `eco1-equiv`, `eco2-equiv` | equivalence of each final netlist with its RTL (the last ends without a proof, see above) |
-| `make early`, `eco1-early`, `eco2-early` | `signoff run --early` on the placed 1.0 DEF and on each ECO's DEF |
+| `make equiv`, `eco1-equiv`, `eco2-equiv`, `eco3-equiv` | equivalence of each final netlist with its RTL (the last two end without a proof, see above) |
+| `make early`, `eco1-early`, `eco2-early`, `eco3-early` | `signoff run --early` on the placed 1.0 DEF and on each ECO's DEF |
 | `make -C tests/unit/heap drops-owed-check` | the owed-drop test at the heap's unit bench, failing on 1.1 and passing on 1.2 |
 | `make eco2-spare-table` | `runs/eco2_spares.csv`, the spares that the 1.2 fix took |
 | `make prove-mutants` | the equivalence proofs of mutants 16 and 97 |
-| `make picture-floorplan`, `picture-routed`, `picture-eco2`, `picture-r2` | the layout pictures in `doc/` |
+| `make picture-floorplan`, `picture-routed`, `picture-eco2`, `picture-eco3`, `picture-r2` | the layout pictures in `doc/` |
 
 ## Repository
 
@@ -519,9 +678,9 @@ Debian.
 | `doc/` | specification, interface, floorplan and power, integration notes, design review, layout pictures |
 | `rtl/`, `macros/` | the RTL, and simulation models of the register files |
 | `model/`, `tests/cases/` | the reference model and the case files it generates |
-| `tb/`, `tests/` | the top-level testbench, unit benches, the scan and reset checks, and the mutant proofs |
+| `tb/`, `tests/` | the top-level testbench, unit benches, the gate-level core reset bench, the scan and reset checks, and the mutant proofs |
 | `constraints/`, `flow/`, `scripts/`, `tools/` | constraints by mode, the layout flow, project scripts, and the tool-specific commands |
-| `eco/` | releases 1.1 and 1.2: the RTL and testbench patches, the patched design descriptions, and the 1.2 fix logic of one heap |
+| `eco/` | releases 1.1 to 1.3: the RTL and testbench patches, the patched design descriptions, and the 1.2 fix logic of one heap |
 | `release2/` | release 2.0: the RTL patch over the 1.2 sources, the design description and the pin table of the 1.2 DEF |
-| `signoff/` | sign-off configurations of the four releases, the locked limits of both grades and the pending list |
+| `signoff/` | sign-off configurations of the five releases, the locked limits of both grades and the pending list |
 | `runs/` | the table of runs and a record of each run that decided something |
