@@ -74,7 +74,7 @@ constants: {scan_en: 0}
 hints: ['in/stages']
 report_json: 'report.json'
 log_file: 'eqcheck.log'
-threads: ${THREADS:-8}
+threads: ${EQUIV_THREADS:-${THREADS:-8}}
 budget_wall_s: ${EQUIV_BUDGET_S:-3600}
 JOB
 
