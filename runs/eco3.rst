@@ -223,7 +223,7 @@ Sign-off of release 1.3
 -----------------------
 
 The whole run ``close13`` is ``make SIGNOFF_CORES=6 THREADS=8 signoff-1.3``
-in a clean checkout (``/work/s13``) with its build folder empty at the
+in a clean checkout, with its build folder empty at the
 start. The build (``make eco3-handoff eco2 check-power-sources``) was started
 at ``84aa644`` and made the 1.0 flow, the three ECOs and the 1.3 views; the
 checkout then pulled the commits up to ``f9aca01``, which change no input of
@@ -319,8 +319,8 @@ The repeat ``close13b`` and the release run
 
 The build of ``close13`` was lost when the machine restarted before the
 release run. ``close13b`` repeated it: ``make SIGNOFF_CORES=6 THREADS=8
-signoff-1.3`` in a new clean checkout of ``3d23011`` (``/work/s13``, build
-folder empty at the start). Its 1.2 and 1.3 DEFs came out with the SHA-256
+signoff-1.3`` in a new clean checkout of ``3d23011`` (build folder empty at
+the start). Its 1.2 and 1.3 DEFs came out with the SHA-256
 of ``runs/runs.csv`` (``45585274...`` for 1.3); its sign-off ended SIGNOFF
 PASS kohuhu_sd_eco3 with 30 checks passed and left ``runs/signoff.csv``
 unchanged, and ``make eco3-checks`` passed with the figures above. The

@@ -33,4 +33,4 @@ time_utc,commit,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc_markers
 2026-12-22 00:18,4bba16b,r2,10.55,0.00,7.04,0,0,30426,71,"release 2.0 run 9: repairs aim 10 ps past the period, pins of the 1.2 DEF; sign-off's timing +24.5 ps setup, +6.4 ps hold, fct_tvalid without a port buffer"
 2026-12-22 00:35,3d8a883,r2,10.55,0.00,7.04,0,0,30426,71,"release 2.0 run 9b, the released layout: a buffer again at each port; make r2 in a clean checkout of cbf3bda gave the same DEF, final.def SHA-256 f475515c35c300660c5a991a361f7181301857f7b34892716f860ec0319d56ae"
 2026-12-22 05:38,d93defc,eco3,12.55,0.00,4.11,,0,,68,"release 1.3 fix, first and only try: spares chosen by query (spare_r3_c10_flop0 and flop1 on clknet_leaf_13_fab_clk, spare_r1_c10_nor1 at the snapshot gate's enable), 17 pins rewired, 11 nets routed again, no cell added or moved, no router marker (runs/eco3.rst)"
-2026-12-22 06:14,e4bd1de,eco3,12.55,0.00,4.11,,0,,68,"release 1.3 fix as it stands: make eco3 in a clean checkout (/work/s13, build of run close13) gave the DEF of the working build; final.def SHA-256 45585274d59b35e0ab0f213ee032f3280cec38f07358f68a04a3d1f6adf5d0eb; the 1.2 DEF has the SHA-256 of its release (77cdfde5...)"
+2026-12-22 06:14,e4bd1de,eco3,12.55,0.00,4.11,,0,,68,"release 1.3 fix as it stands: make eco3 in a clean checkout (build of run close13) gave the DEF of the working build; final.def SHA-256 45585274d59b35e0ab0f213ee032f3280cec38f07358f68a04a3d1f6adf5d0eb; the 1.2 DEF has the SHA-256 of its release (77cdfde5...)"
