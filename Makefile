@@ -5,6 +5,8 @@ FLOW_HOME ?= /opt/orfs/flow
 # count, so it is pinned.
 THREADS ?= 8
 SIGNOFF_CORES ?= 4
+# cores of sign-off's early checks, pinned so that CI's steps fit the machine
+EARLY_CORES ?= 4
 SIGNOFF_FLAGS ?= --record
 PLATFORM_DIR := build/platform
 FLOW_DIR := build/flow
@@ -15,7 +17,7 @@ export FLOW_HOME THREADS PLATFORM_DIR FLOW_DIR
 
 include tools/tools.mk
 
-.PHONY: all ci signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-2.0 check-power-sources platform synth floorplan place cts route eco final gds check-gds test-check-gds handoff equiv ci-flow check-floorplan test-check-floorplan early picture picture-routed picture-floorplan clean-flow FORCE
+.PHONY: all ci flow-placed flow-groute flow-final eco1-release-inputs eco2-release-inputs eco3-release-inputs test-release-inputs signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-2.0 check-power-sources platform synth floorplan place cts route eco final gds check-gds test-check-gds handoff equiv ci-flow check-floorplan test-check-floorplan early picture picture-routed picture-floorplan clean-flow FORCE
 all: final eco2 eco3 r2
 
 # content stamps
@@ -173,6 +175,12 @@ equiv: $(FLOW_DIR)/final.odb
 ci-flow: $(FLOW_DIR)/10_eco.odb
 	python3 scripts/check_flow.py --flow $(FLOW_DIR) --stage eco --pending signoff/pending
 
+# the placed design and the final database with its GDS, which CI builds as
+# steps of their own so that the checks of each start as soon as it exists
+flow-placed: $(FLOW_DIR)/6_placed.odb
+flow-groute: $(FLOW_DIR)/8_groute.odb
+flow-final: $(FLOW_DIR)/final.gds
+
 # feed points
 # Sign-off reads the committed copy of the feed points that the grid stage
 # writes, so the two must agree.
@@ -207,9 +215,25 @@ signoff-2.0: r2-handoff eco2 check-power-sources
 	$(SIGNOFF_RUN) signoff/kohuhu_sd_1250.toml
 	$(MAKE) r2-checks
 
-# what every landing runs: the README's test command
+# what every landing runs: the README's test command, its steps scheduled by
+# dependency (scripts/ci.py)
 ci:
-	bash scripts/ci.sh
+	$${PYTHON:-python3} scripts/ci.py
+
+# Releases 1.1 to 1.3 run sign-off's coverage, mutation and early checks in
+# their whole sign-off (signoff-1.1 to signoff-1.3). At each landing their
+# inputs are compared with the manifest written from the commit of their
+# last whole sign-off, and their DEFs with runs/runs.csv
+# (scripts/check_release_defs.py): a change that those checks could catch
+# changes an input, and fails one of the two.
+eco1-release-inputs: eco1-sources platform
+	python3 scripts/release_inputs.py signoff/kohuhu_sd_eco1.toml --check eco/release_inputs_1.1.sha256
+eco2-release-inputs: eco2-sources platform
+	python3 scripts/release_inputs.py signoff/kohuhu_sd_eco2.toml --check eco/release_inputs_1.2.sha256
+eco3-release-inputs: eco3-sources platform
+	python3 scripts/release_inputs.py signoff/kohuhu_sd_eco3.toml --check eco/release_inputs_1.3.sha256
+test-release-inputs: eco2-sources platform
+	python3 scripts/test_release_inputs.py signoff/kohuhu_sd_eco2.toml eco/release_inputs_1.2.sha256
 
 # checks
 check-floorplan: $(FLOW_DIR)/6_placed.odb
@@ -222,7 +246,7 @@ test-check-floorplan: $(FLOW_DIR)/6_placed.odb
 	python3 scripts/test_check_floorplan.py
 
 early: $(FLOW_DIR)/6_placed.odb
-	signoff run signoff/kohuhu_sd.toml --early $(FLOW_DIR)/placed.def
+	signoff run signoff/kohuhu_sd.toml --early $(FLOW_DIR)/placed.def -j $(EARLY_CORES)
 
 # layout pictures, drawn by openroad from the DEF
 PICTURE := doc/kohuhu_sd_placement.png

@@ -81,7 +81,7 @@ eco1-equiv: $(ECO_DIR)/final.odb
 	FLOW_DIR=$(ECO_DIR) $(EQUIVALENCE) $(ECO_DIR)/final.v $(ECO_DIR)/equiv
 
 eco1-early: $(ECO_DIR)/final.odb
-	signoff run signoff/kohuhu_sd_eco1.toml --early $(ECO_DIR)/final.def
+	signoff run signoff/kohuhu_sd_eco1.toml --early $(ECO_DIR)/final.def -j $(EARLY_CORES)
 
 # make handoff builds the views of release 1.1 beside those of 1.0
 handoff: eco1-handoff

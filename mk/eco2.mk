@@ -95,7 +95,7 @@ eco2-equiv: $(ECO2_DIR)/final.odb $(ECO2_DIR)/synth.v
 	FLOW_DIR=$(ECO2_DIR) $(EQUIVALENCE) $(ECO2_DIR)/final.v $(ECO2_DIR)/equiv
 
 eco2-early: $(ECO2_DIR)/final.odb
-	signoff run signoff/kohuhu_sd_eco2.toml --early $(ECO2_DIR)/final.def
+	signoff run signoff/kohuhu_sd_eco2.toml --early $(ECO2_DIR)/final.def -j $(EARLY_CORES)
 
 # make handoff builds the views of release 1.2 beside those of 1.0 and 1.1
 handoff: eco2-handoff

@@ -105,7 +105,7 @@ eco3-equiv: $(ECO3_DIR)/final.odb $(ECO3_DIR)/synth.v
 
 # sign-off's early check on the ECO's DEF and its function checks on the sources
 eco3-early: $(ECO3_DIR)/final.odb
-	signoff run signoff/kohuhu_sd_eco3.toml --early $(ECO3_DIR)/final.def --out build/signoff/eco3_early
+	signoff run signoff/kohuhu_sd_eco3.toml --early $(ECO3_DIR)/final.def --out build/signoff/eco3_early -j $(EARLY_CORES)
 eco3-function: eco3-sources
 	signoff run signoff/kohuhu_sd_eco3.toml --only lock,design,bench,coverage,mutants \
 	  --out build/signoff/ci_eco3_function -j 4

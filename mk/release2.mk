@@ -9,7 +9,7 @@ R2_MAKE = $(MAKE) FLOW_DIR=$(R2_DIR) GRADE=1250 RTL_DIR=$(R2_DIR)/ CHECKS_DIR=$(
   SCAN_SHIFT_FLAGS="--spares 'spare_*'" SCAN_TABLE_FLAGS="--spares 'spare_*'" VT_FLAGS=--slvt-flops \
   -o $(PLATFORM_DIR)/reduction.txt
 
-.PHONY: r2 r2-sources r2-synth r2-place r2-ci-flow r2-checks r2-equiv r2-early r2-function r2-handoff picture-r2
+.PHONY: r2 r2-sources r2-synth r2-place r2-placed r2-groute r2-ci-flow r2-checks r2-equiv r2-early r2-function r2-handoff picture-r2
 
 # patched copies of the RTL, the bench and the register file models
 r2-sources: $(R2_DIR)/sources.done
@@ -23,6 +23,10 @@ r2-synth: r2-sources platform
 	$(R2_MAKE) synth
 r2-place: r2-sources platform
 	$(R2_MAKE) place
+r2-placed: r2-sources platform
+	$(R2_MAKE) flow-placed
+r2-groute: r2-sources platform
+	$(R2_MAKE) flow-groute
 r2-ci-flow: r2-sources platform
 	$(R2_MAKE) ci-flow
 r2: r2-sources platform
@@ -46,7 +50,7 @@ r2-equiv: $(R2_DIR)/final.odb
 r2-function: r2-sources
 	signoff run signoff/kohuhu_sd_1250.toml --only lock,design,bench --out build/signoff/ci_r2_function -j 4
 r2-early: $(R2_DIR)/6_placed.odb
-	signoff run signoff/kohuhu_sd_1250.toml --early $(R2_DIR)/placed.def --out build/signoff/r2_early
+	signoff run signoff/kohuhu_sd_1250.toml --early $(R2_DIR)/placed.def --out build/signoff/r2_early -j $(EARLY_CORES)
 
 # hand-off views of 2.0
 r2-handoff: r2

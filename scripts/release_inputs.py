@@ -1,0 +1,163 @@
+#!/usr/bin/env python3
+"""The inputs of a released configuration's function and early checks,
+against the SHA-256 manifest written from its release commit.
+
+Per landing, CI runs sign-off's lock, design and bench checks on every
+configuration, but the coverage and mutation checks and the early check of
+the released ECO configurations only in their whole sign-off (make
+signoff-X.Y).  This check stands in for them at each landing.  What they
+read is hashed here:
+
+  - coverage and mutants: the configuration file and the files it includes
+    (limits and bars), its design description, every RTL file, include
+    folder, bench file and bench data that the description names, and the
+    simulation models of its macros;
+  - early: the same configuration files, the constraints of each mode, the
+    stack's LEF files and the macros' LEF and Liberty views, and the DEF,
+    whose SHA-256 scripts/check_release_defs.py checks against
+    runs/runs.csv in the same CI run;
+  - the sign-off command's version.
+
+A released configuration whose inputs all keep their content gives the
+results of its whole sign-off run, so this check, with the DEF check, fails
+on every change that those checks of the configuration could catch.  Not
+hashed: files that they do not read (the specification, the reference model,
+the layout scripts), and the process kit's own cell views, which sign-off
+takes itself; a change to those changes the rebuilt 1.0 and 2.0 DEFs, whose
+SHA-256 is checked.
+
+  release_inputs.py CONFIG --write MANIFEST   write the manifest (generator)
+  release_inputs.py CONFIG --check MANIFEST   compare; exit 1 on a difference
+
+A file that is listed but missing, or a version that cannot be read, fails
+the check.
+"""
+import argparse
+import hashlib
+import json
+import os
+import subprocess
+import sys
+
+try:
+    import tomllib
+except ModuleNotFoundError:          # Python before 3.11
+    import tomli as tomllib
+
+
+def sha256(path):
+    h = hashlib.sha256()
+    with open(path, "rb") as f:
+        for block in iter(lambda: f.read(1 << 20), b""):
+            h.update(block)
+    return h.hexdigest()
+
+
+def expand(path, out):
+    """Files under path; a path with $FLOW_HOME is recorded as written."""
+    if "$" in path:
+        if not os.path.isfile(os.path.expandvars(path)):
+            raise OSError(f"no file {path}")
+        out.append(path)
+        return
+    if os.path.isdir(path):
+        for base, dirs, files in os.walk(path):
+            dirs.sort()
+            for name in sorted(files):
+                out.append(os.path.normpath(os.path.join(base, name)))
+    else:
+        out.append(os.path.normpath(path))
+
+
+def inputs(config):
+    with open(config, "rb") as f:
+        top = tomllib.load(f)
+    files = [config]
+    includes = top.get("include", [])
+    if isinstance(includes, str):
+        includes = [includes]
+    files += includes
+    for macro in top.get("macro", []):
+        models = macro.get("model", [])
+        files += [models] if isinstance(models, str) else models
+    for mode in top.get("mode", []):
+        sdc = mode.get("sdc", [])
+        files += [sdc] if isinstance(sdc, str) else sdc
+    files += top.get("platform", {}).get("lef", [])
+    for macro in top.get("macro", []):
+        if "lef" in macro:
+            files.append(macro["lef"])
+        lib = macro.get("lib", {})
+        files += sorted(set(lib.values())) if isinstance(lib, dict) else [lib]
+    design = top["design"]
+    files.append(design)
+    with open(design) as f:
+        desc = json.load(f)
+    named = list(desc.get("files", [])) + list(desc.get("inc", []))
+    bench = desc.get("bench", {})
+    named += list(bench.get("files", [])) + list(bench.get("inc", [])) + list(bench.get("data", []))
+    out = []
+    for path in files + named:
+        expand(path, out)
+    return sorted(set(out))
+
+
+def version():
+    run = subprocess.run(["signoff", "--version"], capture_output=True, text=True)
+    text = (run.stdout + run.stderr).strip()
+    if run.returncode != 0 or not text:
+        raise RuntimeError("signoff --version gave no version")
+    return text
+
+
+def manifest(config):
+    lines = [f"version  {version()}"]
+    for path in inputs(config):
+        lines.append(f"{sha256(os.path.expandvars(path))}  {path}")
+    return lines
+
+
+def main():
+    ap = argparse.ArgumentParser()
+    ap.add_argument("config")
+    group = ap.add_mutually_exclusive_group(required=True)
+    group.add_argument("--write")
+    group.add_argument("--check")
+    a = ap.parse_args()
+    try:
+        now = manifest(a.config)
+    except (OSError, KeyError, ValueError, RuntimeError) as e:
+        print(f"release-inputs: FAIL, cannot read an input of {a.config}: {e}")
+        return 1
+    if a.write:
+        commit = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True,
+                                text=True).stdout.strip() or "(no commit)"
+        with open(a.write, "w") as f:
+            f.write(f"# Generated by scripts/release_inputs.py from {a.config} in a checkout of\n"
+                    f"# {commit}: the inputs of its coverage, mutation and early checks (the DEF\n"
+                    "# apart) with their SHA-256, and the version of the sign-off command.\n")
+            f.write("\n".join(now) + "\n")
+        print(f"release-inputs: wrote {len(now) - 1} files of {a.config} to {a.write}")
+        return 0
+    try:
+        with open(a.check) as f:
+            recorded = [l.rstrip("\n") for l in f if l.strip() and not l.startswith("#")]
+    except OSError as e:
+        print(f"release-inputs: FAIL, no manifest: {e}")
+        return 1
+    old, new = set(recorded), set(now)
+    if old == new and recorded:
+        print(f"release-inputs: PASS, {len(now) - 1} files of {a.config} and the sign-off version "
+              f"as in {a.check}")
+        return 0
+    for line in sorted(old - new):
+        print(f"  released: {line}")
+    for line in sorted(new - old):
+        print(f"  now:      {line}")
+    print(f"release-inputs: FAIL, {len(old ^ new)} lines differ from {a.check}; the configuration's "
+          "coverage, mutation and early checks must run again (make signoff-X.Y)")
+    return 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
