@@ -25,8 +25,12 @@ step into build/ci/profile.csv.  The run ends with a line 'N passed,
 N failed' and exits 1 if any step failed.
 
   ci.py          run every step
-  ci.py --plan   print the schedule that the expected times give, and its
-                 critical path, running nothing
+  ci.py --plan   print the schedule that the expected times give, and the
+                 chain behind its last step, running nothing
+  ci.py --plan --add-flow
+                 the same with one more full-size flow like 2.0's (its
+                 layout, checks, early check, and function checks with
+                 coverage and mutants)
 """
 import csv
 import os
@@ -254,10 +258,28 @@ os.environ["SIM_THREADS"] = "2"
 os.environ["EQUIV_THREADS"] = "2"
 
 
+def add_flow():
+    """A copy of the 2.0 flow's steps, its checks, early check and function
+    checks with coverage and mutants (a release under work), for the plan of
+    one more full-size flow."""
+    copies = {}
+    for name in ("r2_place", "r2_groute", "r2_flow", "r2_final", "r2_checks", "r2_signoff_early",
+                 "r2_signoff_function"):
+        o = next(s for s in STEPS if s.name == name)
+        deps = ["new_" + d if d.startswith("r2_") and d != "r2_sources" else d for d in o.deps]
+        copies[name] = Step("new_" + name, o.cmd, deps, o.cores, o.mem, o.est, o.pool)
+    f = copies["r2_signoff_function"]
+    f.cores, f.est = 3, 1000
+    STEPS.extend(copies.values())
+    next(s for s in STEPS if s.name == "release_defs").deps.append("new_r2_final")
+
+
 def main():
+    if sys.argv[1:2] == ["--plan"]:
+        if sys.argv[2:] == ["--add-flow"]:
+            add_flow()
+        return plan(priorities(STEPS))
     by_name = priorities(STEPS)
-    if sys.argv[1:] == ["--plan"]:
-        return plan(by_name)
     os.chdir(ROOT)
     os.makedirs(OUT, exist_ok=True)
     for f in os.listdir(OUT):
