@@ -17,7 +17,7 @@ export FLOW_HOME THREADS PLATFORM_DIR FLOW_DIR
 
 include tools/tools.mk
 
-.PHONY: all ci flow-placed flow-groute flow-final eco1-release-inputs eco2-release-inputs eco3-release-inputs test-release-inputs signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-2.0 check-power-sources platform synth floorplan place cts route eco final gds check-gds test-check-gds handoff equiv ci-flow check-floorplan test-check-floorplan early picture picture-routed picture-floorplan clean-flow FORCE
+.PHONY: all ci shared-stamps flow-placed flow-groute flow-final eco1-release-inputs eco2-release-inputs eco3-release-inputs test-release-inputs signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-2.0 check-power-sources platform synth floorplan place cts route eco final gds check-gds test-check-gds handoff equiv ci-flow check-floorplan test-check-floorplan early picture picture-routed picture-floorplan clean-flow FORCE
 all: final eco2 eco3 r2
 
 # content stamps
@@ -177,6 +177,10 @@ ci-flow: $(FLOW_DIR)/10_eco.odb
 
 # the placed design and the final database with its GDS, which CI builds as
 # steps of their own so that the checks of each start as soon as it exists
+# the content stamps that the 1.0 synthesis and the ECOs' synthesis share,
+# which CI writes before those start side by side
+shared-stamps: $(call stamps,$(SDC) $(SYNTH_SCRIPT) $(PLATFORM_DIR)/asap7_tech_7m.lef $(PLATFORM_DIR)/setRC.tcl) \
+    $(HASH)/tools.versions
 flow-placed: $(FLOW_DIR)/6_placed.odb
 flow-groute: $(FLOW_DIR)/8_groute.odb
 flow-final: $(FLOW_DIR)/final.gds

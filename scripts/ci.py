@@ -11,12 +11,25 @@ that cannot run.
 Among steps that are ready, the one with the longest chain of expected time
 to the end of the run goes first, so the 1.0 flow with its ECO chain and
 the 2.0 flow start at once and the function checks fill the cores they
-leave.  The first ready layout step that does not fit holds its cores back
-from steps of shorter chains, so that small steps cannot starve a layout run of
-the 8 threads that detailed routing and the ECOs are pinned to (the
-router's results follow the thread count, and every released DEF must
-rebuild byte for byte).  The expected times come from the run record of
-CI's time (runs/ci_time.rst); they only order the steps and never stop one.
+leave.  The cores are split in two pools, so that the pinned counts never
+add up to more than the machine's 15:
+
+  layout  8 cores: the 1.0 and 2.0 flows and the ECOs.  Detailed routing,
+          the timing ECO, the final stage and the ECOs keep the 8 threads
+          that the releases were routed with (the router's results follow
+          the thread count, and every released DEF must rebuild byte for
+          byte); the stages before detailed routing of the two flows run
+          side by side at 4 threads each;
+  check   the other 7 cores: the ECOs' synthesis at 4 threads, the GDS
+          writing and every check; all 15 once no layout step is left.
+
+Synthesis, placement, the clock tree and global route run at 4 threads: a
+build with them at 4 and the rest at 8 gave the released 1.0 and 2.0 DEFs,
+and the released-DEF check repeats that at every landing.  In each pool the
+first ready step that does not fit holds its cores back from steps of
+shorter chains, so that small steps cannot starve it.  The expected times
+come from the run record of CI's time (runs/ci_time.rst); they only order
+the steps and never stop one.
 
 Every step's log is build/ci/NAME.log.  The schedule as it ran is written
 to build/ci/schedule.csv (start and end in seconds from the start, cores,
@@ -54,6 +67,7 @@ class Step:
         self.start = self.end = None
         self.proc = None
         self.prio = None
+        self.took = None         # the pool whose cores it runs on
 
 
 # Sign-off's function checks: every configuration gets lock, design and
@@ -74,37 +88,44 @@ def signoff_function(config, only, out, cores):
 
 L = "layout"
 STEPS = [
-    # The platform and the patched sources, one after another: they write
-    # the content stamps of the shared sources, which every later make call
-    # only reads (every other step waits for them).
+    # The platform, the patched sources and the stamps that the syntheses
+    # share, one after another: they write the content stamps of shared
+    # files, which every later make call only reads (every other step waits
+    # for them).
     Step("platform", "make platform", est=1),
     Step("r2_sources", "make r2-sources", ["platform"], est=1),
     Step("eco1_sources", "make eco1-sources", ["r2_sources"], est=1),
     Step("eco2_sources", "make eco2-sources", ["eco1_sources"], est=1),
     Step("eco3_sources", "make eco3-sources", ["eco2_sources"], est=1),
+    Step("shared_stamps", "make shared-stamps", ["eco3_sources"], est=1),
 
     # The 1.0 flow at full size: synthesis and placement, then the clock
-    # tree and global route, at 4 threads (their results do not follow the
-    # thread count; the released DEFs' SHA-256 checks it), then detailed
-    # routing with the timing ECO, and the final database with its GDS that
-    # release 1.1 starts from, at the 8 threads that the releases were
-    # routed with.
-    Step("flow_place", "make flow-placed THREADS=4", ["platform"], 4, 4, 200, L),
+    # tree and global route, at 4 threads; then detailed routing with the
+    # timing ECO, and the final database that release 1.1 starts from, at
+    # 8; its GDS on one core.
+    Step("flow_place", "make flow-placed THREADS=4", [], 4, 4, 200, L),
     Step("flow_groute", "make flow-groute THREADS=4", ["flow_place"], 4, 4, 300, L),
     Step("flow", "make ci-flow", ["flow_groute"], 8, 4, 330, L),
-    Step("flow_final", "make flow-final", ["flow"], 8, 3, 50, L),
-    # releases 1.1 to 1.3: the synthesis of each, at 4 threads beside the
-    # flows, then each ECO on the routed database before it
-    # (after the 1.0 synthesis, which writes the stamps of the constraints
-    # and the synthesis script that these read)
-    Step("eco1_synth", "make eco1-synth THREADS=4", ["flow_place"], 4, 3, 50),
-    Step("eco2_synth", "make eco2-synth THREADS=4", ["flow_place"], 4, 3, 40),
-    Step("eco3_synth", "make eco3-synth THREADS=4", ["flow_place"], 4, 3, 40),
-    Step("eco1_flow", "make eco1", ["flow_final", "eco1_synth"], 8, 4, 80, L),
-    Step("eco2_flow", "make eco2", ["eco1_flow", "eco2_synth"], 8, 3, 50, L),
-    Step("eco3_flow", "make eco3", ["eco2_flow", "eco3_synth"], 8, 3, 50, L),
-    # release 2.0 at full size, in the same steps as 1.0
-    Step("r2_place", "make r2-placed THREADS=4", ["r2_sources"], 4, 4, 210, L),
+    Step("flow_final", "make build/flow/final.odb", ["flow"], 8, 3, 32, L),
+    Step("flow_gds", "make flow-final", ["flow_final"], 1, 2, 20),
+    # releases 1.1 to 1.3: the synthesis of each at 4 threads on the check
+    # pool, then each ECO on the routed database before it, then its GDS on
+    # one core
+    Step("eco1_synth", "make eco1-synth THREADS=4", [], 4, 3, 50),
+    Step("eco2_synth", "make eco2-synth THREADS=4", [], 4, 3, 40),
+    Step("eco3_synth", "make eco3-synth THREADS=4", [], 4, 3, 40),
+    Step("eco1_flow", "make build/eco1/final.odb", ["flow_final", "eco1_synth"], 8, 4, 66, L),
+    Step("eco1_gds", "make eco1", ["eco1_flow"], 1, 2, 20),
+    Step("eco2_flow", "make build/eco2/final.odb", ["eco1_flow", "eco2_synth"], 8, 3, 45, L),
+    Step("eco2_gds", "make eco2", ["eco2_flow"], 1, 2, 20),
+    Step("eco3_flow", "make build/eco3/final.odb", ["eco2_flow", "eco3_synth"], 8, 3, 40, L),
+    Step("eco3_gds", "make eco3", ["eco3_flow"], 1, 2, 20),
+    # Release 2.0 at full size: the stages before detailed routing at 4
+    # threads beside those of 1.0, then detailed routing, the timing ECO and
+    # the final database and GDS at 8, after the 1.3 ECO, so that the last
+    # layout step is the one with the shortest checks after it (the only
+    # edge here that is not an input).
+    Step("r2_place", "make r2-placed THREADS=4", [], 4, 4, 210, L),
     Step("r2_groute", "make r2-groute THREADS=4", ["r2_place"], 4, 4, 420, L),
     Step("r2_flow", "make r2-ci-flow", ["r2_groute", "eco3_flow"], 8, 4, 280, L),
     Step("r2_final", "make r2", ["r2_flow"], 8, 3, 60, L),
@@ -139,12 +160,12 @@ STEPS = [
     Step("release_inputs_test", "make test-release-inputs", ["eco2_sources"], est=5),
 
     # the 1.0 layout's checks, and sign-off's early check on the placement
-    Step("signoff_early", "make early EARLY_CORES=4", ["flow_place"], 4, 9, 400),
+    Step("signoff_early", "make early EARLY_CORES=3", ["flow_place"], 3, 9, 690),
     Step("power_sources", "make check-power-sources", ["flow_place"], est=2),
     Step("floorplan_check", "make check-floorplan", ["flow_place"], est=12),
     Step("floorplan_check_test", "make test-check-floorplan", ["flow_place"], est=50),
-    Step("gds_layers", "make check-gds", ["flow_final"], est=30),
-    Step("gds_layers_test", "make test-check-gds", ["flow_final"], est=28),
+    Step("gds_layers", "make check-gds", ["flow_gds"], est=30),
+    Step("gds_layers_test", "make test-check-gds", ["flow_gds"], est=28),
     Step("scan_shift", "make check-scan", ["flow_final"], 2, est=40),
     Step("scan_shift_test", "make test-check-scan", ["flow_final"], 2, est=80),
     Step("thresholds", "make check-vt", ["flow_final"], est=3),
@@ -152,28 +173,50 @@ STEPS = [
     Step("equivalence", "make equiv", ["flow_final"], 2, 4, 150),
 
     # releases 1.1 to 1.3: the checks of each ECO's layout and netlist
-    Step("eco1_checks", "make eco1-checks", ["eco1_flow"], 2, 4, 180),
-    Step("eco2_checks", "make eco2-checks", ["eco2_flow"], 2, 2, 350),
-    Step("eco2_masks_test", "make test-eco2-masks", ["eco1_flow"], est=20),
-    Step("eco3_checks", "make eco3-checks", ["eco3_flow"], 2, 2, 350),
+    Step("eco1_checks", "make eco1-checks", ["eco1_gds"], 2, 4, 180),
+    Step("eco2_checks", "make eco2-checks", ["eco2_gds", "eco1_gds"], 2, 2, 350),
+    Step("eco2_masks_test", "make test-eco2-masks", ["eco1_gds"], est=20),
+    Step("eco3_checks", "make eco3-checks", ["eco3_gds", "eco2_gds"], 2, 2, 350),
 
     # release 2.0: the pins against the 1.2 DEF, sign-off's early check on
-    # the placement (its configuration reads the 1.2 DEF), and the checks
-    # of the final layout with the equivalence proof
+    # the placement (its configuration names the 1.2 DEF for frozen, which
+    # the early check does not run), and the checks of the final layout
+    # with the equivalence proof
     Step("r2_pins", "make r2-pins-check", ["eco2_flow"], est=5),
-    Step("r2_signoff_early", "make r2-early EARLY_CORES=4", ["r2_place", "eco2_flow"], 4, 9, 400),
+    Step("r2_signoff_early", "make r2-early EARLY_CORES=3", ["r2_place"], 3, 9, 650),
     Step("r2_checks", "make r2-checks", ["r2_final"], 2, 4, 200),
 
     # every released DEF against the SHA-256 of runs/runs.csv
     Step("release_defs", f"{PY} scripts/check_release_defs.py",
-         ["flow_final", "eco1_flow", "eco2_flow", "eco3_flow", "r2_final"], est=2),
+         ["flow_gds", "eco1_gds", "eco2_gds", "eco3_gds", "r2_final"], est=2),
 ]
 
 
-SETUP = ["platform", "r2_sources", "eco1_sources", "eco2_sources", "eco3_sources"]
+# Each step's time in the run ci-after of runs/ci_time.rst (seconds), which
+# orders the steps; a step not in it keeps the estimate given above.
+MEASURED = {
+    "platform": 1, "r2_sources": 1, "eco1_sources": 1, "eco2_sources": 1, "eco3_sources": 1,
+    "flow_place": 239, "r2_place": 250, "signoff_function": 986, "eco1_signoff_function": 241,
+    "eco2_signoff_function": 250, "eco3_signoff_function": 258, "r2_signoff_function": 242,
+    "flow_groute": 326, "r2_groute": 448, "eco1_synth": 65, "eco2_synth": 64, "eco3_synth": 73,
+    "flow": 301, "mutant_proofs": 104, 
+    "equivalence": 109, "eco1_checks": 185, "eco2_drops_owed": 68,
+    "r2_flow": 185, "eco2_checks": 255,
+    "r2_final": 65, "eco3_checks": 301, "r2_checks": 222, "scan_shift_test": 77,
+    "regs_core_reset_read": 60, "floorplan_check_test": 49, "scan_shift": 35, "gds_layers": 11,
+    "gds_layers_test": 32, "eco2_masks_test": 23, "model_cases": 11, "regs_no_snapshot": 23,
+    "floorplan_check": 12, "thresholds_test": 15, "model_tests": 6, "reset_check": 2,
+    "reset_check_test": 3, "release_inputs_test": 9, "r2_pins": 6, "thresholds": 5,
+    "eco1_release_inputs": 4, "eco2_release_inputs": 3, "eco3_release_inputs": 2,
+    "power_sources": 1, "release_defs": 2,
+}
 for _s in STEPS:
-    if _s.name not in SETUP and "eco3_sources" not in _s.deps:
-        _s.deps.append("eco3_sources")
+    _s.est = MEASURED.get(_s.name, _s.est)
+
+SETUP = ["platform", "r2_sources", "eco1_sources", "eco2_sources", "eco3_sources", "shared_stamps"]
+for _s in STEPS:
+    if _s.name not in SETUP and "shared_stamps" not in _s.deps:
+        _s.deps.append("shared_stamps")
 
 
 def priorities(steps):
@@ -192,28 +235,41 @@ def priorities(steps):
     return by_name
 
 
-def choose(ready, running):
+def choose(ready, running, now):
     """The ready steps to start now: longest chain first, each within its
     pool's cores and the memory. Layout steps take the layout pool's 8 cores;
     the others take the remaining 7, and all 15 once no layout step is left.
     In each pool the first ready step that does not fit holds its cores back
-    from steps of shorter chains, so that small steps cannot starve it."""
+    from steps of shorter chains, so that small steps cannot starve it. A
+    check step that does not fit in its pool may borrow free layout cores
+    when no layout step is waiting for them and its expected time ends
+    before that of every running layout step, so that the next layout step
+    finds its cores free."""
     layout_left = any(s.pool == L and s.status is None and s not in running for s in STEPS)
-    used_layout = sum(s.cores for s in running if s.pool == L)
-    free = {L: LAYOUT_CORES - used_layout,
-            "check": (CORES - LAYOUT_CORES if layout_left or used_layout else CORES - used_layout)
-            - sum(s.cores for s in running if s.pool != L)}
+    layout_running = [s for s in running if s.pool == L]
+    if not layout_left and not layout_running:
+        free = {L: 0, "check": CORES - sum(s.cores for s in running)}
+    else:
+        free = {L: LAYOUT_CORES - sum(s.cores for s in running if s.took == L),
+                "check": CORES - LAYOUT_CORES - sum(s.cores for s in running if s.took != L)}
+    window = min((s.start + s.est for s in layout_running), default=now)
     mem = MEMORY_GB - sum(s.mem for s in running)
     held = {L: 0, "check": 0}
     chosen = []
     for s in sorted(ready, key=lambda s: -s.prio):
         pool = L if s.pool == L else "check"
         if s.cores <= free[pool] - held[pool] and s.mem <= mem:
-            chosen.append(s)
-            free[pool] -= s.cores
-            mem -= s.mem
-        elif not held[pool]:
-            held[pool] = s.cores
+            s.took = pool
+        elif (pool == "check" and not held[L] and s.cores <= free[L] and s.mem <= mem
+              and now + s.est <= window):
+            s.took = L
+        else:
+            if not held[pool]:
+                held[pool] = s.cores
+            continue
+        chosen.append(s)
+        free[s.took] -= s.cores
+        mem -= s.mem
     return chosen
 
 
@@ -232,7 +288,7 @@ def plan(by_name):
         if not pending and not running:
             break
         ready = [s for s in pending if all(by_name[d].status == "pass" for d in s.deps)]
-        for s in choose(ready, running):
+        for s in choose(ready, running, t):
             s.start, s.end = t, t + s.est
             running.append(s)
         t = min(s.end for s in running)
@@ -253,9 +309,11 @@ def plan(by_name):
     return 0
 
 
-# threads of the simulations and equivalence runs inside the checks
+# threads of the simulations, equivalence runs and mask comparisons inside
+# the checks
 os.environ["SIM_THREADS"] = "2"
 os.environ["EQUIV_THREADS"] = "2"
+os.environ["MASK_THREADS"] = "2"
 
 
 def add_flow():
@@ -326,7 +384,7 @@ def main():
                 finish(s, "fail", "not run: " + ", ".join(bad) + " failed")
         ready = [s for s in STEPS if s.status is None and s.proc is None
                  and all(by_name[d].status == "pass" for d in s.deps)]
-        for s in choose(ready, running):
+        for s in choose(ready, running, time.monotonic() - t0):
             s.start = time.monotonic() - t0
             s.log = open(os.path.join(OUT, s.name + ".log"), "w")
             s.proc = subprocess.Popen(s.cmd, shell=True, stdout=s.log, stderr=subprocess.STDOUT,

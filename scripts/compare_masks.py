@@ -2,6 +2,7 @@
 """Compares the masks of two GDS streams of the block and fails if a base layer differs."""
 
 import argparse
+import os
 import re
 import sys
 import time
@@ -202,7 +203,8 @@ def main():
     parser.add_argument("reference", help="GDS of the released layout")
     parser.add_argument("revised", help="GDS of the metal-only ECO")
     parser.add_argument("--lyt", default=str(DEFAULT_LYT), help="KLayout technology with the layer map")
-    parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--threads", type=int, default=int(os.environ.get("MASK_THREADS", 4)),
+                        help="threads of the XOR (MASK_THREADS, 4 when unset)")
     parser.add_argument("--tile", type=float, default=50.0, help="tile edge in um")
     args = parser.parse_args()
     start = time.monotonic()
