@@ -82,6 +82,11 @@ FULL = "lock,design,bench,coverage,mutants"
 BASIC = "lock,design,bench"
 
 
+# the ECOs' checks run their simulations, equivalence and mask comparison
+# at 4 threads
+AT4 = "SIM_THREADS=4 EQUIV_THREADS=4 MASK_THREADS=4"
+
+
 def signoff_function(config, only, out, cores):
     return f"signoff run {config} --only {only} --out build/signoff/{out} -j {cores}"
 
@@ -160,7 +165,7 @@ STEPS = [
     Step("release_inputs_test", "make test-release-inputs", ["eco2_sources"], est=5),
 
     # the 1.0 layout's checks, and sign-off's early check on the placement
-    Step("signoff_early", "make early EARLY_CORES=3", ["flow_place"], 3, 9, 690),
+    Step("signoff_early", "make early EARLY_CORES=4", ["flow_place"], 4, 9, 711),
     Step("power_sources", "make check-power-sources", ["flow_place"], est=2),
     Step("floorplan_check", "make check-floorplan", ["flow_place"], est=12),
     Step("floorplan_check_test", "make test-check-floorplan", ["flow_place"], est=50),
@@ -173,17 +178,17 @@ STEPS = [
     Step("equivalence", "make equiv", ["flow_final"], 2, 4, 150),
 
     # releases 1.1 to 1.3: the checks of each ECO's layout and netlist
-    Step("eco1_checks", "make eco1-checks", ["eco1_gds"], 2, 4, 180),
-    Step("eco2_checks", "make eco2-checks", ["eco2_gds", "eco1_gds"], 2, 2, 350),
+    Step("eco1_checks", f"{AT4} make eco1-checks", ["eco1_gds"], 4, 4, 185),
+    Step("eco2_checks", f"{AT4} make eco2-checks", ["eco2_gds", "eco1_gds"], 4, 2, 255),
     Step("eco2_masks_test", "make test-eco2-masks", ["eco1_gds"], est=20),
-    Step("eco3_checks", "make eco3-checks", ["eco3_gds", "eco2_gds"], 2, 2, 350),
+    Step("eco3_checks", f"{AT4} make eco3-checks", ["eco3_gds", "eco2_gds"], 4, 2, 301),
 
     # release 2.0: the pins against the 1.2 DEF, sign-off's early check on
     # the placement (its configuration names the 1.2 DEF for frozen, which
     # the early check does not run), and the checks of the final layout
     # with the equivalence proof
     Step("r2_pins", "make r2-pins-check", ["eco2_flow"], est=5),
-    Step("r2_signoff_early", "make r2-early EARLY_CORES=3", ["r2_place"], 3, 9, 650),
+    Step("r2_signoff_early", "make r2-early EARLY_CORES=4", ["r2_place"], 4, 9, 547),
     Step("r2_checks", "make r2-checks", ["r2_final"], 2, 4, 200),
 
     # every released DEF against the SHA-256 of runs/runs.csv
@@ -196,19 +201,20 @@ STEPS = [
 # orders the steps; a step not in it keeps the estimate given above.
 MEASURED = {
     "platform": 1, "r2_sources": 1, "eco1_sources": 1, "eco2_sources": 1, "eco3_sources": 1,
-    "flow_place": 239, "r2_place": 250, "signoff_function": 986, "eco1_signoff_function": 241,
-    "eco2_signoff_function": 250, "eco3_signoff_function": 258, "r2_signoff_function": 242,
-    "flow_groute": 326, "r2_groute": 448, "eco1_synth": 65, "eco2_synth": 64, "eco3_synth": 73,
-    "flow": 301, "mutant_proofs": 104, 
-    "equivalence": 109, "eco1_checks": 185, "eco2_drops_owed": 68,
-    "r2_flow": 185, "eco2_checks": 255,
-    "r2_final": 65, "eco3_checks": 301, "r2_checks": 222, "scan_shift_test": 77,
-    "regs_core_reset_read": 60, "floorplan_check_test": 49, "scan_shift": 35, "gds_layers": 11,
-    "gds_layers_test": 32, "eco2_masks_test": 23, "model_cases": 11, "regs_no_snapshot": 23,
-    "floorplan_check": 12, "thresholds_test": 15, "model_tests": 6, "reset_check": 2,
-    "reset_check_test": 3, "release_inputs_test": 9, "r2_pins": 6, "thresholds": 5,
-    "eco1_release_inputs": 4, "eco2_release_inputs": 3, "eco3_release_inputs": 2,
-    "power_sources": 1, "release_defs": 2,
+    "shared_stamps": 1, "flow_place": 254, "r2_place": 265, "signoff_function": 1015,
+    "eco1_synth": 79, "eco2_synth": 77, "eco3_synth": 71, "eco3_signoff_function": 248,
+    "eco2_signoff_function": 249, "r2_signoff_function": 242, "eco1_signoff_function": 222,
+    "flow_groute": 289, "r2_groute": 387, "flow": 313, "flow_final": 25,
+    "eco1_flow": 75, "eco2_flow": 49, "eco1_gds": 23, "eco3_flow": 35,
+    "eco2_gds": 29, "r2_flow": 219, "eco3_gds": 32, "r2_final": 77,
+    "r2_checks": 242, "equivalence": 154,
+    "mutant_proofs": 132, "scan_shift_test": 104, "eco2_drops_owed": 79,
+    "regs_core_reset_read": 64, "flow_gds": 25, "floorplan_check_test": 59, "scan_shift": 36,
+    "regs_no_snapshot": 20, "gds_layers_test": 30, "eco2_masks_test": 28, "thresholds_test": 15,
+    "floorplan_check": 8, "model_cases": 13, "gds_layers": 12, "release_inputs_test": 11,
+    "model_tests": 7, "r2_pins": 6, "thresholds": 6, "eco1_release_inputs": 2,
+    "reset_check_test": 3, "eco2_release_inputs": 3, "reset_check": 2, "eco3_release_inputs": 3,
+    "release_defs": 2, "power_sources": 1,
 }
 for _s in STEPS:
     _s.est = MEASURED.get(_s.name, _s.est)
