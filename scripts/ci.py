@@ -197,8 +197,10 @@ STEPS = [
 ]
 
 
-# Each step's time in the run ci-after of runs/ci_time.rst (seconds), which
-# orders the steps; a step not in it keeps the estimate given above.
+# Each step's time in the run ci-sched2 of runs/ci_time.rst (seconds), which
+# orders the steps; a step not in it keeps the estimate given above (the
+# early checks and the ECOs' checks, whose settings changed after that run,
+# with their times of ci-sched1).
 MEASURED = {
     "platform": 1, "r2_sources": 1, "eco1_sources": 1, "eco2_sources": 1, "eco3_sources": 1,
     "shared_stamps": 1, "flow_place": 254, "r2_place": 265, "signoff_function": 1015,
