@@ -311,7 +311,7 @@ serious fault was found. The minor ones:
      - The interface states the limit. The counting is release 1.0's and
        is not changed by the ECO; no test reaches the case, and it is listed
        as a weakness.
-     - interface, *Decision stream*; README, open items
+     - interface, *Decision stream*; release notes, *Open items and weaknesses*
    * - D3
      - The specification said the last descent is always the pass before
        the final one and that the next load comes eight cycles after the

@@ -103,6 +103,22 @@ Pins
 the four engines, and the fabric clock and reset beside the AHB pins that they
 serve.
 
+Pictures
+--------
+
+.. figure:: kohuhu_sd_floorplan.png
+   :alt: Floorplan of releases 1.1 and 1.2
+
+   The floorplan of releases 1.1 and 1.2, drawn by ``make
+   picture-floorplan``: the register-file macros along the north and south
+   edges, the places of the units, the pin groups on each edge, the keep-out
+   in the north-east corner and the placement density.
+
+.. figure:: kohuhu_sd_placement.png
+   :alt: Placed design of release 1.0
+
+   The placed 1.0 design, drawn from its placed DEF by ``make picture``.
+
 Power grid
 ----------
 

@@ -135,7 +135,7 @@ entries are the largest open nodes and are almost never reached within the
 cap. The drops are counted in ``DROPS``.
 
 This leaves the plan's rule that the model must show zero drops open. It is
-listed with its figure in the README. The case folders are generated at depth
+listed with its figure in the release notes (``doc/releases.rst``). The case folders are generated at depth
 4, with each vector's drop count in ``drops_capCC_scaleS.hex``, and
 ``heap_fill`` is chosen by the occupancy of an unbounded store, so that it
 overflows the store (63 drops in 64 vectors) and exercises the drop path and

@@ -97,7 +97,7 @@ Worst setup and hold paths of each mode (``timing/MODE/CORNER/setup.rpt`` and
 
 Four of the 30 mutants and four of the 20 control mutants survived, as the
 run lists them; the bench has no run that tells them apart yet, and they
-stand in the README's weaknesses.
+stand in the weaknesses of the release notes (``doc/releases.rst``).
 
 An earlier attempt to make this run with ``--record --release`` together
 stopped at once: the command writes the record only in a run of its own.
