@@ -2,7 +2,7 @@
 """Sample the processes of a CI run and attribute their cores and memory to
 the CI step that started them.
 
-A step of scripts/ci.sh runs its command with standard output sent to
+A step of scripts/ci.py runs its command with standard output sent to
 build/ci/NAME.log, and every process that the command starts inherits that
 output unless it redirects it, so a process belongs to the step NAME of the
 nearest ancestor (or itself) whose standard output is such a log.  Every
@@ -100,7 +100,7 @@ def attribute(procs):
             continue
         t, r = totals.get(s, (0, 0))
         # a step's top process: its parent belongs to no step (the shell of
-        # ci.sh); its cutime holds waited children, counted once here
+        # CI scheduler); its cutime holds waited children, counted once here
         totals[s] = (t + ticks, r + rss)
     return totals
 
