@@ -137,6 +137,7 @@ STEPS = [
 
     # the model and the RTL
     Step("model_tests", f"{PY} -m pytest -q model", est=5),
+    Step("ci_test", f"{PY} scripts/test_ci.py", est=3),
     Step("model_cases", f"{PY} model/gen_cases.py --check", est=15),
     Step("reset_check", "make check-reset", cores=2, est=5),
     Step("reset_check_test", "make test-check-reset", cores=2, est=5),

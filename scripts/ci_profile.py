@@ -100,7 +100,7 @@ def attribute(procs):
             continue
         t, r = totals.get(s, (0, 0))
         # a step's top process: its parent belongs to no step (the shell of
-        # CI scheduler); its cutime holds waited children, counted once here
+        # the CI scheduler); its cutime holds waited children, counted once
         totals[s] = (t + ticks, r + rss)
     return totals
 

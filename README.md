@@ -126,7 +126,7 @@ The test command, which CI runs on every landing through `.ci/run`, is
 
     make ci
 
-`scripts/ci.py` runs 60 steps, each as soon as the steps whose outputs
+`scripts/ci.py` runs 61 steps (its own test among them), each as soon as the steps whose outputs
 it reads have passed and its pinned cores are free: the layout runs (the 1.0
 and 2.0 flows at full size through detailed routing and the 1.1 to 1.3
 ECOs; detailed routing and the ECOs at the 8 threads the releases were
@@ -147,7 +147,8 @@ they could catch (`runs/ci_time.rst`, *What each landing checks*). Logs,
 the schedule as run and each step's sampled cores and memory are in
 `build/ci/`. Measured in a clean checkout of `1a0711d` as CI runs it
 (`.ci/run` with an empty HOME, nothing else on the machine's 15 cores):
-1,869 s, `60 passed, 0 failed`, over the 30-minute aim (the limit is 180
+1,869 s, `60 passed, 0 failed` (before the scheduler's test was added),
+over the 30-minute aim (the limit is 180
 minutes). The schedule, the critical path and the cost of
 another flow are in `runs/ci_time.rst`.
 
