@@ -24,9 +24,10 @@ samples before its parent waits for it is not counted, so short steps read
 low. From the schedule by dependency on, ``scripts/ci.py`` starts the
 profiler itself and writes ``build/ci/profile.csv`` and
 ``build/ci/schedule.csv`` (start and end of each step). The profiles of
-``ci-before`` and ``ci-sched3`` and the schedule of ``ci-sched3``, as those
-scripts wrote them in these runs, are committed beside this record
-(``runs/ci_profile_before.csv``, ``runs/ci_profile_sched3.csv``,
+``ci-before``, ``ci-sched3`` and ``ci-sched4`` and the schedule of
+``ci-sched3``, as those scripts wrote them in these runs, are committed
+beside this record (``runs/ci_profile_before.csv``,
+``runs/ci_profile_sched3.csv``, ``runs/ci_profile_sched4.csv``,
 ``runs/ci_schedule_sched3.csv``); their times count from the start of the
 profiler or of ``scripts/ci.py``.
 
@@ -317,6 +318,11 @@ for it.
      - 1,869 s
      - 60 passed
      - 16,987; 9.1 / 14.7; 20.6 GB
+   * - ``ci-sched4``
+     - ``2e832eb``
+     - 1,780 s
+     - 61 passed
+     - 16,332; 9.2 / 15.2; 18.3 GB
 
 ``ci-sched1`` had the flows split at placement and global route with those
 stages at 4 threads, the function checks of 1.1 to 1.3 reduced to
@@ -385,6 +391,14 @@ as the lanes of ``ci-before`` (times from the start of the run):
      - 2,673 s
      - 1,869 s (-804 s)
 
+``ci-sched4`` ran the same schedule at ``2e832eb``, which adds only the
+scheduler's own test (3 s), to check the commit that lands: 1,780 s (29.7
+minutes), ``61 passed, 0 failed``, every released DEF with its recorded
+SHA-256. Its layout chain ended at 1,349 s, the early checks ran 437 to
+1,069 s and 1,069 to 1,633 s, and the last step was again the 1.1 layout
+checks (1,609 to 1,774 s). The two runs of one schedule differ by 89 s, so
+the aim is met with no margin: once in two runs.
+
 Critical path and cause
 -----------------------
 
@@ -399,7 +413,9 @@ but the 7 cores of the check pool were held by the 1.0 function run (to
 freed its cores at 1,468 s, and the 1.1 checks at 1,720 s (to 1,858 s).
 The 2.0 early check itself had waited from 258 s, when the 2.0 placement
 existed, to 1,178 s. The run is 69 s over the 30-minute aim
-(1,800 s); ``ci-sched1`` came 19 s over, and ``ci-sched2`` 204 s.
+(1,800 s); ``ci-sched1`` came 19 s over, ``ci-sched2`` 204 s, and
+``ci-sched4``, the same schedule as ``ci-sched3``, 20 s under, with the same
+critical path.
 
 The pinned budget is the cause. The layout runs are pinned to 8 threads for
 the released DEFs but keep 2.7 to 4.9 cores busy on average, and sign-off's

@@ -63,15 +63,17 @@ source, patch, constraint, flow script, bench or configuration of a
 release, so no whole sign-off was run again; every released DEF rebuilt
 byte for byte in CI's measured runs, and the inputs of 1.1 to 1.3 match
 their manifests. The last change, CI by
-dependency, is measured in `runs/ci_time.rst`: 1,869 s in a clean checkout
-of `1a0711d` (run `ci-sched3`), against 2,673 s for the script of
-`3d23011` measured the same way.
+dependency, is measured in `runs/ci_time.rst`: 1,780 s in a clean checkout
+of `2e832eb` (run `ci-sched4`) and 1,869 s for the same schedule at
+`1a0711d` (`ci-sched3`), against 2,673 s for the script of `3d23011`
+measured the same way.
 
 Open, in short (the full list, by release, is in `doc/releases.rst`,
 *Open items and weaknesses*):
 
-- CI takes 31 minutes (1,869 s, run `ci-sched3`), over its 30-minute aim:
-  the check pool's 7 cores are held by the 1.0 function run and the two
+- CI is at its 30-minute aim with no margin: 1,780 s at `2e832eb`
+  (`ci-sched4`) but 1,869 s for the same schedule at `1a0711d`
+  (`ci-sched3`). The check pool's 7 cores are held by the 1.0 function run and the two
   early checks while the layout chain runs, so the ECO layouts' checks
   wait for cores and end the run. Cause, critical path and what would cut
   it (the ECO layout checks leaving the per-landing run with a manifest of
@@ -145,11 +147,10 @@ those checks read with manifests written from the commits of their last
 whole sign-off, and with the released-DEF check fail on any change that
 they could catch (`runs/ci_time.rst`, *What each landing checks*). Logs,
 the schedule as run and each step's sampled cores and memory are in
-`build/ci/`. Measured in a clean checkout of `1a0711d` as CI runs it
+`build/ci/`. Measured in a clean checkout of `2e832eb` as CI runs it
 (`.ci/run` with an empty HOME, nothing else on the machine's 15 cores):
-1,869 s, `60 passed, 0 failed` (before the scheduler's test was added),
-over the 30-minute aim (the limit is 180
-minutes). The schedule, the critical path and the cost of
+1,780 s, `61 passed, 0 failed`; the same schedule at `1a0711d` took 1,869 s,
+so the 30-minute aim is met with no margin (the limit is 180 minutes). The schedule, the critical path and the cost of
 another flow are in `runs/ci_time.rst`.
 
 `make signoff` rebuilds every release from a clean checkout to GDS, makes
