@@ -286,9 +286,15 @@ may be asserted at any time, but in releases 1.0 to 1.2 ``core_rst_n`` must be
 asserted only while the block's AHB port is idle (*Core reset during a
 register read*, below). Each is caught by a synchronizer with an asynchronous
 clear, so a pulse shorter than a clock period is seen. The internal resets
-are synchronous, so each clock must run while its reset is low and for 20
-cycles after it rises. A core reset closes ``fct_tready``, ``vec_tready`` and
-``dec_tvalid`` from the third core edge after ``core_rst_n`` falls.
+are synchronous. ``fab_clk`` must run while ``fab_rst_n`` is low and for 20
+cycles after it rises. ``core_clk`` may stop while ``core_rst_n`` is low once
+it has run five edges after the fall, because the synchronous reset that
+asserts on the fourth edge clears the core logic on the fifth. The core
+leaves reset only on the 20th core edge after the rise, so the clock must
+run for 20 cycles after the rise before the inputs can open, and
+``CORE_RESET`` stays set until the core is out of reset. A core reset closes
+``fct_tready``, ``vec_tready`` and ``dec_tvalid`` from the third core edge
+after ``core_rst_n`` falls.
 
 A start from power-up goes in this order:
 

@@ -223,17 +223,23 @@ specification (sections *Dispatcher* and *Egress*). In short:
    * - Case
      - Outcome
    * - ``fct_tlast`` on rows 0 to 6
-     - Bundle discarded, ``FRAMING`` counts one, next beat is row 0
+     - Bundle discarded, ``FRAMING`` counts one, next beat is row 0. A row 0
+       with ``fct_tlast`` is discarded at once, without waiting for searches,
+       and its bundle keeps its valid bit and rows.
    * - Bundle index changes on rows 1 to 7
      - Bundle discarded, ``FRAMING`` counts one, the beat with the new index
-       is row 0
+       is row 0. This rule is applied first, so if that beat also carries
+       ``fct_tlast``, it is discarded as row 0 and ``FRAMING`` counts two.
    * - No ``fct_tlast`` on row 7
      - Bundle discarded, ``FRAMING`` counts one, next beat is row 0
    * - Rewrite of a bundle in use by searches
      - Its first row waits until they end; vectors for that bundle wait
        behind it
-   * - First row of a rewrite and a vector for that bundle in one cycle
-     - The vector waits until the rewrite completes
+   * - A vector and a rewrite of its bundle
+     - No order at the ports. A vector still in the input buffer when the
+       rewrite's first row reaches the head of the factor input buffer waits
+       and uses the new rows. A vector uses the old rows for certain only if
+       the rewrite is sent after its decision.
    * - Vector for a bundle that is not valid
      - Waits, and holds the vector stream
    * - Register writes while searches run
@@ -303,10 +309,12 @@ The AHB-Lite slave decodes ``haddr[7:2]`` and treats every transfer as a
 32-bit access. A transfer is taken when ``hsel``, ``hready`` and
 ``htrans[1]`` are high, so SEQ and NONSEQ are served alike and IDLE and BUSY
 are ignored. ``hsize``, ``hburst`` and ``hprot`` are not decoded. Reads and
-writes of the fabric-side registers complete with no wait state. A read of a
-core-domain register waits while a snapshot of the core state is taken (a few
-fabric cycles). An unmapped address reads 0 and ignores writes, and a write
-to a read-only register is ignored, both with OKAY.
+writes of the fabric-side registers complete with no wait state. A read of
+``STATUS`` or a counter waits while a snapshot of the core state is taken
+(below). An unmapped address reads 0 and ignores writes, and a write to a
+read-only register is ignored, both with OKAY. Bits outside the listed
+fields read 0 and ignore writes, except that the clamp of ``CAP`` reads the
+whole written value.
 
 .. list-table::
    :header-rows: 1
@@ -331,7 +339,8 @@ to a read-only register is ignored, both with OKAY.
      - RW
      - 24
      - bits 4:0, expansion cap in passes; a write below 8 stores 8 and a write
-       above 24 stores 24 (the whole 32-bit value is compared)
+       above 24 stores 24 (the whole 32-bit value is compared as an unsigned
+       number)
    * - 0x0C
      - ``SCALE``
      - RW
@@ -374,6 +383,39 @@ to a read-only register is ignored, both with OKAY.
 The counters are 32 bits, wrap around, and are cleared by a core reset.
 ``STATUS``'s core fields and all counters are read from one snapshot. The
 ``CAP``, ``SCALE`` and ``CTRL`` read back the fabric-side values at once.
+
+The wait for the snapshot follows from the handshake. The fabric side raises
+the request on the read's address edge, here fabric edge 0, and the request
+crosses within one core period, the bound of the constraints. The core's
+first synchronizer flop takes it on the next core edge and the second flop
+on the edge after, and the core takes the snapshot and raises the
+acknowledge on the third. The acknowledge crosses back within one core
+period. It therefore reaches the fabric synchronizer at least 2 and at most
+5 core periods after edge 0 (two crossings and three core edges), always
+before fabric edge 2. The first fabric flop takes it on edge 1 or 2, the
+second flop one edge later, and the read data are loaded on the edge after
+that, which is the last wait state. A read that follows another such read at
+once must first see the previous acknowledge fall. The fall takes the same
+path from the previous read's load on edge -1, so the request is raised on
+edge 2 or 3 and the data are loaded 3 or 4 edges later.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - Acknowledge at the fabric synchronizer
+     - Wait states
+     - Wait states after another such read at once
+   * - 1.15 GHz (``core_clk`` 870 ps)
+     - 2 x 870 ps = 1.74 ns to 5 x 870 ps = 4.35 ns after edge 0, taken on
+       edge 1 or 2
+     - 3 or 4
+     - 5 to 7
+   * - 1.25 GHz (``core_clk`` 800 ps)
+     - 2 x 800 ps = 1.6 ns to 5 x 800 ps = 4.0 ns after edge 0, taken on
+       edge 1 or 2
+     - 3 or 4
+     - 5 to 7
 
 Resets
 ------
@@ -458,10 +500,15 @@ before any fabric logic reads it, so every fabric flop sees the same
 ``CORE_RESET`` at each edge and no read hangs. This is why the bit is set two
 fabric edges after the pin falls, where 1.0 to 1.2 set it at once, and clears
 one edge later than in 1.0 to 1.2. A counter read waiting for its snapshot
-when ``core_rst_n`` falls ends with ERROR once ``CORE_RESET`` is seen, or with
-the count if the core acknowledged its snapshot just before the fall. The
-core reset neither clears nor takes the snapshot in 2.0, so that word is the
-count from before the fall.
+when ``core_rst_n`` falls ends with ERROR once ``CORE_RESET`` is seen, or
+with OKAY if the core acknowledged its snapshot first. The core reset
+neither clears nor takes the snapshot in 2.0, so the count is one taken up
+to the core's reset. The core logic runs until the fourth core edge after
+the fall, and after a pulse that ends before the second core edge it can
+take a new snapshot, whose count can include beats of the first two core
+edges after the fall, some of them within the last three fabric cycles of
+the transfer (*Kohuhu-SD specification*, *Core reset seen from the fabric
+side*).
 
 Release 1.3 brings the 2.0 behaviour to the 1.15 GHz grade as a metal
 change. There ``core_rst_n`` still clears the two flops of the 1.2

@@ -554,6 +554,13 @@ index. A framing error discards the bundle being assembled, is counted in
 * no ``fct_tlast`` on row 7: the bundle is discarded, and the next beat is
   row 0.
 
+A row 0 that carries ``fct_tlast`` is discarded at once, without waiting for
+the searches of its bundle, and leaves that bundle's valid bit and rows as
+they were. No vector waits for it. An index change is taken before the other
+rules. The beat with the new index becomes row 0 of a new bundle, so if it
+also carries ``fct_tlast``, that bundle is discarded as well and ``FRAMING``
+counts two.
+
 A core reset that cuts a bundle leaves at most seven of its beats, which
 arrive with ``fct_tlast`` too early and are discarded by the first rule.
 The first complete bundle after a reset is always accepted.
@@ -577,7 +584,8 @@ Resource rules. Each of the 16 bundles has a valid bit and an in-use count
      - The row waits until the count reaches zero.
    * - A first row is waiting for bundle ``b``
      - New vectors for ``b`` wait too, so the searches in progress drain and
-       the rewrite starts within one search time.
+       the rewrite starts within one search time, or two when vectors wait
+       in the waiting-vector registers for busy contexts.
    * - First row of a rewrite accepted
      - The bundle's valid bit clears in that cycle, so a vector for that
        bundle in the same cycle waits.
@@ -616,11 +624,14 @@ contexts then finish eight vectors every 192 cycles, one every 24 cycles,
 and four engines accept one vector every 6 cycles. The testbench's workload
 run measures this as ``cycles_per_vector``.
 
-Without contention, the latency from the vector beat to its decision beat is
-at most 2 cycles into the waiting-vector register, up to 7 to the context's
-slot, 23 passes and 8 stages of the last pass (192 cycles), and 3 cycles
-through the decision register and the egress: 204 cycles against the
-specification's 216.
+The latency bound holds without contention, that is with a context free for
+the vector, no vector ahead of it in the input buffer and its bundle valid,
+and with no other decision ahead of its own at the egress and ``dec_tready``
+high. The latency from the vector beat to its decision beat is then at most
+2 cycles into the waiting-vector register, up to 7 to the context's slot, 23
+passes and 8 stages of the last pass (192 cycles), and 3 cycles through the
+decision register and the egress: 204 cycles against the specification's
+216.
 
 Registers and crossings
 -----------------------
@@ -875,13 +886,14 @@ the request, at least 1.6 ns after the request arrives (1.74 ns at 870 ps),
 and the word's spread is at most 800 ps. The fabric side loads the snapshot
 two fabric edges after its synchronizer takes the acknowledge, more than 5 ns
 after the core took it, against the same 800 ps. A counter read still counts
-every beat from before its address phase and none from the last three fabric
-cycles of the transfer. The core takes the snapshot more than two core cycles
-after the address phase ends, and it counts every beat from three core cycles
-or more before the capture, which holds for any core period up to the fabric
-period. A core-domain read still waits a few fabric cycles. The testbench is
-that of 1.2, locked before work starts, with its periods taken from the
-sign-off command.
+every beat from before its address phase, and one that no core reset races
+counts none from the last three fabric cycles of the transfer. The core
+takes the snapshot more than two core cycles after the address phase ends,
+and it counts every beat from three core cycles or more before the capture,
+which holds for any core period up to the fabric period. A core-domain read
+has the wait states that the interface gives for each grade (*Kohuhu-SD
+interface*, *Registers*). The testbench is that of 1.2, locked before work
+starts, with its periods taken from the sign-off command.
 
 An AHB access in the first fabric cycle after ``core_rst_n`` rises still
 sees ``CORE_RESET`` set. The core leaves reset only on the 20th core edge
@@ -979,11 +991,18 @@ can complete with OKAY in the two fabric edges before ``CORE_RESET`` is seen,
 and with only the first change the core reset had by then cleared the
 snapshot that the read loads, so the read ended with OKAY and 0. In 2.0 the
 core reset neither clears nor takes the snapshot, so such a read ends with
-the count taken before the fall, as a read whose snapshot wins the race does
-in 1.0 to 1.2. A read after the reset takes a new snapshot, so the held word
-is never read again. The unit testbench of the register bank sweeps the fall
-of ``core_rst_n`` across counter and ``STATUS`` reads
-(``make -C tests/unit/regs core-reset-read-check``).
+OKAY and a count taken up to the core's reset. The core logic runs until the
+fourth core edge after the fall, and the request's synchronizer, which
+``core_rst_n`` clears, passes the request again once the pin has risen. If
+the pulse ends before the second core edge after the fall, the core can
+therefore take and acknowledge a new snapshot on the third or fourth edge.
+Its count can include beats of the first two core edges after the fall, some
+of them within the last three fabric cycles of the transfer. After a longer
+pulse the count is the one from before the fall. A read after the reset
+takes a new snapshot, so the held word is never read again. The unit
+testbench of the register bank sweeps the fall of ``core_rst_n`` across
+counter and ``STATUS`` reads (``make -C tests/unit/regs
+core-reset-read-check``).
 
 Release 1.3 fixes the same hazard for the 1.15 GHz grade in metal, with the
 catch in the two flops of the 1.2 synchronizer and the same rule for the
@@ -1065,9 +1084,11 @@ Seen from the ports:
   the gate opens close to an edge and the first catch flop settles at the
   old value (design review, H3).
 * Reads during the reset behave as in 2.0. A counter read still waiting for
-  its snapshot when ``CORE_RESET`` is seen ends with ERROR, or with the
-  count taken before the fall if the core acknowledged just before it. A
-  ``STATUS`` read ends with OKAY and the core fields as 0. No read hangs.
+  its snapshot when ``CORE_RESET`` is seen ends with ERROR. One that the
+  core acknowledged first ends with OKAY and a count taken up to the core's
+  reset, which can include beats of the first two core edges after the fall
+  (*Core reset seen from the fabric side*). A ``STATUS`` read ends with OKAY
+  and the core fields as 0. No read hangs.
 
 The port gate opens only on the core edge that ends the core's own reset, at
 least 16 core cycles after it asserts. The rise of ``core_rst_n`` therefore
