@@ -254,7 +254,12 @@ Decision stream
 
 ``dec_tvalid``, ``dec_tdata`` and ``dec_tuser`` come from flops and hold
 until ``dec_tready``. Decisions leave in completion order, not in the order
-of the vectors. Each accepted vector produces exactly one decision, unless a
+of the vectors. A search completes when its final pass first reaches the
+last stage of the loop (*Kohuhu-SD specification*, *Engine pipeline*), and a
+decision leaves behind only decisions whose searches completed before its
+own, so its wait behind others is bounded by what the block holds (36
+decisions at four engines, and two in the output buffer), however slowly
+``dec_tready`` comes. Each accepted vector produces exactly one decision, unless a
 core reset intervenes.
 
 .. list-table::

@@ -485,11 +485,17 @@ never made multicycle.
 
 Contexts and vectors. A free context loads the engine's waiting-vector
 register (``y``, tag, bundle, cap and scale) at S0 of its next slot and runs
-pass 1 in that same slot. At S7 of the pass that ends a search, the decision
-moves into the engine's one-entry decision register if it is empty. The
-context is then free, and its next slot can start the next vector. If the
-decision register is still full, the context repeats the same final pass
-eight cycles later, which does not count against the cap.
+pass 1 in that same slot. A search completes when its final pass (the one
+that delivers the decision) reaches S7 for the first time. Each engine keeps
+its completed searches that still hold their decisions in a completion queue
+of up to eight contexts, oldest first. At S7 of a final pass the decision
+moves into the engine's one-entry decision register if the register is
+empty and the queue is empty or has this context at its head. The context
+is then free, and its next slot can start the next vector. Otherwise the
+context joins the queue at its first final pass, stays busy, and repeats
+the same final pass every eight cycles, which does not count against the
+cap, until it is at the head and the register is empty. The engine's
+decisions therefore enter its register in completion order.
 
 Only a pass that makes a child uses the factor row, so the factor store is
 read at S1 (at S0 in release 2.0) of exactly those passes, and never for a hand-out pass (the one
@@ -573,7 +579,10 @@ A bundle's valid bit is set once its last row has been written into every
 engine's factor store.
 
 Resource rules. Each of the 16 bundles has a valid bit and an in-use count
-(vectors accepted for that bundle whose searches have not ended).
+(vectors accepted for that bundle whose searches have not completed). The
+count falls in the cycle after the completion, because a completed search
+reads no factor row again, so a rewrite never waits for decisions that are
+held back by the egress.
 
 .. list-table::
    :header-rows: 1
@@ -601,20 +610,44 @@ stream waits only for a bundle that the factor stream delivers, so neither
 stream can deadlock the other.
 
 A vector goes to the lowest-numbered engine whose waiting-vector register is
-empty and that has a free context (one that runs no search), or, when no
-engine has both, to the lowest-numbered engine whose waiting-vector register
-is empty. A register that is loaded in that cycle counts as full. Decisions
-leave in completion order and carry the tag.
+empty and that has a free context (one that runs no search). A register
+that is loaded in that cycle counts as full. A full waiting-vector register
+claims one free context of its engine, so an engine with a full register
+has an unclaimed free context only if two are free. While no engine has
+both an empty register and a free context but some engine still has an
+unclaimed free context, the vector waits in the input buffer until that
+engine's register has emptied, at most eight cycles. Only when every free
+context is claimed does the vector go to the lowest-numbered engine whose
+register is empty, so that it starts as soon as a context of that engine
+frees and throughput at the cap is kept. A vector with a free context
+therefore never waits for a search to end. Decisions leave in completion
+order and carry the tag.
+
+For example, 26 vectors that run to the cap on 26 consecutive cycles into
+four idle engines fill the 32 contexts without waiting for a search: the
+vectors that find the four registers full wait in the input buffer, which
+holds the vector stream for a few cycles, and each decision comes within
+the latency bound.
 
 Egress
 ------
 
-Each engine has one decision register. The egress moves decisions from the
-engines' registers to the ``dec_*`` output register in the order in which they
-completed; decisions that complete in the same cycle leave in engine order.
+Each engine has one decision register. The egress keeps an order queue of
+engine numbers, one entry for every completed search whose decision has not
+yet left its engine's register, appended in the cycle after each completion
+(completions in the same cycle in engine order). It holds up to nine entries
+an engine (eight contexts and the register), 36 at four engines. The head
+entry's engine loads its register in its own completion order, so once that
+register is valid it holds the oldest decision in the block, and the egress
+moves it to the two-entry output buffer whose first entry drives ``dec_*``.
+Decisions thus leave in the order in which their searches completed, and a
+decision leaves behind only decisions that completed before it, however
+slow the consumer is.
+
 The output holds its beat until ``dec_tready``. Long backpressure fills the
-decision registers, after which contexts repeat their final passes and then
-stop taking new vectors, and the vector stream then waits.
+decision registers and then the completion queues, whose contexts repeat
+their final passes and stop taking new vectors, and the vector stream then
+waits.
 
 Throughput and latency
 ----------------------
