@@ -320,7 +320,7 @@ fall of ``core_rst_n`` is asynchronous to ``fab_clk``, so when it comes close
 to a fabric edge, some of these flops can take their reset branch at that edge
 while others keep their old one. Release 2.0 removes the race in the RTL. The
 pin clears only a catch flop there, and two more ``fab_clk`` flops, cleared by
-``fab_rst_n``, stand between it and the fabric logic. Release 1.3 removes it
+``fab_rst_n`` (by no reset in 2.1), stand between it and the fabric logic. Release 1.3 removes it
 in metal. The two flops of ``u_sync_core_reset`` stay as the catch, and two
 spare flops without a clear stand between them and the fabric logic.
 
@@ -368,8 +368,11 @@ The chip should use the first. Before it asserts ``core_rst_n``, it holds
 back new transfers to the block and waits until the last one has completed
 (``hreadyout`` high). It keeps ``hsel`` low until two ``fab_clk`` rising edges
 after ``core_rst_n`` has fallen, when ``CORE_RESET`` is set and steady. When
-software asks for the core reset, it should first wait for
-``STATUS.UPDATE_PENDING`` to read 0, to avoid the stale update word as well.
+software asks for the core reset with releases 1.0 to 1.3 and 2.0, it
+should first wait for ``STATUS.UPDATE_PENDING`` to read 0, to avoid the
+stale update word as well. Releases 1.4 and 2.1 need no such wait: an
+update under way at a core reset is never taken, and the one sent after it
+holds every write.
 ``fab_rst_n`` with a bus timeout remains the recovery if the rule is broken.
 
 A metal-only fix in the 1.2 spares cannot take the 2.0 form, because that

@@ -472,13 +472,20 @@ Resets
    * - After a core reset ends
      - The fabric side sends ``CTRL``, ``CAP`` and ``SCALE`` again, all three
        together. ``UPDATE_PENDING`` is set until they arrive; the inputs stay
-       closed until then.
+       closed until then. In releases 1.4 and 2.1 an update under way at the
+       core reset is acknowledged during the reset and never taken, so the
+       word that opens the inputs holds every write made before and during
+       the reset.
    * - ``fab_rst_n`` low, and for 20 fabric cycles after it rises
      - ``hreadyout`` is 1 and ``hresp`` OKAY; transfers are ignored and read
        0. The fabric logic's reset ends on the 20th fabric edge after
        ``fab_rst_n`` rises. The registers return to their reset values.
        Searches go on with the values they hold, and vectors already waiting
-       keep theirs. The counters and the drop flags are not affected.
+       keep theirs. The counters and the drop flags are not affected. In
+       releases 1.4 and 2.1 an update that started before the fabric logic's
+       reset took hold reaches the core with its own word, the core
+       otherwise keeps its values until the reset values arrive, and a
+       fabric reset does not set ``CORE_RESET``.
    * - After a fabric reset ends
      - The reset values of ``CTRL``, ``CAP`` and ``SCALE`` are sent to the
        core (which therefore closes the inputs), with ``UPDATE_PENDING`` set
@@ -500,7 +507,8 @@ then hold ``hreadyout`` low until ``fab_rst_n``. The integration notes give
 the cases and the chip's workaround (*Core reset during a register read*).
 
 In release 2.0 ``core_rst_n`` clears only a catch flop on ``fab_clk``. Its
-output passes two more ``fab_clk`` flops, cleared only by ``fab_rst_n``,
+output passes two more ``fab_clk`` flops, cleared only by ``fab_rst_n`` (in
+2.1 by no reset, so that a fabric reset never shows ``CORE_RESET``),
 before any fabric logic reads it, so every fabric flop sees the same
 ``CORE_RESET`` at each edge and no read hangs. This is why the bit is set two
 fabric edges after the pin falls, where 1.0 to 1.2 set it at once, and clears
@@ -532,4 +540,6 @@ takes the still-open gate once more, so ``CORE_RESET`` can read clear for
 one fabric cycle before it is set for the rest of the core reset. A counter
 read that starts in that cycle waits and ends with ERROR one cycle later. The
 register bank's unit testbench shows the gap after a 300 ps pulse and does
-not assert on it.
+not assert on it. In releases 1.4 and 2.1 an update started in that
+cycle is acknowledged during the reset without being taken and is sent
+again after it, so the gap opens no input on an older word.
