@@ -610,13 +610,15 @@ stream waits only for a bundle that the factor stream delivers, so neither
 stream can deadlock the other.
 
 A vector goes to the lowest-numbered engine whose waiting-vector register is
-empty and that has a free context (one that runs no search). A register
-that is loaded in that cycle counts as full. A full waiting-vector register
+empty and that has two free contexts (contexts that run no search), else to
+the lowest-numbered one with an empty register and one free context, so that
+a burst is spread over the engines. A register that is loaded in that cycle
+counts as full. A full waiting-vector register
 claims one free context of its engine, so an engine with a full register
 has an unclaimed free context only if two are free. While no engine has
 both an empty register and a free context but some engine still has an
 unclaimed free context, the vector waits in the input buffer until that
-engine's register has emptied, at most eight cycles. Only when every free
+engine's register has emptied. Only when every free
 context is claimed does the vector go to the lowest-numbered engine whose
 register is empty, so that it starts as soon as a context of that engine
 frees and throughput at the cap is kept. A vector with a free context
@@ -679,9 +681,18 @@ counters) is read through a snapshot taken in one core cycle on request, by a
 second four-phase handshake, while the AHB transfer waits.
 
 The request, acknowledge and reset-state signals cross through two-flop
-synchronizers (``sd_sync``). The data words are held stable by the sending
-side from the request until the acknowledge and are taken on the
-synchronized request, so they are qualified crossings.
+synchronizers (``sd_sync``, and ``sd_sync_plain`` behind the catch flop of
+``CORE_RESET``). The data words are held stable by the sending side from the
+request until the acknowledge and are taken on the synchronized request, so
+they are qualified crossings.
+
+Neither reset clears the configuration word or its request. The word changes
+only when an update starts, with the request low and its acknowledge seen
+low, and the request falls on the acknowledge or while ``CORE_RESET`` is set.
+The core holds its acknowledge set through its own reset and takes a word
+only after it has seen the request low, so no update sent before a core
+reset ended reaches the core. A fabric reset that meets an update therefore
+leaves the word in flight as it was until the core has taken it.
 
 Resets
 ------
@@ -698,8 +709,9 @@ behind it is in reset. Every clock gate is open while the reset is asserted,
 so every slot-gated bank is reset.
 
 Synchronous resets are used throughout, because no ASAP7 scan flop has an
-asynchronous reset. Only the synchronizer flops have an asynchronous clear,
-and they are not scanned.
+asynchronous reset. Only synchronizer flops have an asynchronous clear. No
+synchronizer flop is scanned, including the two flops of ``sd_sync_plain``
+that have no clear.
 
 A core reset empties every context and the egress, clears all bundle valid
 bits, in-use counts and counters, returns the core copies of ``CTRL``, ``CAP``
@@ -708,8 +720,13 @@ and ``dec_tvalid`` low. Vectors accepted before the reset whose decision beat
 has not completed are lost. A fabric reset returns the registers to their
 reset values and does not touch searches. After either reset ends, the fabric
 side sends all three read-write registers across again, with ``STATUS``
-showing the update pending until it is done, and inputs stay closed until
-then, because the core's enable is clear.
+showing the update pending until it is done. After a core reset the inputs
+stay closed until then, because the core's enable is clear and the core
+takes no word sent before its reset ended; that word holds every write made
+before and during the reset. After a fabric reset the core keeps the values
+it holds, and an update that started before the fabric logic's reset took
+hold completes with its own word, until the reset values arrive and close
+the inputs.
 
 Modes and test
 --------------
@@ -1136,3 +1153,69 @@ reset (*Kohuhu-SD interface*, *Resets*).
 With 1.3 the chip no longer needs to keep the AHB port idle around a core
 reset. Releases 1.0 to 1.2 still need that rule (integration notes, *Core
 reset during a register read*), and 2.0 is unchanged.
+
+Releases 1.4 and 2.1
+--------------------
+
+Releases 1.4 and 2.1 are laid out anew by the main flow, 1.4 at 870 ps from
+the 1.3 sources and 2.1 at 800 ps from the 2.0 sources, each with the same
+die and pin shapes as 1.2 (``release2/pins.txt``) and with spare cells. Both
+take ``release14/order.patch``, the dispatch and order rules of *Dispatcher*,
+*Engine pipeline* and *Egress*. 1.4 takes ``release14/regs.patch`` and 2.1
+``release21/regs.patch``, the register-bank rules of *Registers and
+crossings* and *Resets*. Nothing else in the function changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Change
+     - Case that it closes
+   * - ``sd_dispatch``, ``sd_engine``
+     - A full waiting-vector register claims a free context, a vector
+       waits in the input buffer while any engine has an unclaimed one, and
+       engines with two free contexts are chosen first (new engine output
+       ``ctx_spare``)
+     - the 26th vector of a burst of 26 capped searches waited 364 cycles
+       for a search to end in an engine without a free context, and the
+       rewrite behind it 365
+   * - ``sd_engine``
+     - A completion queue of eight contexts; only its head loads the
+       decision register, and ``done_valid`` marks the completion, not the
+       load. ``dr_load`` is gone.
+     - under a slow consumer the first context to reach S7 won the register,
+       so early searches left after hundreds of later ones (4,953 cycles at
+       one ``dec_tready`` in 16), and a rewrite of their bundle waited as
+       long
+   * - ``sd_egress``
+     - The order queue holds one entry for each completion, nine an engine,
+       instead of one for each register load
+     - the same case across engines
+   * - ``sd_regs_core``
+     - The acknowledge is set during the core reset, and the core takes a
+       word only after it has seen the request low
+     - a request raised before a core reset, or in the one-cycle gap after a
+       short pulse, was taken after the reset and opened the inputs on the
+       older word
+   * - ``sd_regs_fab``
+     - Neither reset clears the word or the request; an update starts only
+       out of the fabric reset, and the request also falls while
+       ``CORE_RESET`` is set
+     - a fabric reset cleared the word while the core took it, so the core
+       could hold any mix of the written and the cleared bits
+   * - ``sd_regs``, ``sd_sync`` (2.1)
+     - The two flops after the catch of ``CORE_RESET`` are an
+       ``sd_sync_plain`` without a clear, as in 1.3, where 2.0 had them
+       cleared by ``fab_rst_n``
+     - a fabric reset set ``CORE_RESET`` at once while the port was still
+       open, so a read in its first edges ended with ERROR or showed
+       ``CORE_RESET``
+
+``CORE_RESET`` keeps the timing of 1.3 in 1.4 and of 2.0 in 2.1. In 2.1 a
+fabric reset no longer touches the ``CORE_RESET`` chain, whose plain flops
+carry the catch's value two edges later because ``fab_clk`` runs through the
+fabric reset; at power-up the request of the configuration update takes its
+value while ``CORE_RESET`` is set, since both resets are low together.
+The register-bank changes add no flop. The completion queues add 36 flops an engine
+and the egress queue 145, with the dispatcher's choice about 2,300
+synthesized cells in all at 1.15 GHz.
