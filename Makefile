@@ -17,8 +17,8 @@ export FLOW_HOME THREADS PLATFORM_DIR FLOW_DIR
 
 include tools/tools.mk
 
-.PHONY: all ci shared-stamps flow-placed flow-groute flow-final eco1-release-inputs eco2-release-inputs eco3-release-inputs test-release-inputs signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-2.0 check-power-sources platform synth floorplan place cts route eco final gds check-gds test-check-gds handoff equiv ci-flow check-floorplan test-check-floorplan early picture picture-routed picture-floorplan clean-flow FORCE
-all: final eco2 eco3 r2
+.PHONY: all ci shared-stamps flow-placed flow-groute flow-final signoff check-power-sources platform synth floorplan place cts route eco final gds check-gds test-check-gds handoff equiv ci-flow check-floorplan test-check-floorplan early picture picture-routed picture-floorplan clean-flow FORCE
+all: r14 r21
 
 # content stamps
 # A stage is redone when the content of an input changes, not its date: each
@@ -63,11 +63,16 @@ ifeq ($(CORE_PERIOD),)
 $(error no speed grade $(GRADE))
 endif
 export GRADE CORE_PERIOD
-GRADE_STAMP := $(if $(filter 1150,$(GRADE)),,$(HASH)/grade.txt)
+# A release's pin table and spares (PIN_TABLE, SPARES) go into the same stamp.
+PIN_TABLE ?=
+SPARES ?=
+export PIN_TABLE SPARES
+GRADE_SETTINGS := GRADE=$(GRADE) CORE_PERIOD=$(CORE_PERIOD)$(if $(PIN_TABLE), PIN_TABLE=$(PIN_TABLE))$(if $(SPARES), SPARES=$(SPARES))
+GRADE_STAMP := $(HASH)/grade.txt
 $(HASH)/grade.txt: FORCE
 	@mkdir -p $(dir $@)
-	@echo "GRADE=$(GRADE) CORE_PERIOD=$(CORE_PERIOD)" | cmp -s - $@ 2>/dev/null \
-	  || echo "GRADE=$(GRADE) CORE_PERIOD=$(CORE_PERIOD)" > $@
+	@echo "$(GRADE_SETTINGS)" | cmp -s - $@ 2>/dev/null \
+	  || echo "$(GRADE_SETTINGS)" > $@
 
 # synthesis
 RTL_DIR ?=
@@ -191,53 +196,20 @@ flow-final: $(FLOW_DIR)/final.gds
 check-power-sources: $(FLOW_DIR)/power_sources.toml
 	@cmp -s $< signoff/kohuhu_sd.power.toml || { echo "signoff/kohuhu_sd.power.toml differs from $<: copy it"; exit 1; }
 
-# the whole sign-off, outside CI: every stage to GDS, the 1.1 ECO on the 1.0
-# database, the 1.2 ECO on the 1.1 database and the 2.0 flow, the hand-off
-# views of each, the sign-off command on each configuration (the newest
-# release first) and the project's own checks. The runs go one at a time:
-# the 1.1 and 1.0 runs side by side on 4 cores each took this machine's
-# 47 GB, and the 1.1 run was killed (runs/eco2.rst). Each configuration also
-# has a target of its own, since the four runs take longer than a working
-# session (README).
+# the whole sign-off, outside CI: both releases from a clean checkout to GDS
+# and their hand-off views, the sign-off command on each configuration and
+# the project's own checks of the same build, one release at a time (two
+# whole runs side by side took this machine's 47 GB). Each release also has
+# a target of its own, since the two runs take longer than a working session
+# together. Releases 1.0 to 1.3 and 2.0 are built and signed off at the
+# commit that the README names.
 SIGNOFF_RUN = signoff run -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
-signoff: signoff-2.0 signoff-1.3 signoff-1.2 signoff-1.1 signoff-1.0
-# The hand-off folder is named in full here: mk/handoff.mk, which sets
-# HANDOFF, is read after these rules.
-signoff-1.0: $(FLOW_DIR)/final.gds $(FLOW_DIR)/handoff/manifest.sha256 check-power-sources
-	$(SIGNOFF_RUN) signoff/kohuhu_sd.toml
-	$(MAKE) check-floorplan check-gds check-scan check-reset check-vt equiv
-signoff-1.1: eco1-handoff check-power-sources
-	$(SIGNOFF_RUN) signoff/kohuhu_sd_eco1.toml
-	$(MAKE) eco1-checks
-signoff-1.2: eco2-handoff eco1 check-power-sources
-	$(SIGNOFF_RUN) signoff/kohuhu_sd_eco2.toml
-	$(MAKE) eco2-checks
-signoff-1.3: eco3-handoff eco2 check-power-sources
-	$(SIGNOFF_RUN) signoff/kohuhu_sd_eco3.toml
-	$(MAKE) eco3-checks
-signoff-2.0: r2-handoff eco2 check-power-sources
-	$(SIGNOFF_RUN) signoff/kohuhu_sd_1250.toml
-	$(MAKE) r2-checks
+signoff: signoff-r21 signoff-r14
 
 # what every landing runs: the README's test command, its steps scheduled by
 # dependency (scripts/ci.py)
 ci:
 	$${PYTHON:-python3} scripts/ci.py
-
-# Releases 1.1 to 1.3 run sign-off's coverage, mutation and early checks in
-# their whole sign-off (signoff-1.1 to signoff-1.3). At each landing their
-# inputs are compared with the manifest written from the commit of their
-# last whole sign-off, and their DEFs with runs/runs.csv
-# (scripts/check_release_defs.py): a change that those checks could catch
-# changes an input, and fails one of the two.
-eco1-release-inputs: eco1-sources platform
-	python3 scripts/release_inputs.py signoff/kohuhu_sd_eco1.toml --check eco/release_inputs_1.1.sha256
-eco2-release-inputs: eco2-sources platform
-	python3 scripts/release_inputs.py signoff/kohuhu_sd_eco2.toml --check eco/release_inputs_1.2.sha256
-eco3-release-inputs: eco3-sources platform
-	python3 scripts/release_inputs.py signoff/kohuhu_sd_eco3.toml --check eco/release_inputs_1.3.sha256
-test-release-inputs: eco2-sources platform
-	python3 scripts/test_release_inputs.py signoff/kohuhu_sd_eco2.toml eco/release_inputs_1.2.sha256
 
 # checks
 check-floorplan: $(FLOW_DIR)/6_placed.odb
@@ -289,12 +261,8 @@ include mk/mutants.mk
 
 include mk/handoff.mk
 
-# Releases 1.1 and 1.2 read the outputs of the flow before them. The hand-off
-# and GDS rules run again on an ECO's own folder (FLOW_DIR=build/eco1 or
-# build/eco2), which then skips these.
+# Releases 1.4 and 2.1 run the flow again in folders of their own, which
+# then skip these.
 ifeq ($(FLOW_DIR),build/flow)
-include mk/eco1.mk
-include mk/eco2.mk
-include mk/eco3.mk
-include mk/release2.mk
+include mk/releases.mk
 endif

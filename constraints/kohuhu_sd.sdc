@@ -88,7 +88,7 @@ set_output_delay {*}$fab_outside -min 0 $ahb_outputs
 
 # scan chains
 # A chain starts and ends in either domain, so its ports are timed against
-# both clocks. A third of the period is left outside, on the tester's side.
+# both clocks. 30% of the core period is left outside, on the tester's side.
 set scan_budget [expr {round(0.3 * $core_period)}]
 set_input_delay {*}$core_outside -max $scan_budget [get_ports scan_in*]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_in*]

@@ -21,9 +21,10 @@ improve_placement
 check_placement -verbose
 
 # spare clusters
-# Release 2.0 places its spares here, before the tree and the routes, so
-# that a later metal-only fix finds them on the clock tree and the grid.
-if {$::grade eq "1250"} {
+# Releases after 1.3 place their spares here, before the tree and the
+# routes, so that a later metal-only fix finds them on the clock tree and
+# the grid.
+if {$::spares} {
   source flow/spares.tcl
 }
 

@@ -25,7 +25,25 @@ check_placement -verbose
 
 # route
 # The kit's technology LEF has no antenna rules, so no diodes are needed.
-detailed_route -output_drc $reports/droute_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+# The router gives up once five starts in a row gain nothing. The few
+# violations that it then leaves sit at the pin edges of the register files,
+# and a second call, which keeps the sound wires and routes only the nets
+# around the markers, clears them; a third call is the last.
+proc drc_markers {report} {
+  set file [open $report]
+  set markers [regexp -all -line {^\s*violation type:} [read $file]]
+  close $file
+  return $markers
+}
+set route_args {-bottom_routing_layer M2 -top_routing_layer M7 -verbose 1}
+detailed_route -output_drc $reports/droute_drc.rpt {*}$route_args
+set calls 1
+while {[drc_markers $reports/droute_drc.rpt] > 0 && $calls < 3} {
+  puts "detail_route: [drc_markers $reports/droute_drc.rpt] violations left after call $calls, routing again"
+  file copy -force $reports/droute_drc.rpt $reports/droute_drc_call$calls.rpt
+  detailed_route -output_drc $reports/droute_drc.rpt {*}$route_args
+  incr calls
+}
 
 # checks
 source flow/route_checks.tcl

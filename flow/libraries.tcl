@@ -26,8 +26,13 @@ foreach {corner tag} {slow SS fast FF} {
 }
 
 # speed grade
-# 1150 for releases 1.0 to 1.2, 1250 for release 2.0
+# 1150 for releases 1.0 to 1.4, 1250 for releases 2.0 and 2.1
 set ::grade [expr {[info exists ::env(GRADE)] ? $::env(GRADE) : 1150}]
+
+# Releases 1.4, 2.0 and 2.1 take their pin shapes from a table and place
+# spare cells for later metal-only fixes; 1.0 spreads its pins afresh.
+set ::pin_table [expr {[info exists ::env(PIN_TABLE)] ? $::env(PIN_TABLE) : ""}]
+set ::spares [expr {[info exists ::env(SPARES)] && $::env(SPARES) eq "1"}]
 
 # setup margin of the repairs before routing
 # At 1.25 GHz placements drawn anew spread by about 15 ps at global route,

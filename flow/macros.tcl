@@ -193,11 +193,11 @@ proc ports {pattern} {
   lsort -dictionary $names
 }
 
-# The 1.25 GHz grade takes every pin shape of 1.2 from the table of the 1.2
-# DEF, so that the chip takes either grade in one place. Spread afresh, the
+# Releases after 1.3 take every pin shape of 1.2 from the table of the 1.2
+# DEF, so that the chip takes any of them in one place. Spread afresh, the
 # east edge would shift by the drop flag's pin, which 1.1 added later.
-if {$::grade eq "1250"} {
-  set table [open release2/pins.txt]
+if {$::pin_table ne ""} {
+  set table [open $::pin_table]
   set placed 0
   while {[gets $table line] >= 0} {
     if {[string match "#*" $line]} continue
@@ -209,7 +209,7 @@ if {$::grade eq "1250"} {
   close $table
   set signals [llength [lsearch -all -not -regexp [lmap term [$block getBTerms] { $term getName }] {^(VDD|VSS)$}]]
   if {$placed != $signals} {
-    error "macros: release2/pins.txt places $placed pins of $signals"
+    error "macros: $::pin_table places $placed pins of $signals"
   }
 } else {
 

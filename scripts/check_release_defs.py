@@ -1,5 +1,9 @@
 #!/usr/bin/env python3
-"""The routed DEFs of releases 1.0 to 2.0 must be the released ones, byte for byte."""
+"""The routed DEFs of releases 1.4 and 2.1 must be the released ones, byte for byte.
+
+Releases 1.0 to 1.3 and 2.0 are built at the commit that the README names,
+where this check held their DEFs to their rows of runs/runs.csv.
+"""
 
 import argparse
 import csv
@@ -7,9 +11,7 @@ import hashlib
 import re
 import sys
 
-RELEASES = [("1.0", "final", "build/flow/final.def"), ("1.1", "eco1", "build/eco1/final.def"),
-            ("1.2", "eco2", "build/eco2/final.def"), ("1.3", "eco3", "build/eco3/final.def"),
-            ("2.0", "r2", "build/r2/final.def")]
+RELEASES = [("1.4", "r14", "build/r14/final.def"), ("2.1", "r21", "build/r21/final.def")]
 
 
 def recorded(path):

@@ -11,7 +11,9 @@ import re
 import subprocess
 import sys
 
-FLOW = "build/flow"
+# the flow folder and the spare cells' pattern, as make passes them
+FLOW = os.environ.get("FLOW_DIR", "build/flow")
+SPARES = os.environ.get("FLOORPLAN_SPARES", "")
 PLATFORM = "build/platform"
 LEFS = [f"{PLATFORM}/{name}" for name in (
     "asap7_tech_7m.lef", "asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef",
@@ -21,6 +23,8 @@ LEFS = [f"{PLATFORM}/{name}" for name in (
 def run_check(def_path):
     command = [sys.executable, "scripts/check_floorplan.py", "--def", def_path,
                "--plan", f"{FLOW}/floorplan.json", "--lef", *LEFS]
+    if SPARES:
+        command += ["--spares", SPARES]
     result = subprocess.run(command, capture_output=True, text=True)
     return result.returncode, result.stdout + result.stderr
 
