@@ -34,3 +34,15 @@ time_utc,commit,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc_markers
 2026-12-22 00:35,3d8a883,r2,10.55,0.00,7.04,0,0,30426,71,"release 2.0 run 9b, the released layout: a buffer again at each port; make r2 in a clean checkout of cbf3bda gave the same DEF, final.def SHA-256 f475515c35c300660c5a991a361f7181301857f7b34892716f860ec0319d56ae"
 2026-12-22 05:38,d93defc,eco3,12.55,0.00,4.11,,0,,68,"release 1.3 fix, first and only try: spares chosen by query (spare_r3_c10_flop0 and flop1 on clknet_leaf_13_fab_clk, spare_r1_c10_nor1 at the snapshot gate's enable), 17 pins rewired, 11 nets routed again, no cell added or moved, no router marker (runs/eco3.rst)"
 2026-12-22 06:14,e4bd1de,eco3,12.55,0.00,4.11,,0,,68,"release 1.3 fix as it stands: make eco3 in a clean checkout (build of run close13) gave the DEF of the working build; final.def SHA-256 45585274d59b35e0ab0f213ee032f3280cec38f07358f68a04a3d1f6adf5d0eb; the 1.2 DEF has the SHA-256 of its release (77cdfde5...)"
+2026-12-23 04:18,5d1a550,r14,16.07,0.00,2.41,0,0,29737,70,"trial of release 1.4 with the dispatch and order mends alone (1.3 register bank): pre-route at 4 threads, routing at 8; routed clean"
+2026-12-23 04:21,5d1a550,r21,18.80,0.00,7.18,0,0,30438,71,"trial of release 2.1 with the dispatch and order mends alone, every stage at 8 threads; routed clean"
+2026-12-23 04:45,dfaf6c9,r14,,,,0,29,,,"release 1.4 run 1, with the register-bank mends: the router gave up after 5 starts with 29 violations at the pin edges of three mirrored factor-store register files (x 10, 162 and 188 um); route_checks stopped the flow; a second router call on that route went from 15 back up to 62 and was stopped"
+2026-12-23 04:45,dfaf6c9,r21,,,,1,,,,"release 2.1 run 1, with the register-bank mends: global route left 1 track over on M5 in the pin channel of engine 2's heap pair (x 213 um, y 144 um); M5 adjustment 0.2 to 0.15 at 1.25 GHz"
+2026-12-23 05:08,dfaf6c9,r14,,,,2,,,,"release 1.4 run 2, synchronizer flops kept off the chains: global route left 2 edges over on M2 in the strip under the south macro rows (x 186 um); M2 adjustment 0.3 to 0.25"
+2026-12-23 05:09,dfaf6c9,r14,,,,2,,,,"release 1.4 run 3: M2 over again in the same strip (x 67 um) at 0.25; M2 0.2 at 1.15 GHz"
+2026-12-23 05:13,dfaf6c9,r14,,,,2,,,,"release 1.4 run 4: M2 clear, 2 edges of M4 over at the south end of engine 3's factor-store pin channel (x 187 um); M4 0.15 to 0.10, as at 1.25 GHz"
+2026-12-23 05:10,dfaf6c9,r21,2.51,0.00,6.13,0,0,30219,71,"release 2.1 run 2: routed clean; superseded by the dispatcher's preference for engines with two free contexts"
+2026-12-23 05:17,dfaf6c9,r14,11.83,0.00,5.98,0,0,29641,69,"release 1.4 run 5: routed clean; superseded by the dispatcher's preference for engines with two free contexts"
+2026-12-23 05:26,e9beb5c,r14,,,,1,,,,"release 1.4 run 6, dispatcher preference: global route left 1 track over on M5 in the pin channel of engine 1's factor-store pair (x 15 um); M5 0.15 in both grades"
+2026-12-23 05:29,e9beb5c,r21,15.48,0.00,7.12,0,0,30483,71,"release 2.1 run 3, the layout of run close21: the first router call left 30 violations over engine 3's factor store, the second cleared them; make r21-groute THREADS=4 then make r21 gave the same DEF again, final.def SHA-256 57b274174ccbc742762d19846fac137555f5152902db22cf6058ff8650729192"
+2026-12-23 05:30,e9beb5c,r14,9.79,0.00,7.41,0,0,29563,69,"release 1.4 run 7, the layout of run close14: routed clean in one router call, final.def SHA-256 b45b6e00a1f54e5f6a7472a9662583231172187d3570dcae2266b6fd672e57dd"

@@ -79,3 +79,19 @@ kohuhu_sd_eco3,setup_slack_ns,0.018452
 kohuhu_sd_eco3,synth_cells,103179
 kohuhu_sd_eco3,timed_endpoints,140204
 kohuhu_sd_eco3,wire_length_um,918713
+kohuhu_sd_r21,bench_cycles_per_vector,5.755
+kohuhu_sd_r21,bench_latency_cycles,197
+kohuhu_sd_r21,cell_area_um2,23916.4
+kohuhu_sd_r21,core_area_um2,42719.4
+kohuhu_sd_r21,die_area_um2,44096.9
+kohuhu_sd_r21,die_aspect,1.49074
+kohuhu_sd_r21,excepted_endpoints,496
+kohuhu_sd_r21,exceptions,10
+kohuhu_sd_r21,hold_slack_ns,0.007016
+kohuhu_sd_r21,max_delays_ns,13.3
+kohuhu_sd_r21,period_ns,0.8
+kohuhu_sd_r21,power_mw,134.21
+kohuhu_sd_r21,setup_slack_ns,0.022994
+kohuhu_sd_r21,synth_cells,107861
+kohuhu_sd_r21,timed_endpoints,144538
+kohuhu_sd_r21,wire_length_um,931636

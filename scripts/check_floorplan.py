@@ -326,8 +326,12 @@ def main():
     checks.check("every cell within 30 um of a tap in its row", not far, f"{len(far)} cells, such as {', '.join(far[:3])}" if far else "")
 
     # scan
-    plain = [n for n, c in design.components.items() if re.match(r"DFF[HL]Q", c["master"])]
-    checks.check("no plain flop left", not plain, f"{len(plain)}, such as {', '.join(plain[:3])}" if plain else "")
+    # Synchronizer flops stay plain and off the chains, those without a
+    # clear too (instances u_sync_*, as the scan swap keeps them).
+    plain = [n for n, c in design.components.items() if re.match(r"DFF[HL]Q", c["master"])
+             and not re.search(r"(^|\.)u_sync_[^.]*\.[^.]*$", n.replace("\\", ""))]
+    checks.check("no plain flop left outside the synchronizers", not plain,
+                 f"{len(plain)}, such as {', '.join(plain[:3])}" if plain else "")
     pin_net = {}
     for net, connections in design.nets.items():
         for component, pin in connections:

@@ -68,6 +68,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
+# Synthesis packs the egress order queue, 36 entries of 3 bits, into nine
+# words of 12 bits, so its registers carry names that the RTL comparison
+# cannot pair. The equivalence tool proves the final netlist equal to the
+# RTL (make r21-equiv), and sign-off's equiv proves it against the synthesis.
+[[retimed]]
+registers = ["u_egress.*"]
+reason = "synthesis packs the 36 three-bit entries of the egress order queue into nine 12-bit words, so its registers have names that the RTL comparison cannot pair; make r21-equiv proves the final netlist equal to the RTL"
+
 # AHB-Lite fields that the interface leaves undecoded: every transfer is a
 # 32-bit word access, bursts and protection are not used, and SEQ and NONSEQ
 # transfers are served alike.
