@@ -79,6 +79,22 @@ kohuhu_sd_eco3,setup_slack_ns,0.018452
 kohuhu_sd_eco3,synth_cells,103179
 kohuhu_sd_eco3,timed_endpoints,140204
 kohuhu_sd_eco3,wire_length_um,918713
+kohuhu_sd_r14,bench_cycles_per_vector,5.755
+kohuhu_sd_r14,bench_latency_cycles,197
+kohuhu_sd_r14,cell_area_um2,22996.6
+kohuhu_sd_r14,core_area_um2,42719.4
+kohuhu_sd_r14,die_area_um2,44096.9
+kohuhu_sd_r14,die_aspect,1.49074
+kohuhu_sd_r14,excepted_endpoints,500
+kohuhu_sd_r14,exceptions,10
+kohuhu_sd_r14,hold_slack_ns,0.007252
+kohuhu_sd_r14,max_delays_ns,13.37
+kohuhu_sd_r14,period_ns,0.87
+kohuhu_sd_r14,power_mw,119.756
+kohuhu_sd_r14,setup_slack_ns,0.031493
+kohuhu_sd_r14,synth_cells,105090
+kohuhu_sd_r14,timed_endpoints,141294
+kohuhu_sd_r14,wire_length_um,912333
 kohuhu_sd_r21,bench_cycles_per_vector,5.755
 kohuhu_sd_r21,bench_latency_cycles,197
 kohuhu_sd_r21,cell_area_um2,23916.4
