@@ -4,11 +4,48 @@ Kohuhu-SD integration notes
 Kohuhu-SD is a hard macro for the modem SoC, which carries two copies, one per
 carrier group. The block is one flat partition of 256.392 by 171.990 um in
 ASAP7 on a seven-metal stack, with 24 register files inside, and runs on two
-asynchronous clocks (``core_clk`` at 1.15 GHz, 1.25 GHz in release 2.0, and
-``fab_clk`` at 400 MHz).
+asynchronous clocks (``core_clk`` at 1.15 GHz, 1.25 GHz in releases 2.0 and
+2.1, and ``fab_clk`` at 400 MHz). Releases 1.4 (1.15 GHz) and 2.1 (1.25 GHz)
+are the ones to use; the sections on earlier releases say what a chip that
+still carries them needs.
 This page gives what the chip needs to place, feed, clock, time and test it.
 Ports and registers are described in *Kohuhu-SD interface*, and the floorplan
 and grid in *Kohuhu-SD floorplan and power*.
+
+Releases 1.4 and 2.1
+--------------------
+
+Releases 1.4 and 2.1 mend the dispatcher, the decision order and the
+register bank's handling of resets (*Kohuhu-SD release notes*, *Faults of
+releases 1.0 to 1.3 and 2.0*). Each grade is laid out anew by the main
+flow, so the chip takes 1.4 in the place of 1.3 and 2.1 in the place of 2.0
+as a new layout, not as a metal revision. For the chip:
+
+* Nothing changes at the pins or the outline. The die is 256.392 by
+  171.990 um and every pin has the shape and place of 1.2 (``make
+  r14-pins-check`` and ``r21-pins-check`` compare the routed DEFs with
+  ``release2/pins.txt``, the table of the 1.2 DEF). The port budgets are the
+  same, and the timing views are those of the new layouts.
+* A decision now leaves only behind decisions whose searches completed
+  before it, and a vector with a free context never waits for a search to
+  end, so a demapper that takes decisions slowly sees bounded waits
+  (*Kohuhu-SD interface*, *Decision stream*).
+* ``core_rst_n`` and ``fab_rst_n`` may each be asserted at any time, also
+  during a register update or an AHB read. No wait for
+  ``STATUS.UPDATE_PENDING`` is needed before a core reset, and a fabric
+  reset never shows ``CORE_RESET``. ``CORE_RESET`` keeps the timing of 1.3
+  in 1.4 and of 2.0 in 2.1.
+* The workload draws 119.8 mW (1.4) and 134.2 mW (2.1) at the typical
+  corner with the specification's register-file power. The block's static
+  drop from the landings is 2.03% on VDD and 1.70% on VSS in 1.4 against
+  its share of 3%, and 2.22% on each rail in 2.1 against 2.5% (runs
+  ``close14`` and ``close21``), with the landings of 1.x.
+* The scan chains are 32, each within one clock domain: 80 to 1,078 flops
+  (33,468 in all) in 1.4 and 80 to 1,104 (34,280) in 2.1
+  (``kohuhu_sd_scan_chains.txt``). The 412 spare flops and every
+  synchronizer flop are on no chain.
+* 206 clusters of spare cells stand in each layout for a later metal-only
+  fix.
 
 Release 1.1
 -----------
@@ -127,18 +164,16 @@ unchanged:
 Views
 -----
 
-``make handoff`` builds every view of release 1.0 into ``build/flow/handoff/``,
-of release 1.1 into ``build/eco1/handoff/``, of release 1.2 into
-``build/eco2/handoff/``, of release 1.3 into ``build/eco3/handoff/``
-(``make eco3-handoff`` alone) and of release 2.0 into ``build/r2/handoff/``
-(``make r2-handoff`` alone), each from the routed database that its sign-off
-run judges (``final.odb``, with its DEF, GDS, netlist and parasitics; the ECOs'
-are ``build/eco1/final.odb``, ``build/eco2/final.odb`` and
-``build/eco3/final.odb``, and 2.0's ``build/r2/final.odb``). From a clean
-checkout the command runs both flows and the three ECOs first. Given a routed database, the views take a few minutes.
-Every set names the cell ``kohuhu_sd`` and its files alike, so the folder
-tells the grade: the 2.0 views are the only ones timed at 800 ps, and only
-their constraints create ``core_clk`` with that period.
+``make handoff`` builds every view of release 1.4 into ``build/r14/handoff/``
+(``make r14-handoff`` alone) and of release 2.1 into ``build/r21/handoff/``
+(``make r21-handoff`` alone), each from the routed database that its
+sign-off run judges (``final.odb``, with its DEF, GDS, netlist and
+parasitics). From a clean checkout the command runs both flows first. Given
+a routed database, the views take a few minutes. The views of releases 1.0
+to 1.3 and 2.0 are built at the commit that the README names. Every set
+names the cell ``kohuhu_sd`` and its files alike, so the folder tells the
+grade: the 2.1 views are timed at 800 ps, and only their constraints create
+``core_clk`` with that period.
 
 .. list-table::
    :header-rows: 1
