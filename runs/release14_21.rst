@@ -180,7 +180,7 @@ Synthesis had packed the egress order queue, 36 entries of 3 bits, into
 nine registers of 12 bits (``u_egress.queue[0..8][0..11]``), so names that
 exist in both designs mean different bits. The equivalence tool, which does
 not pair registers one to one, proved both final netlists equal to their RTL
-(``EQUIVALENT (exit 0)``, ``make r14-equiv`` and ``r21-equiv``), so the
+(``make r14-equiv`` and ``r21-equiv``), so the
 configurations list ``u_egress.*`` under ``[[retimed]]``. ``signoff run
 signoff/kohuhu_sd_r21.toml --only rtl --out build/signoff/r21_rtl`` on the
 same build then gave ``PASS rtl 7 of 7 items passed`` (253 of 106,436
