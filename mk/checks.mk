@@ -21,7 +21,7 @@ check-scan:
 	  --report $(REPORTS)/scan_chains.txt --out $(CHECKS_DIR)/scan $(SCAN_SHIFT_FLAGS)
 test-check-scan:
 	SIMULATE=$(SIMULATE) python3 scripts/test_scan_shift.py --netlist $(FLOW_DIR)/final.v \
-	  --report $(REPORTS)/scan_chains.txt --out $(CHECKS_DIR)/scan_test
+	  --report $(REPORTS)/scan_chains.txt --out $(CHECKS_DIR)/scan_test $(SCAN_SHIFT_FLAGS)
 
 # reset of the RTL from an unknown state
 check-reset:

@@ -130,7 +130,8 @@ STEPS = [
     Step("r21_checks", "make r21-checks", ["r21_final"], 2, 4, 220),
     Step("floorplan_check_test", "FLOORPLAN_SPARES='spare_*' make test-check-floorplan FLOW_DIR=build/r14", ["r14_place"], est=50),
     Step("gds_layers_test", "make test-check-gds FLOW_DIR=build/r14", ["r14_final"], est=28),
-    Step("scan_shift_test", "make test-check-scan FLOW_DIR=build/r14", ["r14_final"], 2, est=80),
+    Step("scan_shift_test", "make test-check-scan FLOW_DIR=build/r14 SCAN_SHIFT_FLAGS=\"--spares 'spare_*'\"",
+         ["r14_final"], 2, est=80),
     Step("thresholds_test", "make test-check-vt FLOW_DIR=build/r14", ["r14_final"], est=11),
 
     # every released DEF against the SHA-256 of runs/runs.csv

@@ -14,9 +14,12 @@ from scan_shift import trace
 CHECK = os.path.join(os.path.dirname(os.path.abspath(__file__)), "scan_shift.py")
 
 
-def run(netlist, report, out, simulator):
-    result = subprocess.run([sys.executable, CHECK, "--netlist", netlist, "--report", report, "--out", out,
-                             "--simulator", simulator], capture_output=True, text=True, timeout=900)
+def run(netlist, report, out, simulator, spares=None):
+    command = [sys.executable, CHECK, "--netlist", netlist, "--report", report, "--out", out,
+               "--simulator", simulator]
+    if spares:
+        command += ["--spares", spares]
+    result = subprocess.run(command, capture_output=True, text=True, timeout=900)
     lines = result.stdout.strip().splitlines()
     return result.returncode, lines
 
@@ -43,11 +46,12 @@ def main():
     parser.add_argument("--simulator", default=os.environ.get("SIMULATE", ""))
     parser.add_argument("--chains", type=int, nargs=2, default=[3, 20])
     parser.add_argument("--positions", type=int, nargs=2, default=[500, 700])
+    parser.add_argument("--spares", help="name pattern of spare cells, whose scan flops join no chain")
     args = parser.parse_args()
     failures = 0
 
     # the final netlist as it is
-    code, lines = run(args.netlist, args.report, os.path.join(args.out, "good"), args.simulator)
+    code, lines = run(args.netlist, args.report, os.path.join(args.out, "good"), args.simulator, args.spares)
     print(f"final netlist: exit {code}: {lines[-1] if lines else '(no output)'}")
     if code != 0 or not lines or "PASS" not in lines[-1]:
         print("error: the check fails the final netlist, so a failure on the copy would prove nothing")
@@ -65,7 +69,7 @@ def main():
         with open(copy, "w") as out:
             out.write(swap_scan_inputs(open(args.netlist).read(), first, second, first_net, second_net))
         print(f"swapped the scan inputs of {first} (chain {first_chain}) and {second} (chain {second_chain})")
-        code, lines = run(copy, args.report, os.path.join(args.out, "swapped"), args.simulator)
+        code, lines = run(copy, args.report, os.path.join(args.out, "swapped"), args.simulator, args.spares)
     for line in lines:
         if line.startswith("simulation:") or "DISAGREES" in line or line.startswith("check-scan"):
             print(f"  {line}")
