@@ -466,3 +466,48 @@ pinned core-seconds (its function run with coverage and mutants, its early
 check, its checks). Release 2.1 therefore cannot join within 30 minutes on
 this machine with every check of this change at every landing; the
 measures above are what would make room.
+
+Releases 1.4 and 2.1 (``ci-r14``)
+---------------------------------
+
+With releases 1.4 and 2.1 the ECO chain and the 1.0 and 2.0 flows left CI
+(they build at ``656714a``), and ``scripts/ci.py`` holds 37 steps: the two
+new flows, their checks and equivalence proofs, sign-off's function checks
+with coverage and mutants on both configurations, both early checks, the
+unit benches, the port tests and the rebuild of both released DEFs. The
+``--add-flow`` option of the plan left with the ECO lanes.
+
+Run ``ci-r14`` was ``.ci/run`` in a clean clone of ``45dff82`` on
+2026-12-23, as above, while the project's checks of ``close14`` still ran
+beside it for its first 5 minutes (scan shift, equivalence and reset checks
+at 2 threads). It took 1,116 s from the start of ``.ci/run`` (1,110 s in
+``scripts/ci.py``) and ended ``36 passed, 1 failed``: the scan shift
+check's own test ran the check without the spare cells' pattern on the 1.4
+netlist, whose 412 spare scan flops are on no chain, which ``848949a``
+mends (the step then passed on the same build). Its schedule and profile are
+``runs/ci_schedule_r14.csv`` and ``runs/ci_profile_r14.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Time (s from the start of ``scripts/ci.py``)
+   * - Both placements and global routes at 4 threads
+     - 5 to 261
+   * - 1.4 and 2.1 detailed routing, ECO and final stage at 8 threads, one
+       after the other
+     - 261 to 536
+   * - Both function checks at ``-j 3``, beside the layout runs
+     - 5 to 731
+   * - Both early checks at ``-j 4``, once the layout pool was free
+     - 536 to 818
+   * - The layout checks, the port tests and the unit benches
+     - 705 to 990
+   * - The GDS layer check's own test, the last step
+     - 853 to 1,110
+
+The layout chain is now 536 s, where the ECO chain took about 1,450, and the
+check pool sets the end: the two function checks hold 6 of its 7 cores to
+731 s, so the early checks wait for the layout pool's cores at 536 s, and
+the GDS test (one pinned core, 4.4 busy on average) ends the run. The run
+is 684 s under the 30-minute aim.
