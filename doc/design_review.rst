@@ -585,3 +585,77 @@ flop-to-flop paths at FF was left to the ECO's timing, which the run record
      - The specification gives 4 edges, or 5.
      - the unit testbench's sweep of the release in 25 ps steps, which
        accepts 4 or 5 edges and fails on any other count
+
+Releases 1.4 and 2.1: the port faults mended
+--------------------------------------------
+
+Releases 1.4 and 2.1 change the dispatcher's choice, the decision order and
+the register bank's handshake across resets (specification, *Releases 1.4
+and 2.1*). One reviewer who had no part in the change read the new rules
+against the requirements and the interface and worked cases through them,
+with simulations of the patched RTL at 2, 4 and 5 engines. These held: the
+completion queues and the egress order queue never overflow (the egress
+fill peaked at exactly nine an engine with ``dec_tready`` low for 4,000
+cycles), decisions keep completion order with one ``dec_tready`` in 16 at
+every engine count, throughput at the cap is 12.0, 6.0 and 4.8 cycles a
+vector at 2, 4 and 5 engines, no run hung, and the register handshake held
+in 1,116 runs for each grade across core and fabric resets alone, together
+and staggered, pulses of 300 ps to 30 ns and power-up with either reset
+released first (the same sweep failed 231 runs on the 1.3 register bank).
+The findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - K1
+     - A vector that finds an unclaimed free context can wait up to 7 cycles
+       in the input buffer for that engine's waiting-vector register to
+       empty, so its latency reached 210 cycles in 300 random runs, over
+       the 204 that the specification derived, though under the 216 of the
+       requirements.
+     - document
+     - The specification derives 211 cycles with that wait (*Throughput and
+       latency*).
+     - the port tests' sweep (worst 213 with a vector ahead in the input
+       buffer, which the bound excludes) and the locked testbench's
+       latency run (197)
+   * - K2
+     - With ``dec_tready`` low, 32 completed searches on bundle 1 fill the
+       decision registers and the completion queues, and vectors for bundle
+       0 are parked in waiting-vector registers of engines whose every
+       context holds a completed search. A rewrite of bundle 0 then waits
+       until the consumer takes decisions (226 cycles after ``dec_tready``
+       rose in the case worked), where the specification said that a
+       rewrite never waits for decisions held back by the egress.
+     - minor
+     - The specification states the case: parked vectors count as in use
+       and start once contexts free, at the latest when the consumer takes
+       decisions. Counting them only once their search starts would need
+       another in-use count; not done.
+     - the reviewer's simulation only; no project test holds it
+   * - K3
+     - With a 300 ps ``core_rst_n`` pulse during a ``CAP`` write, the core
+       takes the word in flight on the fourth core edge after the fall,
+       just before its reset takes hold and clears it; the interface said
+       that such an update is never taken.
+     - document
+     - The interface and the integration notes say that a word taken before
+       the reset holds is cleared by it. The ports are closed by then.
+     - ``make -C tests/unit/regs reset-faults-check`` (``update-reset``,
+       pulses of 50 ps to two core cycles)
+   * - K4
+     - The specification said that a queued context repeats the same final
+       pass, and did not say why the in-use count may fall at completion:
+       for a search that ends by slicing, the repeat is a hand-out of the
+       stored leaf, which reads no factor row.
+     - document
+     - The specification says so (*Engine pipeline*, *Contexts and
+       vectors*).
+     - the port tests' rewrite cases and the locked testbench's rewrite
+       run

@@ -406,8 +406,8 @@ after ``core_rst_n`` has fallen, when ``CORE_RESET`` is set and steady. When
 software asks for the core reset with releases 1.0 to 1.3 and 2.0, it
 should first wait for ``STATUS.UPDATE_PENDING`` to read 0, to avoid the
 stale update word as well. Releases 1.4 and 2.1 need no such wait: an
-update under way at a core reset is never taken, and the one sent after it
-holds every write.
+update under way at a core reset is cleared again if the core takes it
+before its reset holds, and the one sent after it holds every write.
 ``fab_rst_n`` with a bus timeout remains the recovery if the rule is broken.
 
 A metal-only fix in the 1.2 spares cannot take the 2.0 form, because that

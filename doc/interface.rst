@@ -473,9 +473,10 @@ Resets
      - The fabric side sends ``CTRL``, ``CAP`` and ``SCALE`` again, all three
        together. ``UPDATE_PENDING`` is set until they arrive; the inputs stay
        closed until then. In releases 1.4 and 2.1 an update under way at the
-       core reset is acknowledged during the reset and never taken, so the
-       word that opens the inputs holds every write made before and during
-       the reset.
+       core reset is acknowledged during the reset. The core can take it
+       only in the edges before its reset takes hold, which clears it again,
+       so the word that opens the inputs holds every write made before and
+       during the reset.
    * - ``fab_rst_n`` low, and for 20 fabric cycles after it rises
      - ``hreadyout`` is 1 and ``hresp`` OKAY; transfers are ignored and read
        0. The fabric logic's reset ends on the 20th fabric edge after
@@ -541,5 +542,6 @@ one fabric cycle before it is set for the rest of the core reset. A counter
 read that starts in that cycle waits and ends with ERROR one cycle later. The
 register bank's unit testbench shows the gap after a 300 ps pulse and does
 not assert on it. In releases 1.4 and 2.1 an update started in that
-cycle is acknowledged during the reset without being taken and is sent
-again after it, so the gap opens no input on an older word.
+cycle is acknowledged during the reset (a word that the core takes before
+its reset holds is cleared by it) and is sent again after it, so the gap
+opens no input on an older word.

@@ -493,9 +493,11 @@ moves into the engine's one-entry decision register if the register is
 empty and the queue is empty or has this context at its head. The context
 is then free, and its next slot can start the next vector. Otherwise the
 context joins the queue at its first final pass, stays busy, and repeats
-the same final pass every eight cycles, which does not count against the
-cap, until it is at the head and the register is empty. The engine's
-decisions therefore enter its register in completion order.
+its final pass every eight cycles, which does not count against the cap,
+until it is at the head and the register is empty. For a search that ends
+by slicing, the first final pass stores the leaf as the slicing node at S6,
+so every repeat is a hand-out of that leaf and reads no factor row. The
+engine's decisions therefore enter its register in completion order.
 
 Only a pass that makes a child uses the factor row, so the factor store is
 read at S1 (at S0 in release 2.0) of exactly those passes, and never for a hand-out pass (the one
@@ -581,8 +583,11 @@ engine's factor store.
 Resource rules. Each of the 16 bundles has a valid bit and an in-use count
 (vectors accepted for that bundle whose searches have not completed). The
 count falls in the cycle after the completion, because a completed search
-reads no factor row again, so a rewrite never waits for decisions that are
-held back by the egress.
+reads no factor row again, so a rewrite does not wait for completed
+searches whose decisions the egress holds back. Vectors already parked in
+waiting-vector registers count too. When every context of their engines
+holds a completed search and ``dec_tready`` stays low, they start only once
+the consumer takes decisions, and a rewrite of their bundle waits as long.
 
 .. list-table::
    :header-rows: 1
@@ -605,9 +610,11 @@ held back by the egress.
        for its whole search.
 
 A waiting row or vector holds only its own stream. The factor stream waits
-only for searches that are already running, which always end, and the vector
-stream waits only for a bundle that the factor stream delivers, so neither
-stream can deadlock the other.
+only for searches that are already running, which always end, and for
+vectors parked in waiting-vector registers, which start once contexts free,
+at the latest when the consumer takes decisions. The vector stream waits
+only for a bundle that the factor stream delivers, so neither stream can
+deadlock the other.
 
 A vector goes to the lowest-numbered engine whose waiting-vector register is
 empty and that has two free contexts (contexts that run no search), else to
@@ -663,10 +670,14 @@ The latency bound holds without contention, that is with a context free for
 the vector, no vector ahead of it in the input buffer and its bundle valid,
 and with no other decision ahead of its own at the egress and ``dec_tready``
 high. The latency from the vector beat to its decision beat is then at most
-2 cycles into the waiting-vector register, up to 7 to the context's slot, 23
-passes and 8 stages of the last pass (192 cycles), and 3 cycles through the
-decision register and the egress: 204 cycles against the specification's
-216.
+up to 7 cycles in the input buffer while the waiting-vector register of an
+engine with an unclaimed free context empties, 2 cycles into that register,
+up to 7 to the context's slot, 23 passes and 8 stages of the last pass (192
+cycles), and 3 cycles through the decision register and the egress: 211
+cycles against the specification's 216 (183.6 ns at 870 ps, 168.8 ns at
+800 ps). The most seen in 300 random runs was 210. Releases 1.0 to 1.3 and
+2.0, which park such a vector in any empty waiting-vector register instead,
+have no input-buffer wait and a bound of 204.
 
 Registers and crossings
 -----------------------
