@@ -20,9 +20,177 @@ grade in one place. Release 1.3 removes the core reset hazard of 1.0 to 1.2
 from the 1.15 GHz grade as a metal-only ECO on the routed 1.2 database, with
 three spare cells, so that a metal revision of the chip can take it.
 
+Releases 1.4 and 2.1 mend five faults seen at the ports of 1.3 and 2.0
+and supersede them: the dispatcher, the decision order and the register
+bank change, and each grade is laid out anew by the main flow on the same
+die and pin shapes.
+
 .. contents::
    :local:
    :depth: 1
+
+Faults of releases 1.0 to 1.3 and 2.0
+-------------------------------------
+
+These faults were found after release 1.3 and 2.0 by driving the blocks at
+their ports with legal traffic. Releases 1.4 and 2.1 mend them
+(*Kohuhu-SD specification*, *Releases 1.4 and 2.1*); the releases named
+here keep them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Releases
+     - What is seen at the ports
+   * - A vector of a burst is parked in an engine without a free context
+     - 1.0 to 1.3, 2.0
+     - From idle at ``CAP`` 24, the 26th of 26 capped vectors on consecutive
+       cycles takes 364 cycles to its decision and the rewrite behind it
+       waits 346 to 365; bursts of up to the free contexts after some
+       searches reach 366 (``make -C tests/ports check``)
+   * - Decisions leave out of completion order under a slow consumer
+     - 1.0 to 1.3, 2.0
+     - With ``dec_tready`` one cycle in 16, some of the first 16 decisions
+       leave after hundreds of later ones (latency to 4,985 cycles, growing
+       with the run), and a rewrite of their bundle waits as long
+   * - A core reset that meets a register update reopens the inputs on an
+       older word
+     - 1.0 to 1.3, 2.0
+     - After a core reset during which ``CAP`` and ``SCALE`` were written,
+       vectors are taken with the values from before the reset until the
+       resend lands (``make -C tests/unit/regs reset-faults-check``)
+   * - A fabric reset clears the update word while the core takes it
+     - 1.0 to 1.3, 2.0
+     - An update that starts on the fourth fabric edge after ``fab_rst_n``
+       falls is cleared on the fifth; the core can hold any mix of the
+       written and cleared bits, a cap below 8 among them, for the whole
+       fabric reset, unflagged
+   * - A fabric reset shows a core reset that does not exist
+     - 2.0
+     - A ``FRAMING`` read in the first fabric edges of a fabric reset ends
+       with ERROR, and ``STATUS`` reads show ``CORE_RESET`` set
+
+Releases 1.4 and 2.1: the port faults mended
+--------------------------------------------
+
+Release 1.4 is the 1.15 GHz grade and 2.1 the 1.25 GHz grade, each the
+function of the release before it (1.3 and 2.0) with the mends of
+``release14/order.patch`` and of ``release14/regs.patch`` or
+``release21/regs.patch`` (*Kohuhu-SD specification*, *Releases 1.4 and
+2.1*), laid out anew by the main flow on the die and pin shapes of 1.2.
+What changes at the ports:
+
+- A vector with a free context never waits for a search to end. A vector
+  waits in the input buffer while some engine has an unclaimed free
+  context, engines with two free contexts are taken first, and only with
+  every free context claimed is a vector parked in a busy engine, so one
+  vector every 6 cycles at the cap stays.
+- Decisions leave in the order in which their searches completed (a search
+  completes when its final pass first reaches S7), however slow the
+  consumer, and a bundle's in-use count falls at the completion, so a
+  rewrite waits only for searches that have not completed.
+- Only a configuration word sent after a core reset can reach the core
+  after it, the word in flight holds through a fabric reset until the core
+  has taken it, and in 2.1 a fabric reset no longer shows ``CORE_RESET``.
+
+The tests that fail on 1.3 and 2.0 and pass on 1.4 and 2.1 are ``make -C
+tests/ports check`` and ``make -C tests/unit/regs reset-faults-check``; the
+layout runs are in the run record *Releases 1.4 and 2.1: five port faults
+mended, both grades laid out anew*.
+
+Sign-off of releases 1.4 and 2.1
+--------------------------------
+
+Both whole runs are ``make signoff-X`` with ``SIGNOFF_CORES=6`` on the
+layouts that CI rebuilds byte for byte (``runs/runs.csv`` gives their
+SHA-256), each followed by the project's checks of the same build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - 1.4 limit
+     - 1.4 (``close14``)
+     - 2.1 limit
+     - 2.1 (``close21``)
+   * - ``core_clk`` setup, func and shift
+     - 870 ps
+     - +31.5 ps (func, SS)
+     - 800 ps
+     - +23.0 ps (func, SS)
+   * - Hold, SS and FF
+     - >= 0
+     - +7.3 ps (FF)
+     - >= 0
+     - +7.0 ps (FF)
+   * - Static IR drop, VDD / VSS
+     - <= 3%
+     - 2.03% / 1.70%
+     - <= 2.5%
+     - 2.22% / 2.22%
+   * - Power of the workload at TT
+     - (input to IR)
+     - 119.8 mW
+     - (input to IR)
+     - 134.2 mW
+   * - Throughput at the cap; latency
+     - <= 6.0; <= 216 cycles
+     - 5.755; 197
+     - same
+     - 5.755; 197
+   * - Synthesized cells
+     - <= 164,000
+     - 105,090
+     - <= 164,000
+     - 107,861
+   * - Coverage (lines, branches); mutants caught
+     - sign-off's bars
+     - 99.4%, 99.2%; 27 of 30, 17 of 20
+     - same
+     - 99.4%, 99.2%; 27 of 30, 18 of 20
+   * - Faults planted and caught
+     - every one
+     - 8 of 8
+     - every one
+     - 11 of 11
+   * - RTL comparison
+     - proof
+     - 253 of 104,003 points on random cycles
+     - proof
+     - 253 of 106,436 points on random cycles
+   * - SLVT share (``check-vt``)
+     - <= 35%
+     - 19.05%
+     - <= 35%
+     - 24.01%
+   * - Verdict
+     -
+     - SIGNOFF PASS, 29 passed
+     -
+     - 28 passed, ``rtl`` failed; ``--only rtl`` then passed
+
+The 2.1 run failed ``rtl`` on the egress order queue: synthesis packs its 36
+entries of 3 bits into nine words of 12 bits, so the comparison paired 18
+registers wrongly by name and found no partner for 12. The equivalence tool
+proves both final netlists equal to their RTL (``make r14-equiv``,
+``r21-equiv``), so both configurations list ``u_egress.*`` under
+``[[retimed]]``, and ``signoff run signoff/kohuhu_sd_r21.toml --only rtl``
+on the same build then passed 7 of 7. The 1.4 run had the entry from its
+start. The release run ``release21`` (``signoff run
+signoff/kohuhu_sd_r21.toml --release --out build/signoff/release21`` on the
+build of ``close21``, with the entry) ended SIGNOFF PASS with 30 checks
+passed and ``record`` equal to the ``close21`` rows. Release 1.4 has no
+release run yet.
+
+The faults of the 1.4 and 2.1 configurations plant each mend back in a copy
+of the RTL: a vector parked in a busy engine (caught by the port tests'
+sweep), a decision register loaded out of completion order (the slow
+consumer test), both halves of the core reset's register mend, the update
+word changed in a fabric reset, and in 2.1 the ``CORE_RESET`` chain cleared
+by ``fab_rst_n`` again (the register bank's reset tests), beside the drop
+flag and owed-count faults of 1.2 and the ``CORE_RESET`` chain faults of
+1.3.
 
 Release 1.3: the core reset fixed in metal
 ------------------------------------------
@@ -691,8 +859,51 @@ their last whole runs are ``recheck11``, ``recheck12`` and ``close20``.
 Open items and weaknesses
 -------------------------
 
-``signoff/pending`` is empty for all five configurations. What the sign-off
-does not cover, or covers only in part, for release 1.3:
+``signoff/pending`` is empty for every configuration. What the sign-off
+does not cover, or covers only in part, for releases 1.4 and 2.1:
+
+- Release 1.4 has no release run yet (``signoff run
+  signoff/kohuhu_sd_r14.toml --release`` on the build of ``close14``); its
+  whole run ``close14`` ended SIGNOFF PASS with 29 checks passed.
+- Mutants 0, 2 and 16 (all) and two of 98, 100 and 101 (control) survive
+  the 1.4 mutation run, 0, 2 and 17 and one control mutant the 2.1 run; both
+  pass their bars. Mutant 0 inverts an index bit in the free-context logic
+  (``ctx_free``), which matters only when one context of an engine is free
+  and the dispatcher must see it. The port tests' bursts reach that case,
+  but sign-off's mutation run drives the top-level testbench alone, which
+  never leaves an engine with one free context while vectors wait. 2, 16
+  (17) and 98 (99) are the heap and factor-store mutants of the earlier
+  releases. 100 and 101 keep the factor-store read and the diagonal-cache
+  write off hand-out passes; held open, they read or write data that no
+  later pass uses before it is written again, which is argued from the
+  pipeline and not proved.
+- The RTL comparison takes the egress order queue from the equivalence
+  tool's proof (``[[retimed]]``), since synthesis packs it into 12-bit words.
+- Vectors parked in waiting-vector registers of engines whose every context
+  holds a completed search count as in use, so with ``dec_tready`` low a
+  rewrite of their bundle waits until the consumer takes decisions (design
+  review K2). Only the review's simulation shows it; no project test holds
+  the case.
+- Either half of the core reset's register mend (the acknowledge set in
+  reset, the request dropped while ``CORE_RESET`` is set) closes the stale
+  word alone in the unit bench; both stay, and the sign-off fault takes
+  both back. The reset tests run at zero delay, which shows only the wholly
+  cleared word, never a partly cleared one, and they read five internal nets
+  of ``sd_regs``.
+- The port tests' bounds on a held decision's wait use a 12-cycle hand-over
+  that the tests derive, not the specification; a random consumer gets the
+  order and hold checks only. At two engines the 26-vector burst has no
+  case (16 contexts).
+- Each grade's margin is that of one draw: overflow of one or two tracks at
+  the register files' pin channels and in the strip under the south macro
+  rows was cured by moving the global-route adjustments where it sat, and
+  the 2.1 route closed in the router's second call (run record *Releases
+  1.4 and 2.1*).
+- The spill store, the register files' typical-only views, the feed
+  landings and ``CORE_RESET``'s one-cycle gap after a short pulse stand as
+  for the earlier releases below.
+
+For release 1.3:
 
 - The project's own run of the equivalence tool on the 1.3 netlist against
   the 1.3 RTL (``make eco3-equiv``) ends without a proof after 17 minutes, as
@@ -822,6 +1033,14 @@ Releases and their builds
      - Commit
      - Release run
      - Verdict
+   * - 2.1
+     - ``848949a``
+     - ``release21``: ``signoff run signoff/kohuhu_sd_r21.toml --release`` on the build of run ``close21``
+     - SIGNOFF PASS: 30 checks passed (``record`` equal to the ``close21`` rows of ``runs/signoff.csv``), four with nothing to judge
+   * - 1.4
+     - ``9054beb``
+     - no release run yet; whole run ``close14`` (``make signoff-r14``)
+     - SIGNOFF PASS in the whole run: 29 checks passed, five with nothing to judge
    * - 1.0
      - ``57c053b``
      - ``release1``: ``signoff run signoff/kohuhu_sd.toml --release`` on the build of run ``close1``
@@ -843,7 +1062,10 @@ Releases and their builds
      - ``release20``: ``signoff run signoff/kohuhu_sd_1250.toml --release`` on the build of run ``close20``
      - SIGNOFF PASS: 31 checks passed (``record`` equal to the ``close20`` rows of ``runs/signoff.csv``), three with nothing to judge; open items listed above
 
-Release 1.0's build is that of run ``close1``, release 1.1's that of run
+Release 2.1's build is that of run ``close21`` and release 1.4's that of
+run ``close14`` (``make signoff-r21`` and ``signoff-r14`` in the working
+checkout, whose DEFs a clean-checkout CI run rebuilt byte for byte). Release
+1.0's build is that of run ``close1``, release 1.1's that of run
 ``close11``, release 1.2's that of run ``close12`` (each ``make signoff`` in
 a clean checkout, which builds every release before it too), release 2.0's
 that of run ``close20`` (``make signoff-2.0`` in a clean checkout) and
@@ -859,6 +1081,12 @@ run).
 Make targets
 ------------
 
+Releases 1.0 to 1.3 and 2.0 are built, checked and signed off by the
+targets of the README at commit ``656714a``, the last at which ``make``
+builds them. Their ECO scripts (``flow/eco1.tcl`` to ``flow/eco3.tcl``,
+``mk/eco1.mk`` to ``mk/eco3.mk``, ``mk/release2.mk``) and patches stay in the
+tree and are not read by ``make`` or CI. The targets now:
+
 .. list-table::
    :header-rows: 1
 
@@ -866,49 +1094,25 @@ Make targets
      - What it builds
    * - ``make ci``
      - the test command: every check of a landing, scheduled by dependency (``scripts/ci.py``, ``runs/ci_time.rst``)
-   * - ``make flow-placed``, ``flow-final``, ``r2-placed``
-     - the placed 1.0 design, the final 1.0 database with its GDS, and the placed 2.0 design, which CI builds as steps of their own
-   * - ``make eco1-release-inputs``, ``eco2-release-inputs``, ``eco3-release-inputs``, ``test-release-inputs``
-     - what the coverage, mutation and early checks of 1.1 to 1.3 read, against the manifests written from the commits of their last whole sign-off (``eco/release_inputs_1.1.sha256`` to ``eco/release_inputs_1.3.sha256``), and the check's test on changed copies
-   * - ``make shared-stamps``
-     - the content stamps that the 1.0 synthesis and the ECOs' synthesis share, which CI writes before they run side by side
    * - ``make platform``
      - the seven-metal stack set-up in ``build/platform/``
-   * - ``make synth``, ``place``, ``cts``, ``route``, ``eco``, ``final``, ``gds``
-     - the 1.0 flow, one stage a script in ``flow/``, each saving a database
-   * - ``make eco1``
-     - release 1.1: the patched sources (``eco1-sources``), their synthesis (``eco1-synth``), the ECO on the routed 1.0 database and its GDS, in ``build/eco1/``
-   * - ``make eco2``
-     - release 1.2: the patched sources (``eco2-sources``), their synthesis (``eco2-synth``), the fix in spare cell types, the metal-only ECO on the routed 1.1 database and its GDS, in ``build/eco2/``
-   * - ``make eco3``
-     - release 1.3: the patched sources (``eco3-sources``), their synthesis (``eco3-synth``), the spares chosen by query (``eco3-plan``), the metal-only ECO on the routed 1.2 database and its GDS, in ``build/eco3/``
-   * - ``make r2``
-     - release 2.0: the patched sources (``r2-sources``), the main flow with ``GRADE=1250`` to the final database and GDS in ``build/r2/`` (``r2-synth``, ``r2-place``, ``r2-ci-flow`` stop earlier)
+   * - ``make r14``, ``make r21``
+     - releases 1.4 and 2.1: the patched sources (``r14-sources``, ``r21-sources``), the main flow at 870 and 800 ps to the final database and GDS in ``build/r14/`` and ``build/r21/`` (``-synth``, ``-place``, ``-placed``, ``-groute`` and ``-ci-flow`` stop earlier)
+   * - ``make r14-checks``, ``r21-checks``
+     - the project's checks on each layout and netlist: GDS layers, scan shift, thresholds, floorplan, four-state reset, the pin shapes against ``release2/pins.txt`` (``-pins-check``) and the equivalence proof (``-equiv``)
+   * - ``make r14-early``, ``r21-early``, ``r14-function``, ``r21-function``, ``r14-power-sources``, ``r21-power-sources``
+     - sign-off's early check on each placement and its function checks on each release's sources, and the feed points of each grid against ``signoff/kohuhu_sd.power.toml``
    * - ``make handoff``
-     - every view for chip integration, of 1.0 in ``build/flow/handoff/``, of 1.1 in ``build/eco1/handoff/``, of 1.2 in ``build/eco2/handoff/``, of 1.3 in ``build/eco3/handoff/`` (``eco3-handoff``) and of 2.0 in ``build/r2/handoff/`` (``r2-handoff``; see ``doc/integration.rst``)
+     - every view for chip integration, of 1.4 in ``build/r14/handoff/`` and of 2.1 in ``build/r21/handoff/`` (see ``doc/integration.rst``)
    * - ``make signoff``
-     - the whole sign-off of all five configurations and the project's own checks; ``signoff-2.0``, ``signoff-1.3``, ``signoff-1.2``, ``signoff-1.1``, ``signoff-1.0`` one each
-   * - ``make r2-checks``, ``r2-equiv``, ``r2-early``, ``r2-function``, ``r2-pins-check``
-     - the project's checks on the 2.0 layout and netlist with its equivalence proof, sign-off's early and function checks on 2.0, and the pin table against the 1.2 DEF
-   * - ``make -C tests/unit/regs core-reset-read-check``
-     - the register bank's unit bench: a core reset swept across counter and ``STATUS`` reads, ``core_clk`` stopped at the rise of ``core_rst_n``, and the ``CORE_RESET`` set and clear edges, on the 1.2, 1.3 and 2.0 sources; ``core-reset-read-no-snapshot-check`` needs it to fail on 1.3 without the snapshot change
-   * - ``make eco3-checks``, ``eco3-netlist-check``, ``eco3-reset``, ``eco3-masks``, ``eco3-early``, ``eco3-function``
-     - the project's checks on the 1.3 layout (layers, scan, thresholds, floorplan, four-state reset with the spares uncleared, the gate-level core reset bench, masks against 1.2), sign-off's early and function checks on 1.3
-   * - ``make check-floorplan``, ``check-gds``, ``check-scan``, ``check-reset``, ``check-vt``
-     - the project's own checks, each with a ``test-`` target that shows it failing on a bad input
-   * - ``make eco1-checks``, ``eco2-checks``
-     - the same checks on each ECO's layout (untouched spare cells apart), with ``eco1-equiv`` for 1.1 and the mask comparison (``eco2-masks``) for 1.2
-   * - ``make equiv``, ``eco1-equiv``, ``eco2-equiv``, ``eco3-equiv``
-     - equivalence of each final netlist with its RTL (the last two end without a proof, see *Open items and weaknesses*)
-   * - ``make early``, ``eco1-early``, ``eco2-early``, ``eco3-early``
-     - ``signoff run --early`` on the placed 1.0 DEF and on each ECO's DEF
+     - the whole sign-off of both configurations with the project's checks of the same build; ``signoff-r21`` and ``signoff-r14`` one each
+   * - ``make -C tests/ports check``
+     - the port tests of dispatch latency and decision order on 1.3 and 2.0 (must fail) and on 1.4 and 2.1 (must pass), at four and two engines
+   * - ``make -C tests/unit/regs reset-faults-check``, ``core-reset-read-check``, ``core-reset-read-no-snapshot-check``
+     - the register bank's unit benches: resets that meet an update or a read (failing on 1.3 and 2.0, passing on 1.4 and 2.1), and a core reset swept across counter and ``STATUS`` reads on 1.2 to 1.4, 2.0 and 2.1
    * - ``make -C tests/unit/heap drops-owed-check``
      - the owed-drop test at the heap's unit bench, failing on 1.1 and passing on 1.2
-   * - ``make eco2-spare-table``
-     - ``runs/eco2_spares.csv``, the spares that the 1.2 fix took
-   * - ``make prove-mutants``
-     - the equivalence proofs of mutants 16 and 97
-   * - ``make picture-floorplan``, ``picture-routed``, ``picture-eco2``, ``picture-eco3``, ``picture-r2``
-     - the layout pictures in ``doc/``
-
-
+   * - ``make check-reset``, ``prove-mutants``
+     - the four-state reset check of the 1.0 RTL with its own test, and the equivalence proofs of mutants 16 and 97
+   * - ``make picture-r14``, ``picture-r21``
+     - the routed layout pictures in ``doc/``

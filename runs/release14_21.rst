@@ -214,3 +214,9 @@ started with the entry and ended ``SIGNOFF PASS kohuhu_sd_r14: 29 passed``.
 
 The figures of the flow and of sign-off differ as they did for 1.3 and 2.0
 (sign-off +21.7 ps over the flow's setup figure for 1.4, +7.5 ps for 2.1).
+
+The release run ``release21`` (``signoff run signoff/kohuhu_sd_r21.toml
+--release --out build/signoff/release21``, 49 minutes, on the build of
+``close21`` with the ``[[retimed]]`` entry) ended ``SIGNOFF PASS
+kohuhu_sd_r21: 30 passed`` with ``record 18 of 18 items passed``. No
+release run of 1.4 was made.
