@@ -511,3 +511,8 @@ check pool sets the end: the two function checks hold 6 of its 7 cores to
 731 s, so the early checks wait for the layout pool's cores at 536 s, and
 the GDS test (one pinned core, 4.4 busy on average) ends the run. The run
 is 684 s under the 30-minute aim.
+
+Run ``ci-r14b`` repeated it in a clean clone of ``a5b691b`` with nothing
+else on the machine: 1,100 s from the start of ``.ci/run`` (1,098 s in
+``scripts/ci.py``), ``37 passed, 0 failed``, the GDS layer check's own test
+again the last step (812 to 1,097 s).

@@ -159,7 +159,7 @@ model's tests, the mutant proofs, the unit benches, and the port tests and
 register-bank tests that must fail on 1.3 and 2.0 and pass on 1.4 and 2.1.
 Logs, the schedule as run and each step's sampled cores and memory are in
 `build/ci/`. Measured in a clean checkout as CI runs it (`.ci/run`
-with an empty HOME): 1,116 s in a clean clone of `45dff82` (36 of 37 steps passed; the one failing step, the scan shift check's own test, is mended in `848949a`, and CI at the landing gives the figure of the final commit) (`runs/ci_time.rst`); the limit is 180 minutes
+with an empty HOME): 1,100 s in a clean clone of `a5b691b`, `37 passed, 0 failed` (run `ci-r14b`; the first run, `ci-r14` at `45dff82`, took 1,116 s with one step failing, mended in `848949a`) (`runs/ci_time.rst`); the limit is 180 minutes
 and the aim 30.
 
 `make signoff` rebuilds both releases from a clean checkout to GDS, makes
