@@ -702,8 +702,8 @@ only when an update starts, with the request low and its acknowledge seen
 low, and the request falls on the acknowledge or while ``CORE_RESET`` is set.
 The core holds its acknowledge set through its own reset and takes a word
 only after it has seen the request low, so no update sent before a core
-reset ended reaches the core. A fabric reset that meets an update therefore
-leaves the word in flight as it was until the core has taken it.
+reset ended reaches the core after it. A fabric reset that meets an update
+therefore leaves the word in flight as it was until the core has taken it.
 
 Resets
 ------

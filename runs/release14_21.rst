@@ -31,7 +31,7 @@ by an author other than the mends'.
      - worst 199, rewrite 181
    * - sweep: 0 to 16 searches before, bursts up to the free contexts
      - 612 of 1,664 trials late, worst 366
-     - 0 late, worst 213 (215 at 2 engines)
+     - 0 late, worst 213 (214 at 2 engines)
    * - slow consumer, ``dec_tready`` 1 in 16
      - 6 (2.0: 5) of the first 16 overtaken, latency to 4,985
      - none overtaken, wait at most 231
@@ -220,3 +220,12 @@ The release run ``release21`` (``signoff run signoff/kohuhu_sd_r21.toml
 ``close21`` with the ``[[retimed]]`` entry) ended ``SIGNOFF PASS
 kohuhu_sd_r21: 30 passed`` with ``record 18 of 18 items passed``. No
 release run of 1.4 was made.
+
+The comments of the register-bank mends (``release14/regs.patch``,
+``release21/regs.patch``) were later corrected: a request that reaches the
+core in the edges before its reset takes hold is taken and then cleared by
+that reset, so only an update started after a core reset reaches the core
+after it. Synthesis of both trees with the corrected comments wrote
+netlists byte for byte those of the released layouts (SHA-256
+``36846fd8c6ea3ad8...`` for 1.4, ``01729fa564b92cf5...`` for 2.1), so the
+layouts and their sign-off runs stand.

@@ -39,7 +39,7 @@ project's own check, it ran on the same build.
 | Power of the workload at TT | (input to IR) | 119.8 mW | (input to IR) | 134.2 mW | sign-off `power` |
 | SLVT share | <= 35% | 19.05% | <= 35% | 24.01% | `check-vt` |
 | Throughput at the cap; latency | <= 6.0 cycles; <= 216 cycles | 5.755; 197 | same | 5.755; 197 | bench `workload`, `latency` |
-| Latency of a vector with a free context, bursts after earlier searches | <= 216 cycles | 213 worst of 1,664 trials (214 at two engines) | same | 213 | `make -C tests/ports check` (`sweep`) |
+| Latency of a vector with a free context and no vector ahead of it in the input buffer, bursts after earlier searches | <= 216 cycles | 213, worst of every vector in 1,664 trials (214 at two engines) | same | 213 | `make -C tests/ports check` (`sweep`) |
 | Decision order, `dec_tready` 1 cycle in 16 | completion order | none overtaken | same | none overtaken | `make -C tests/ports check` (`slow`) |
 | Resets that meet an update or a read | interface, *Resets* | 0 of 8,137 trials fail | same | 0 of 7,942 | `make -C tests/unit/regs reset-faults-check` |
 | Synthesized cells | <= 164,000 | 105,090 | <= 164,000 | 107,861 | sign-off `size` |
