@@ -180,8 +180,11 @@ on the same build then passed 7 of 7. The 1.4 run had the entry from its
 start. The release run ``release21`` (``signoff run
 signoff/kohuhu_sd_r21.toml --release --out build/signoff/release21`` on the
 build of ``close21``, with the entry) ended SIGNOFF PASS with 30 checks
-passed and ``record`` equal to the ``close21`` rows. Release 1.4 has no
-release run yet.
+passed and ``record`` equal to the ``close21`` rows. The release run
+``release14`` (``signoff run signoff/kohuhu_sd_r14.toml --release --out
+build/signoff/release14`` on the build of ``close14``, at ``61a887d``, 43
+minutes) ended SIGNOFF PASS with 30 checks passed and ``record`` equal to
+the ``close14`` rows.
 
 The faults of the 1.4 and 2.1 configurations plant each mend back in a copy
 of the RTL: a vector parked in a busy engine (caught by the port tests'
@@ -862,9 +865,6 @@ Open items and weaknesses
 ``signoff/pending`` is empty for every configuration. What the sign-off
 does not cover, or covers only in part, for releases 1.4 and 2.1:
 
-- Release 1.4 has no release run yet (``signoff run
-  signoff/kohuhu_sd_r14.toml --release`` on the build of ``close14``); its
-  whole run ``close14`` ended SIGNOFF PASS with 29 checks passed.
 - Mutants 0, 2 and 16 (all) and two of 98, 100 and 101 (control) survive
   the 1.4 mutation run, 0, 2 and 17 and one control mutant the 2.1 run; both
   pass their bars. Mutant 0 inverts an index bit in the free-context logic
@@ -1038,9 +1038,9 @@ Releases and their builds
      - ``release21``: ``signoff run signoff/kohuhu_sd_r21.toml --release`` on the build of run ``close21``
      - SIGNOFF PASS: 30 checks passed (``record`` equal to the ``close21`` rows of ``runs/signoff.csv``), four with nothing to judge
    * - 1.4
-     - ``9054beb``
-     - no release run yet; whole run ``close14`` (``make signoff-r14``)
-     - SIGNOFF PASS in the whole run: 29 checks passed, five with nothing to judge
+     - ``61a887d``
+     - ``release14``: ``signoff run signoff/kohuhu_sd_r14.toml --release`` on the build of run ``close14``
+     - SIGNOFF PASS: 30 checks passed (``record`` equal to the ``close14`` rows of ``runs/signoff.csv``), four with nothing to judge
    * - 1.0
      - ``57c053b``
      - ``release1``: ``signoff run signoff/kohuhu_sd.toml --release`` on the build of run ``close1``

@@ -218,8 +218,7 @@ The figures of the flow and of sign-off differ as they did for 1.3 and 2.0
 The release run ``release21`` (``signoff run signoff/kohuhu_sd_r21.toml
 --release --out build/signoff/release21``, 49 minutes, on the build of
 ``close21`` with the ``[[retimed]]`` entry) ended ``SIGNOFF PASS
-kohuhu_sd_r21: 30 passed`` with ``record 18 of 18 items passed``. No
-release run of 1.4 was made.
+kohuhu_sd_r21: 30 passed`` with ``record 18 of 18 items passed``.
 
 The comments of the register-bank mends (``release14/regs.patch``,
 ``release21/regs.patch``) were later corrected: a request that reaches the
@@ -229,3 +228,20 @@ after it. Synthesis of both trees with the corrected comments wrote
 netlists byte for byte those of the released layouts (SHA-256
 ``36846fd8c6ea3ad8...`` for 1.4, ``01729fa564b92cf5...`` for 2.1), so the
 layouts and their sign-off runs stand.
+
+The release run ``release14`` (``signoff run signoff/kohuhu_sd_r14.toml
+--release --out build/signoff/release14 -j 6``, 43 minutes, on the build of
+``close14`` whose sources were made again from the corrected patches at
+``61a887d``; make then ran synthesis alone, which wrote the same netlist, and
+``scripts/check_release_defs.py`` found the DEF as released) ended, in
+excerpt:
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed, 444 s
+   PASS  rtl          7 of 7 items passed, 1338 s
+   PASS  drc          3 of 3 items passed, 2188 s
+   PASS  mutants      2 of 2 items passed, 2359 s
+   PASS  faults       8 of 8 items passed, 203 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS kohuhu_sd_r14: 30 passed; not applicable: frozen, antenna, rebuilt, levels

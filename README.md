@@ -64,7 +64,10 @@ that shows `CORE_RESET` (`doc/releases.rst`). Each grade was laid out anew
 by the main flow on the die and pin shapes of 1.2.
 
 Release 1.4's whole sign-off, run `close14`, ended SIGNOFF PASS with 29
-checks passed. Release 2.1's run `close21` passed 28 checks and failed
+checks passed, and its release run `release14` (`signoff run
+signoff/kohuhu_sd_r14.toml --release` on the same build, at `61a887d`)
+ended SIGNOFF PASS with 30 checks passed, `record` equal to the `close14`
+rows. Release 2.1's run `close21` passed 28 checks and failed
 `rtl`, which could not pair the egress order queue that synthesis packs into
 12-bit words; with those registers listed under `[[retimed]]` (the
 equivalence tool proves both final netlists equal to their RTL), `signoff
@@ -77,10 +80,6 @@ register bank's reset tests (14 of 14).
 Open, in short (the full list is in `doc/releases.rst`, *Open items and
 weaknesses*):
 
-- Release 1.4 has no release run yet: its whole run `close14` ended
-  SIGNOFF PASS, but `signoff run signoff/kohuhu_sd_r14.toml --release` on
-  its build was not made for lack of time (one whole run takes about 55
-  minutes).
 - With `dec_tready` low, vectors parked behind completed searches count as
   in use, so a rewrite of their bundle waits for the consumer (design
   review K2); only the review's simulation shows it.
@@ -108,7 +107,7 @@ weaknesses*):
 | Release | Commit | Release run | Verdict |
 |---|---|---|---|
 | 2.1 | `848949a` | `release21` on the build of `close21` | SIGNOFF PASS, 30 passed |
-| 1.4 | `9054beb` | no release run yet; whole run `close14` (`make signoff-r14`) | SIGNOFF PASS, 29 passed (whole run) |
+| 1.4 | `61a887d` | `release14` on the build of `close14` | SIGNOFF PASS, 30 passed |
 | 1.3 (superseded) | `3d23011` | `release13` on the build of `close13b` | SIGNOFF PASS, 31 passed |
 | 2.0 (superseded) | `6eba72f` | `release20` on the build of `close20` | SIGNOFF PASS, 31 passed |
 | 1.2 (superseded) | `5ac816c` | `release12` on the build of `close12` | SIGNOFF PASS, 31 passed |
