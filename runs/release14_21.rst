@@ -227,7 +227,9 @@ that reset, so only an update started after a core reset reaches the core
 after it. Synthesis of both trees with the corrected comments wrote
 netlists byte for byte those of the released layouts (SHA-256
 ``36846fd8c6ea3ad8...`` for 1.4, ``01729fa564b92cf5...`` for 2.1), so the
-layouts and their sign-off runs stand.
+layouts and their sign-off runs stand. CI in a clean clone of ``9bd4da2``
+(run ``ci-r14c``: 1,034 s, 37 passed, 0 failed) rebuilt both routed DEFs
+byte for byte as recorded (step ``release_defs``).
 
 The release run ``release14`` (``signoff run signoff/kohuhu_sd_r14.toml
 --release --out build/signoff/release14 -j 6``, 43 minutes, on the build of
