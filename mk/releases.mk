@@ -42,7 +42,8 @@ $(1)_MAKE = $$(MAKE) FLOW_DIR=build/$(1) GRADE=$(2) PIN_TABLE=release2/pins.txt 
   VT_FLAGS="$(4)" -o $$(PLATFORM_DIR)/reduction.txt
 
 .PHONY: $(1) $(1)-synth $(1)-place $(1)-placed $(1)-groute $(1)-ci-flow $(1)-checks $(1)-equiv $(1)-early \
-  $(1)-function $(1)-handoff $(1)-pins-check $(1)-power-sources picture-$(1) signoff-$(1)
+  $(1)-function $(1)-handoff $(1)-pins-check $(1)-power-sources picture-$(1) signoff-$(1) \
+  $(1)-test-check-floorplan $(1)-test-check-gds $(1)-test-check-scan $(1)-test-check-vt
 
 $(1)-synth: $(1)-sources platform
 	$$($(1)_MAKE) synth
@@ -67,6 +68,19 @@ $(1)-pins-check: build/$(1)/final.odb
 # feed points that sign-off reads, against those of the grid stage
 $(1)-power-sources: build/$(1)/3_grid.odb
 	$$($(1)_MAKE) check-power-sources -o build/$(1)/3_grid.odb
+
+# the project's layout and netlist checks run on copies of this release's
+# outputs spoiled on purpose. They take the release's settings and never
+# remake a stage: run with the defaults, make would build the 1.0 sources
+# into build/$(1) over the release's own databases.
+$(1)-test-check-floorplan:
+	FLOORPLAN_SPARES='spare_*' $$($(1)_MAKE) test-check-floorplan -o build/$(1)/6_placed.odb
+$(1)-test-check-gds:
+	$$($(1)_MAKE) test-check-gds -o build/$(1)/final.odb
+$(1)-test-check-scan:
+	$$($(1)_MAKE) test-check-scan
+$(1)-test-check-vt:
+	$$($(1)_MAKE) test-check-vt
 
 # checks of the layout and the final netlist
 $(1)-checks: $(1)

@@ -26,11 +26,12 @@ In each pool the first ready step that does not fit holds its cores back
 from steps of shorter chains, so that small steps cannot starve it.  The
 expected times only order the steps and never stop one.
 
-Every step's log is build/ci/NAME.log.  The schedule as it ran is written
-to build/ci/schedule.csv (start and end in seconds from the start, cores,
-status), and scripts/ci_profile.py samples the cores and memory of every
-step into build/ci/profile.csv.  The run ends with a line 'N passed,
-N failed' and exits 1 if any step failed.
+Every step's log is build/ci/NAME.log.  A check step whose log shows that
+it ran a layout stage fails, since it would have checked databases of its
+own.  The schedule as it ran is written to build/ci/schedule.csv (start and
+end in seconds from the start, cores, status), and scripts/ci_profile.py
+samples the cores and memory of every step into build/ci/profile.csv.  The
+run ends with a line 'N passed, N failed' and exits 1 if any step failed.
 
   ci.py          run every step
   ci.py --plan   print the schedule that the expected times give, and the
@@ -38,6 +39,7 @@ N failed' and exits 1 if any step failed.
 """
 import csv
 import os
+import re
 import subprocess
 import sys
 import time
@@ -128,11 +130,10 @@ STEPS = [
     Step("r21_power_sources", "make r21-power-sources", ["r21_place"], est=2),
     Step("r14_checks", "make r14-checks", ["r14_final"], 2, 4, 220),
     Step("r21_checks", "make r21-checks", ["r21_final"], 2, 4, 220),
-    Step("floorplan_check_test", "FLOORPLAN_SPARES='spare_*' make test-check-floorplan FLOW_DIR=build/r14", ["r14_place"], est=50),
-    Step("gds_layers_test", "make test-check-gds FLOW_DIR=build/r14", ["r14_final"], est=28),
-    Step("scan_shift_test", "make test-check-scan FLOW_DIR=build/r14 SCAN_SHIFT_FLAGS=\"--spares 'spare_*'\"",
-         ["r14_final"], 2, est=80),
-    Step("thresholds_test", "make test-check-vt FLOW_DIR=build/r14", ["r14_final"], est=11),
+    Step("floorplan_check_test", "make r14-test-check-floorplan", ["r14_place"], est=40),
+    Step("gds_layers_test", "make r14-test-check-gds", ["r14_final"], est=28),
+    Step("scan_shift_test", "make r14-test-check-scan", ["r14_final"], 2, est=30),
+    Step("thresholds_test", "make r14-test-check-vt", ["r14_final"], est=11),
 
     # every released DEF against the SHA-256 of runs/runs.csv
     Step("release_defs", f"{PY} scripts/check_release_defs.py", ["r14_final", "r21_final"], est=2),
@@ -142,6 +143,15 @@ SETUP = ["platform", "r14_sources", "r21_sources", "old_sources", "shared_stamps
 for _s in STEPS:
     if _s.name not in SETUP and "shared_stamps" not in _s.deps:
         _s.deps.append("shared_stamps")
+
+
+def layout_stages(log_path):
+    """The layout stages that a step's log shows it ran: the Makefile prints
+    '== STAGE' as each starts. Only layout steps may run one; a check that
+    remade a stage would have read databases that it built itself, over those
+    of the layout steps."""
+    with open(log_path, errors="replace") as f:
+        return [m.group(1) for m in (re.match(r"== (\w+)$", line.rstrip("\n")) for line in f) if m]
 
 
 def priorities(steps):
@@ -278,7 +288,11 @@ def main():
             if rc is not None:
                 s.log.close()
                 running.remove(s)
-                finish(s, "pass" if rc == 0 else "fail")
+                stages = layout_stages(os.path.join(OUT, s.name + ".log")) if s.pool != L else []
+                if rc == 0 and stages:
+                    finish(s, "fail", "a check step ran layout stages: " + ", ".join(stages))
+                else:
+                    finish(s, "pass" if rc == 0 else "fail")
         pending = [s for s in STEPS if s.status is None and s.proc is None]
         if not pending and not running:
             break

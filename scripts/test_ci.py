@@ -1,8 +1,10 @@
 #!/usr/bin/env python3
-"""Test of the CI scheduler (scripts/ci.py) on three made-up steps in a
+"""Test of the CI scheduler (scripts/ci.py) on five made-up steps in a
 temporary folder: a step that exits 1 fails, a step that reads it is not run
-and fails, an independent step passes, and the run exits 1 with
-'1 passed, 2 failed'."""
+and fails, an independent step passes, a check step that prints a layout
+stage's start line ('== synth') fails although it exits 0, a layout step
+that prints the same line passes, and the run exits 1 with
+'2 passed, 3 failed'."""
 import os
 import shutil
 import subprocess
@@ -14,19 +16,26 @@ sys.path.insert(0, HERE)
 import ci  # noqa: E402
 
 
+NAMES = ("bad", "after_bad", "good", "check_ran_stage", "layout_ran_stage")
+EXPECTED = {"bad": "fail", "after_bad": "fail", "good": "pass", "check_ran_stage": "fail",
+            "layout_ran_stage": "pass"}
+
+
 def main():
     with tempfile.TemporaryDirectory() as tmp:
         os.makedirs(os.path.join(tmp, "scripts"))
         shutil.copy(os.path.join(HERE, "ci_profile.py"), os.path.join(tmp, "scripts"))
         ci.ROOT = tmp
         ci.STEPS[:] = [ci.Step("bad", "exit 1", est=1), ci.Step("after_bad", "true", ["bad"], est=1),
-                       ci.Step("good", "true", est=1)]
+                       ci.Step("good", "true", est=1),
+                       ci.Step("check_ran_stage", "echo '== synth'", est=1),
+                       ci.Step("layout_ran_stage", "echo '== synth'", est=1, pool=ci.L)]
         sys.argv = ["ci.py"]
         rc = ci.main()
         status = {n: open(os.path.join(tmp, "build", "ci", n + ".status")).read().strip()
-                  for n in ("bad", "after_bad", "good")}
+                  for n in NAMES}
         log = open(os.path.join(tmp, "build", "ci", "after_bad.log")).read()
-    ok = (rc == 1 and status == {"bad": "fail", "after_bad": "fail", "good": "pass"}
+    ok = (rc == 1 and status == EXPECTED
           and log.startswith("not run: bad failed"))
     print(f"exit {rc}, {status}")
     print("test-ci:", "PASS" if ok else "FAIL")
