@@ -5,6 +5,8 @@ and fails, an independent step passes, a check step that prints a layout
 stage's start line ('== synth') fails although it exits 0, a layout step
 that prints the same line passes, and the run exits 1 with
 '2 passed, 3 failed'."""
+import contextlib
+import io
 import os
 import shutil
 import subprocess
@@ -31,13 +33,16 @@ def main():
                        ci.Step("check_ran_stage", "echo '== synth'", est=1),
                        ci.Step("layout_ran_stage", "echo '== synth'", est=1, pool=ci.L)]
         sys.argv = ["ci.py"]
-        rc = ci.main()
+        out = io.StringIO()
+        with contextlib.redirect_stdout(out):
+            rc = ci.main()
         status = {n: open(os.path.join(tmp, "build", "ci", n + ".status")).read().strip()
                   for n in NAMES}
         log = open(os.path.join(tmp, "build", "ci", "after_bad.log")).read()
-    ok = (rc == 1 and status == EXPECTED
+    summary = [line for line in out.getvalue().splitlines() if line.endswith(" failed") and "passed" in line]
+    ok = (rc == 1 and status == EXPECTED and summary == ["2 passed, 3 failed"]
           and log.startswith("not run: bad failed"))
-    print(f"exit {rc}, {status}")
+    print(f"exit {rc}, {status}, {summary}")
     print("test-ci:", "PASS" if ok else "FAIL")
     return 0 if ok else 1
 
