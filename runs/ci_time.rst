@@ -516,3 +516,39 @@ Run ``ci-r14b`` repeated it in a clean clone of ``a5b691b`` with nothing
 else on the machine: 1,100 s from the start of ``.ci/run`` (1,098 s in
 ``scripts/ci.py``), ``37 passed, 0 failed``, the GDS layer check's own test
 again the last step (812 to 1,097 s).
+
+Check tests that rebuilt release 1.4 (``ci-r14d``, ``ci-r14e``)
+----------------------------------------------------------------
+
+From ``038b2cd`` to ``4a7f5ae`` four check steps called make with
+``FLOW_DIR=build/r14`` and the Makefile's default settings (no pin table,
+no spares, the 1.0 sources). For the floorplan check's test and the GDS
+layer check's test, whose targets name the placed and the final database,
+make therefore saw the grade stamp change and synthesised the 1.0 sources
+into ``build/r14``, then placed them (floorplan test) and carried them on
+through routing (GDS test), over the release's own databases, while other
+steps read them. In ``ci-r14c`` both logs show the stages from ``synth``
+on (774 to 866 s and 778 to 1,034 s); the GDS test, taken above for a
+slow check, was that stray flow. The steps that read 1.4's databases had
+mostly run before it started (the layout checks, the early check, the
+scan and threshold tests, the DEF rebuild at 809 s, before the stray flow
+reached its final stage). The feed-point comparison did not: in CI of
+``4a7f5ae`` it ran at 797 s, while the stray grid stage was rewriting
+``build/r14/power_sources.toml``, and failed (``36 passed, 1 failed``, 1,039
+s); in ``ci-r14c`` the same step, 11 s later, passed.
+
+``fd412e4`` gives each of the four tests a target of its own
+(``r14-test-check-floorplan``, ``-gds``, ``-scan``, ``-vt``) that runs it
+through 1.4's make settings with the release's databases marked old, and
+``scripts/ci.py`` now fails a check step whose log shows a layout stage's
+start line. Run ``ci-r14d`` (``.ci/run`` in a clean clone of ``fd412e4``,
+877 s, ``36 passed, 1 failed``) showed no check step running a stage; the
+floorplan test took 22 s and the GDS test 12 s. The one failure was CI's
+own test, whose nested run printed its made-up step's ``== synth`` line
+into the step's log; ``47f5acc`` keeps that output in a buffer.
+
+Run ``ci-r14e`` (``.ci/run`` in a clean clone of ``47f5acc`` with an
+empty HOME, nothing else on the machine) took 896 s from the start of
+``.ci/run`` (892 s in ``scripts/ci.py``) and ended ``37 passed, 0 failed``.
+Only the eight layout steps' logs show stage lines, ``build/r14`` kept
+1.4's grade stamp, and the port tests (629 to 892 s) were the last step.

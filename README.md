@@ -156,9 +156,10 @@ pin shapes against `release2/pins.txt`) with the equivalence proof of each
 final netlist; the rebuild of both released DEFs against their SHA-256; the
 model's tests, the mutant proofs, the unit benches, and the port tests and
 register-bank tests that must fail on 1.3 and 2.0 and pass on 1.4 and 2.1.
-Logs, the schedule as run and each step's sampled cores and memory are in
+A check step whose log shows that it ran a layout stage fails. Logs, the
+schedule as run and each step's sampled cores and memory are in
 `build/ci/`. Measured in a clean checkout as CI runs it (`.ci/run`
-with an empty HOME): 1,100 s in a clean clone of `a5b691b`, `37 passed, 0 failed` (run `ci-r14b`; the first run, `ci-r14` at `45dff82`, took 1,116 s with one step failing, mended in `848949a`) (`runs/ci_time.rst`); the limit is 180 minutes
+with an empty HOME): 896 s in a clean clone of `47f5acc`, `37 passed, 0 failed` (run `ci-r14e`, `runs/ci_time.rst`, which also records the earlier runs and their failures); the limit is 180 minutes
 and the aim 30.
 
 `make signoff` rebuilds both releases from a clean checkout to GDS, makes
